@@ -1,0 +1,56 @@
+// One LMS update engine, gradient at edge 10 and accumulator step at edge 11.
+module pnt_lms_engine (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               load,
+  input  logic signed [13:0] eb_re,
+  input  logic signed [13:0] eb_im,
+  input  logic signed [11:0] x_re,
+  input  logic signed [11:0] x_im,
+  input  logic [4:0]         mu,
+  input  logic signed [23:0] acc_re,   // accumulator being updated
+  input  logic signed [23:0] acc_im,
+  output logic signed [23:0] next_re,
+  output logic signed [23:0] next_im
+);
+
+  // GRADIENT
+  logic               clk_gradient;
+  logic signed [26:0] gradient_re;
+  logic signed [26:0] gradient_im;
+
+  pnt_clock_gate u_gate_gradient (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_gradient)
+  );
+
+  always_ff @(posedge clk_gradient or negedge rst_n) begin
+    if (!rst_n) begin
+      gradient_re <= '0;
+      gradient_im <= '0;
+    end else begin
+      gradient_re <= 27'(eb_re) * 27'(x_re) + 27'(eb_im) * 27'(x_im);
+      gradient_im <= 27'(eb_im) * 27'(x_re) - 27'(eb_re) * 27'(x_im);
+    end
+  end
+
+  // STEP AND ACCUMULATE
+  function automatic logic signed [23:0] clamp24(input logic signed [26:0] value);
+    if (value[26:23] != {4{value[26]}}) begin
+      return {value[26], {23{~value[26]}}};
+    end
+    return value[23:0];
+  endfunction
+
+  logic signed [23:0] step_re;
+  logic signed [23:0] step_im;
+
+  assign step_re = clamp24(gradient_re >>> mu);
+  assign step_im = clamp24(gradient_im >>> mu);
+  assign next_re = clamp24(27'(acc_re) + 27'(step_re));
+  assign next_im = clamp24(27'(acc_im) + 27'(step_im));
+
+endmodule
