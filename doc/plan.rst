@@ -1,0 +1,652 @@
+Bharani-PNT specification
+=========================
+
+Bharani-PNT tracks the phase noise of the four oscillators of a 2x2 line-of-sight MIMO link and separates its two streams.
+It is one flat block in IHP SG13G2 with top module ``bharani``, about 32,000 instances and ten kit SRAMs, clocked at 105 MHz on the symbol clock.
+Each of the link's four antennas has its own oscillator, so the block tracks four phase-noise processes from two decision streams.
+What the ports and registers show, and the outcome wherever two requests meet, is given in the interface specification.
+
+Datapath
+--------
+
+In every ``clk_sym`` cycle with ``ant_valid`` high, both receive antennas deliver one complex sample of 10-bit I and Q.
+The sample passes through these units in turn:
+
+- two receive rotators, which derotate antenna 0 and 1 by oscillators RX0 and RX1,
+- the 2x2 complex equalizer, which forms y = W x,
+- two transmit rotators, which derotate stream 0 and 1 by oscillators TX0 and TX1 and give the soft symbol z,
+- per stream, a slicer for square QAM from 4 to 1024 points and a decision-directed phase detector,
+- the error map, which multiplies the two stream errors by the host-loaded 4x2 matrix M,
+- four second-order loops, each with a phase accumulator and a sine-cosine table, which load the operand registers of the rotators.
+
+The LMS unit adapts W beside the loop.
+Oscillator k is numbered 0 (RX0), 1 (RX1), 2 (TX0) and 3 (TX1).
+
+Number formats
+~~~~~~~~~~~~~~
+
+All arithmetic is two's complement and all phase arithmetic is modulo 2^24, which is one turn.
+Two operators are used throughout:
+
+- rnd(v, s) = (v + 2^(s-1)) >>> s, which adds one half and shifts right arithmetically (round half up),
+- sat_n(v), which clamps v to the range -2^(n-1) to 2^(n-1) - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Bits
+     - Scale
+   * - r, antenna sample
+     - 10
+     - input LSB
+   * - c, s, cosine and sine
+     - 12
+     - 2047 is 1.0
+   * - x, receive rotator output
+     - 12
+     - about two x LSB per input LSB
+   * - W, coefficient
+     - 16
+     - 1024 is unity gain (z LSB per x LSB)
+   * - y, z, equalizer output and soft symbol
+     - 14
+     - 6 integer and 8 fraction bits, constellation points are odd integers
+   * - d, decision
+     - 6 per axis
+     - odd integer from -31 to 31
+   * - e = d - z, slicer error
+     - 14
+     - 8 fraction bits
+   * - pe, stream phase error
+     - 16
+     - about 256 per radian
+   * - M, map entry
+     - 16
+     - 16384 is 1.0
+   * - oe, oscillator error
+     - 16
+     -
+   * - phase, integrator, loop output
+     - 24
+     - 2^24 is one turn
+   * - A, LMS accumulator
+     - 24
+     - W = A[23:8]
+
+The sine-cosine table holds T[k] = round(2047 sin(2 pi (k + 0.5) / 1024)) for k = 0 to 255, rounded as Python's ``round()`` does, which gives values from 6 to 2047.
+For a 10-bit phase p = phase[23:14] with quadrant q = p[9:8] and index i = p[7:0], sin(p) is T[i], T[255-i], -T[i] and -T[255-i] for q = 0, 1, 2 and 3.
+The cosine is cos(p) = sin((p + 256) mod 1024).
+
+A rotator turns its input back by the phase of its oscillator, with c and s taken from that oscillator's operand register:
+
+- out_re = in_re c + in_im s,
+- out_im = in_im c - in_re s.
+
+Stage table
+~~~~~~~~~~~
+
+Edge k is the clock edge that loads the stage-k register for the sample that the input register loaded at edge 0.
+Every stage register has a valid bit, and v_k at the next edge takes v_(k-1) in every cycle, so the pipeline shifts and never stalls.
+A data register of stage k loads only when v_(k-1) is 1 (clock gate or mux enable) and holds otherwise.
+State changes only in a cycle whose stage valid is 1, which covers the loop integrators, phase accumulators, operand registers, LMS accumulators, lock counters and trace counters.
+A gap in ``ant_valid`` therefore freezes the loops and the LMS unit, and every latency below is a count of cycles.
+
+From the equalizer products (edge 3) to the LMS update (edge 11), stream i has its own valid chain.
+Its stage k works at edge t only if its previous stage held a valid sample and stream i is enabled in the configuration that applies at edge t, and its first stage takes v2.
+A stream switched on at activation edge E therefore gives its first word for the sample whose edge 3 is E+1, and nothing left in its registers from before a switch-off is ever used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - Edge
+     - Register
+     - Rule
+   * - 0
+     - input register
+     - Loads ``ant0_i``, ``ant0_q``, ``ant1_i``, ``ant1_q`` and ``ant_pilot`` when ``ant_valid`` is 1, and v0 takes ``ant_valid``.
+       It is a port register on the ungated branch of ``clk_sym``.
+   * - 1
+     - RX rotator products
+     - For antenna a and oscillator RXa, the products r_i c, r_q s, r_q c and r_i s, 22 bits each.
+   * - 2
+     - x_a
+     - x_re = rnd(r_i c + r_q s, 10) and x_im = rnd(r_q c - r_i s, 10), 12 bits, which cannot overflow.
+   * - 3
+     - equalizer products
+     - For row i and column j, the four real products of W_ij and x_j, 28 bits each, with W as the LMS accumulators hold it in the cycle before this edge.
+   * - 4
+     - y_i
+     - y_i = sat14(rnd(W_i0 x_0 + W_i1 x_1, 10)), complex.
+       clip_y_i is set when re or im saturated.
+   * - 5
+     - TX rotator products
+     - Stream i with oscillator TXi, the products y_re c, y_im s, y_im c and y_re s, 26 bits each.
+   * - 6
+     - z_i
+     - z_re = sat14(rnd(y_re c + y_im s, 11)) and z_im = sat14(rnd(y_im c - y_re s, 11)).
+       clip_i = clip_y_i or a saturation here.
+   * - 7
+     - d_i, e_i
+     - Per axis, d = clamp(2 (z >>> 9) + 1, -(L-1), L-1) with L = 2, 4, 8, 16 and 32 for 4, 16, 64, 256 and 1024 QAM, and e = sat14((d << 8) - z).
+   * - 8
+     - pe_i, output word, lock
+     - pe = sat16((z_im d_re - z_re d_im) >>> g) with g = 1, 3, 5, 7 and 9 for 4 to 1024 QAM.
+       The output word and the lock counter are updated at the same edge.
+   * - 9
+     - map products
+     - p_ks = M_ks pe_s', 32 bits, where pe_s' is pe_s when stream s holds a valid sample at edge 9 under the configuration of edge 9, and 0 otherwise.
+   * - 10
+     - oe_k
+     - oe_k = sat16(rnd(p_k0 + p_k1, 14)).
+   * - 11
+     - loop filter
+     - If loop k is enabled and v10 is 1, I_k takes I_k + (sext(oe) << ki_k), and u_k takes (sext(oe) << kp_k) + I_k + (sext(oe) << ki_k), both modulo 2^24.
+   * - 12
+     - phase accumulator
+     - If loop k is enabled and v11 is 1, phi_k takes phi_k + u_k modulo 2^24.
+   * - 13
+     - operand registers
+     - If loop k is enabled and v12 is 1, c_k and s_k take the cosine and sine of the new phi_k[23:14], in every rotator that uses oscillator k.
+
+After reset or restart every phi, I and u is 0 and every operand register holds the values for phase 0 (c = T[255] = 2047, s = T[0] = 6).
+Every complex product is listed as four real products.
+The three-multiplier form gives the same sums, so it may replace them in a stage if first synthesis shows that it is smaller and the stage still meets timing.
+
+Loop latency
+~~~~~~~~~~~~
+
+The customer's requirements allow at most 14 cycles from a sample's arrival to the phase update that it causes reaching the rotators.
+We use 13 registered stages, which leaves one cycle for timing closure.
+A sample loaded at edge 0 is turned by the receive rotators with the operand values that stand at edge 1.
+With continuous valid, the first sample whose receive rotation uses the update caused by sample n is therefore sample n+13, and for the transmit rotators it is sample n+9.
+
+The input register must stay the only register between the ports and the receive rotator products.
+Only then does the RX sample gap at the ports equal the true latency, because a stage added ahead of the receive rotators would not change that gap.
+A change ahead of the rotators must keep the single input register or add its stages to the figure.
+
+The loop run measures both sample gaps at the ports and prints the larger as ``FIGURE loop_latency_cycles``, which must print 13.
+Sign-off holds the maximum over the runs (``bench_max_loop_latency_cycles``) to 14.
+
+LMS unit
+~~~~~~~~
+
+Coefficient W_ij has row i (stream) and column j (antenna), and each has a 24-bit accumulator A_ij with W_ij = A_ij[23:8].
+The LMS pipeline runs beside the loop and is not part of its latency.
+For a sample with its stage valid set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Rule
+   * - 8
+     - Products of e_i and (c + j s), where c and s are the TXi operand values that rotated the same sample at edge 5.
+   * - 9
+     - eb_i = sat14(rnd(e_re c - e_im s, 11)) + j sat14(rnd(e_re s + e_im c, 11)), the error turned back into the equalizer frame.
+   * - 10
+     - For the coefficients of the current slot, g = eb_i conj(x_j) with x_j from edge 2 of the same sample, so g_re = eb_re x_re + eb_im x_im and g_im = eb_im x_re - eb_re x_im (27 bits).
+   * - 11
+     - A_ij takes sat24(A_ij + sat24(g >>> mu)) for each real part, if ``lms_en`` is set and stream i is enabled.
+
+A 2-bit slot counter advances on every valid sample entering edge 10 (v9), whether or not the selected row is enabled, and is cleared by reset and restart.
+With ``LMS_ENGINES`` = 1, slots 0 to 3 update W_00, W_01, W_10 and W_11, one coefficient per valid sample.
+With ``LMS_ENGINES`` = 2, engine 0 updates W_0j and engine 1 updates W_1j with j = slot[0], so each coefficient is updated every second sample.
+Updates of row i are skipped, and its engine gated, while stream i is disabled.
+The equalizer reads W from the accumulators, so with continuous valid an update made at edge 11 of sample n first reaches the equalizer products of sample n+9.
+
+The sign follows e = d - z and A += g, so W moves toward the decision.
+As a check, one tap with x = 1, d = 1 and W = 0.9 gives e = +0.1, and W rises toward 1.
+
+Adaptation speed
+~~~~~~~~~~~~~~~~
+
+An update adds g / 2^mu to A, so W moves by g / 2^(mu+8) LSB and y_i by that times x_j / 2^10.
+With g = eb conj(x_j), the expected step on z is e ``|x_j|^2`` / 2^(mu+18) per update.
+Each update therefore removes a fraction b = E ``|x_j|^2`` / 2^(mu+18) of the coefficient's error.
+We take E ``|x|^2`` = 2^18 as the reference level (about 362 x LSB rms per axis, an input of about 181 LSB rms per axis), at which b = 2^-mu.
+
+A coefficient is refreshed every R valid samples, with R = 4 for one engine and R = 2 for two, which is 38.1 ns and 19.0 ns with continuous valid.
+Its error then decays with a time constant of tau = R / b valid samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mu
+     - b at the reference level
+     - tau, one engine
+     - tau, two engines
+   * - 4
+     - 1/16
+     - 64 samples (0.61 us)
+     - 32 samples (0.30 us)
+   * - 6
+     - 1/64
+     - 256 samples (2.44 us)
+     - 128 samples (1.22 us)
+   * - 8
+     - 1/256
+     - 1,024 samples (9.75 us)
+     - 512 samples (4.88 us)
+   * - 10
+     - 1/1024
+     - 4,096 samples (39.0 us)
+     - 2,048 samples (19.5 us)
+
+Because an update reaches the equalizer nine samples later, a coefficient makes D = 2 (one engine) or D = 4 (two engines) further updates from errors that do not yet see it.
+The recursion w(k+1) = w(k) - b w(k-D) is stable for b < 2 sin(pi / (4D + 2)), which is 0.62 for D = 2 and 0.35 for D = 4.
+Both coefficients of a row act on one error, so we keep b at or below 1/8 (mu of 3 or more at the reference level).
+
+Convergence bar.
+The workload run starts both streams at 1024-QAM from a W_INIT with a random error of 3% on each coefficient of the channel inverse, with mu set for b of about 1/64.
+The slicer error power of a stream is the mean of (256 d - z)^2 over its words, re and im summed, divided by 65536 (symbol units squared).
+Over the last 250 words of each stream it must be below 0.12 and below 0.6 times the power over the first 250 words.
+The reference model gives 0.509 to 0.088 and 0.301 to 0.083 for streams 0 and 1 with one engine, and 0.245 to 0.084 and 0.187 to 0.074 with two.
+
+The engine count is chosen after first synthesis as the value whose logic cell count, buffers and ties aside, lies nearest 32,000.
+The reference model carries the same parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - first synthesis: logic cells N for LMS_ENGINES 1 and 2
+     - pending first synthesis
+   * - ``LMS_ENGINES`` chosen
+     - pending first synthesis
+
+Lock detector and clip
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has a lock detector updated at edge 8.
+A sample is small when ``|e_re|`` and ``|e_im|`` are both at most ``lock_thr``.
+An 8-bit counter C takes min(C + 1, 255) on a small sample and max(C - 16, 0) otherwise.
+Lock is set when C reaches 255 and cleared when C reaches 0.
+Reset, restart and the switch-on of the stream clear C and lock.
+The clip bit of a word reports saturation at edge 4 or edge 6 of that sample.
+
+Configuration and commit
+------------------------
+
+The host writes the configuration into the fabric-domain register file, and it takes effect only on a commit.
+A commit copies the whole register file into the symbol domain in one ``clk_sym`` cycle, first into a shadow set.
+The shadow set becomes active only if the synchronized fabric reset export stays clear for 4 ``clk_sym`` cycles after the copy, and is discarded otherwise.
+The 4 cycles cover the synchronizer delay, so a fabric reset that cleared the register file while it was being copied is always seen before activation.
+The running set is therefore always one whole configuration, old or new, and the loop never sees half a matrix.
+
+Edge E is the activation edge.
+Every stage uses the new values from edge E+1, so a sample in flight can use the old values in early stages and the new ones in later stages, and the reference model does the same with E as a cycle index.
+The symbol side records ``CFG_STAMP``, the number of valid samples registered at edge 0 at edges up to and including E, counted from symbol reset.
+With continuous valid, sample ``CFG_STAMP`` - 1 was loaded at edge E.
+
+The symbol-side set is ``pnt_config_t`` in the package: ``stream_en[1:0]``, ``loop_en[3:0]``, ``lms_en``, ``qam[1:0]``, ``kp[3:0]``, ``ki[3:0]``, ``mu``, ``lock_thr``, ``map[3:0][1:0]`` (oscillator, stream) and the initial coefficients ``w_init``.
+
+Restart and switching
+~~~~~~~~~~~~~~~~~~~~~
+
+A commit with ``RESTART`` clears at activation every loop (I, u, phi and the operand registers to phase 0), sets every LMS accumulator to A = W_INIT << 8, and clears the lock counters and the slot counter.
+A stream that a commit switches on gets the same for its row and its lock detector, and a loop that a commit switches on gets it for that loop.
+The restart wins at edge E+1.
+Every register that it clears takes its cleared value at that edge, and any update that the edge would have made to it is lost.
+A sample that reaches edge 10 at E+1 still uses the slot value from before E+1.
+A word formed at E+1 on a restarted stream carries the lock value of its own update, while the lock register is cleared.
+After a symbol reset the symbol side requests the configuration itself, as a commit with ``RESTART``, and ignores samples until it is loaded.
+
+A stream switched off has its phase error forced to 0 at the map input, so no stale error drives the loops.
+Its writer then hands over its partial bank, once the reader has the other bank free, and only after that do the stream's gates close.
+The writer keeps its bank pointer and bank ownership across a switch-off and switch-on, and only the reset restart handshake clears them, so a stream switched on again never writes into a bank that the reader is still reading.
+A loop switched off holds I, u, phi and its operand registers, and its trace stops.
+
+Single-stream fallback runs stream 0 from both antennas with stream 1, its equalizer row and the TX1 loop switched off.
+The LMS unit then updates row 0 only, so one engine is gated half of the time, and of two engines the row-1 engine stops.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 20 18
+
+   * - Instances
+     - Macro
+     - Use
+     - Clocks
+   * - ``u_cap0``, ``u_cap1``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - pilot-block capture, antenna 0 and 1
+     - ``clk_sym``
+   * - ``u_obuf_s0_b0``, ``u_obuf_s0_b1``, ``u_obuf_s1_b0``, ``u_obuf_s1_b1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - output buffer, two banks per stream
+     - port A ``clk_sym`` (write), port B ``clk_dec`` (read)
+   * - ``u_trace0`` to ``u_trace3``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - phase trace of RX0, RX1, TX0, TX1
+     - ``clk_sym``
+
+Every macro sits in its wrapper (``pnt_sram_cap``, ``pnt_sram_trace``, ``pnt_sram_obuf``) with these rules:
+
+- the wrapper has its own clock gate, enabled for an access in this cycle or the next,
+- MEN is low in every cycle without an access,
+- A_DLY and B_DLY are tied to 1, as the datasheet requires, and BM is all ones,
+- read data is registered beside the macro, and the registered value is the wrapper's output, one cycle after the macro's,
+- the BIST pins are brought out of the wrapper.
+
+Read data is registered before any mux because the kit's slow Liberty gives an access of 7.25 to 7.39 ns for the 1024x32 macro, 5.25 to 5.39 ns for the 256x32 two-port and 4.99 to 5.13 ns for the 256x16, against periods of 9.524 ns and 8.0 ns.
+These access times come from the kit's Liberty model and are estimates.
+
+Capture stores, once armed, the next sample with ``ant_pilot`` set and the 1023 valid samples after it, as {sext16(i), sext16(q)} at addresses 0 to 1023 of both memories.
+It then holds the block until the host releases it, and in continuous mode rearms only then, so a block is never overwritten while it is read.
+
+Trace writes phi_k[23:8] at edge 12, at one pointer for all four memories that counts modulo 256.
+One decimation counter advances in every cycle in which any enabled loop updates its phase while ``RUN`` is 1.
+The first such sample after ``RUN`` rises is written, and then every 2^K-th (counter mod 2^K = 0).
+Memory k is written only if loop k updated its phase in that cycle, and the pointer advances after every written sample.
+The register behaviour of capture and trace is in the interface specification.
+
+Output buffers
+~~~~~~~~~~~~~~
+
+Each stream has a writer on ``clk_sym``, a reader on ``clk_dec`` and two banks.
+The writer owns at most one bank at a time and writes words at addresses 0 upward.
+It hands a bank to the reader with its last address in three cases:
+
+- the bank holds 256 words,
+- at the edge that ends the 16th consecutive cycle without a word for this stream, or at any later word-less edge, when the bank is not empty and the other bank is free (if the other bank is not free, the writer keeps the bank and goes on filling it when words resume),
+- after a commit switched the stream off, at the first word-less cycle in which the other bank is free.
+
+Each bank crosses with two levels.
+The writer raises ``full`` (with the 8-bit last address as held data), the reader raises ``taken`` when it takes the bank, the writer then drops ``full``, and the reader drops ``taken`` after the last word of the bank has been accepted.
+A bank is free for the writer when both levels are low.
+
+After a hand-over the writer takes the other bank when the reader has returned it.
+A word that arrives while the writer owns no bank with space is dropped and counted, and the next word written carries the drop flag.
+The reader takes the handed-over banks in order, reads ahead so that with ready high it delivers one word per ``clk_dec`` cycle within a bank, and returns a bank by handshake after its last word is accepted.
+The two ports of a macro therefore never access one bank at once, which matters because the macro has no conflict handling.
+
+The 16-cycle rule keeps a short gap in ``ant_valid`` from handing over a nearly empty bank.
+Handing over on every gap would let the writer run out of banks while the decoder reads, and lose about 200 words with the decoder ready.
+While a hand-over waits, the writer keeps the ``clk_sym`` root open.
+
+After a reset of either domain, seen through the other domain's synchronized reset export, the hand-over restarts at both ends over a separate request and acknowledge pair.
+The writer requests a restart after its own reset, on the decoder reset export, and at the end of a BIST hold.
+It drops and counts words until the reader, holding no bank, acknowledges, and both sides then start at bank 0.
+After a symbol reset the reader still presents every word of the banks it had taken and then returns them.
+A decoder reset discards the banks that the reader held.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk_sym``
+     - 9.524 ns (105 MHz)
+     - input stage, loop, LMS, capture, trace, output writers, configuration copy, bridge target side, memory BIST
+   * - ``clk_dec``
+     - 8.0 ns (125 MHz)
+     - output readers and the decoder ports
+   * - ``clk_fab``
+     - 20.0 ns (50 MHz)
+     - AHB-Lite slave, register file, interrupt, BIST start and status
+
+The three clocks are asynchronous to each other.
+Every crossing uses the ``pnt_sync2`` wrapper on a request and acknowledge handshake, and the data that goes with it is held until acknowledged.
+Each crossing is bounded by a maximum delay of the smaller period of its two clocks with clock latency ignored, and its hold check is cut.
+We use no clock groups.
+
+Each domain has its own reset (``rst_sym_n``, ``rst_dec_n``, ``rst_fab_n``), asserted asynchronously and released through a 2-flop ``pnt_reset_sync`` in its domain, which ``scan_mode`` bypasses to the pin.
+Each domain exports its reset state, held for 8 of its own cycles after release, and the other two domains synchronize it.
+The hold makes even a 1 ns pulse on a reset pin last at least 64 ns (three ``clk_fab`` periods) as seen from outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Reset alone
+     - Cleared
+     - Unaffected
+   * - symbol
+     - datapath, loops, LMS, capture (IDLE), trace (RUN 0), writers, ``SAMPLES``, ``DROP0``, ``DROP1``, ``CFG_STAMP``, BIST state and results.
+       Samples are ignored until the configuration is loaded.
+     - register file, readers (they present the banks already taken and return them), bus
+   * - decoder
+     - readers, so ``dec0_valid`` and ``dec1_valid`` stay low.
+       The writers drop and count words until the restart handshake has ended.
+     - datapath, loops, configuration, capture, trace, bus
+   * - fabric
+     - register file to its defaults, ``IRQ_STATUS``, ``IRQ_ENABLE``, a pending commit
+     - datapath with its active configuration, capture, trace, buffers, BIST results
+
+No port accepts a transfer while the logic behind it is in reset.
+A domain's root clock stays open during its own reset until its export has ended, and for ``clk_sym`` until the configuration has been loaded.
+Without that, a domain reset while its wake causes are idle would have no clock to finish its reset sequence.
+
+Power management
+----------------
+
+Idle power is set by the radio's standby budget while the link is down.
+The customer's requirements ask for idle standard-cell power of at most 15% of full load, single-stream fallback of at most 60%, at least 95% of flops behind clock gates and idle SRAM power at leakage only.
+Full load is both streams at 1024-QAM on random data with LMS, continuous capture and tracing running, and idle means no valid input with the bus alive.
+
+Root gates
+~~~~~~~~~~
+
+A root gate (``pnt_clock_gate`` around ``sg13g2_slgcp_1``, test enable on ``scan_en``) sits beside each clock pin.
+A root enable is the OR of a port-register term and ``wake_q``, a register on the ungated clock loaded from the OR of the other wake causes (synchronizer second stages and local counters).
+Both terms are registers, so the gate latch never sees a pin or a synchronizer first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Root
+     - Open while
+   * - ``clk_sym``
+     - registered ``ant_valid``, a drain count of 32 cycles after the last valid sample, a bridge request pending, a commit pending, BIST running, a reset export of another domain pending, its own reset until its export has ended and the configuration is loaded, a writer hand-over pending
+   * - ``clk_dec``
+     - a bank handed over or being read, a bank return pending, the BIST port-B pass, a reset export of another domain, its own reset until its export has ended
+   * - ``clk_fab``
+     - a registered bus transfer (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``), a registered ``bist_start``, any event from another domain pending (interrupt source, status change, reset export, bridge acknowledge), its own reset until its export has ended
+
+The drain count of 32 covers the eight edges to the output word and the writer's 16-cycle timeout after the last word, with margin.
+
+Only this logic runs on ungated clocks:
+
+- the port registers of each interface (samples and ``ant_valid``, the AHB address phase, and the decoder output registers that ``dec0_ready`` and ``dec1_ready`` enable), on one always-on branch per clock balanced to the latency of the gated leaves,
+- the wake logic and ``wake_q``,
+- both stages of every synchronizer that feeds a root enable,
+- the reset synchronizers and the reset export counters.
+
+A root enable woken from a synchronizer first stage could see a metastable level and cut a runt clock pulse, which is why both stages and the register after the OR are ungated.
+Data port registers hold by a mux enable.
+
+Second-level gates
+~~~~~~~~~~~~~~~~~~
+
+Below the roots, a gate covers each of these units:
+
+- each RX rotator, each equalizer row, each TX rotator, each slicer with its detector, each error-map column,
+- the LMS unit, one gate per engine,
+- each loop with its NCO, each trace memory, capture,
+- each output writer, each reader, the configuration copy and BIST.
+
+Synthesis adds register-level gates for the remaining enables.
+Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+In fallback, stream 1's TX rotator, slicer, detector, map column, writer and reader, row 1 of the equalizer and the LMS, and the TX1 loop, NCO and trace are stopped.
+A per-unit power estimate on the first placed netlist shows whether fallback reaches 60%, while RTL changes are still cheap.
+
+Power figures
+~~~~~~~~~~~~~
+
+The three figures are taken at the typical corner on the final netlist with the activity of the workload, idle and fallback runs.
+SRAM power in them rests on the kit's Liberty model, so the SRAM share and the idle SRAM figure are estimates.
+At the typical corner that model gives a leakage of 0.40 uW for each 1024x32, 0.16 uW for each 256x32 two-port and 0.05 uW for each 256x16, 1.63 uW for the ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - idle standard-cell power / full load
+     - at most 15%
+     - not yet run
+   * - fallback standard-cell power / full load
+     - at most 60%
+     - not yet run
+   * - flops behind clock gates
+     - at least 95%
+     - not yet run
+   * - idle SRAM power
+     - leakage only
+     - not yet run
+
+Test
+----
+
+Scan is full scan in eight chains, each kept within its clock domain.
+``scan_en`` drives the test enable of every clock gate, ``scan_mode`` bypasses the reset synchronizers, and in RTL ``scan_out`` is a wire from ``scan_in`` until the flow stitches the chains.
+No chain ends on a synchronizer first stage.
+The SRAM macros are outside the chains and are covered by BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 5
+     - ``clk_sym``
+     - pending first synthesis
+   * - 6
+     - ``clk_dec``
+     - pending first synthesis
+   * - 7
+     - ``clk_fab``
+     - pending first synthesis
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 9.524, 8.0 and 20.0 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns on every clock port (25 MHz)
+   * - capture
+     - 1
+     - 0
+     - 40 ns, one domain pulsed in each pattern
+
+Memory BIST is started by ``CTRL.BIST_START`` or a rising ``bist_start``.
+It first holds the writers, capture, trace and the bridge, and waits until the readers have returned their banks.
+It then runs March C- on every word of all ten SRAMs through their BIST pins on port A and ``clk_sym``:
+up or down (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up or down (r0).
+For each two-port buffer it then writes an address-unique pattern through port A and reads it back through port B on ``clk_dec``, and does the same with its complement.
+The pattern is {addr, ~addr, addr, ~addr} in 8-bit fields, which catches a stuck port-B address bit and a port-B data bit stuck at 0 that March C- alone would pass.
+MEN and BIST_MEN are low for two cycles on each side of every change of BIST_EN, where the datasheet asks for one.
+The ten memories run March C- at once, the 256-word memories at addresses below 256, which takes about 10,800 ``clk_sym`` cycles, and each port-B pass takes about 270 ``clk_dec`` cycles.
+A run ends within 12,000 ``clk_sym`` cycles of the hold being granted.
+A decoder reset during a port-B pass ends the run with the fail bits of the four buffers set.
+After BIST the buffers restart through the reset restart handshake, capture goes to IDLE and trace ``RUN`` to 0.
+
+Floorplan
+---------
+
+The SRAMs take 778,000 um2, from the macro sizes in the kit's LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - 2
+     - 280,365
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 4
+     - 385,067
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - 4
+     - 112,508
+   * - total
+     -
+     - 10
+     - 777,940
+
+The synthesized cells are estimated at 560,000 to 730,000 um2, because the kit has no full-adder cell and the multipliers cost more cells than elsewhere.
+At 53% utilization of cells and macros over the core, the core is (778,000 + cells) / 0.53 = 2.52 to 2.85 mm2.
+At 3:2 that is 1,946 x 1,297 um to 2,066 x 1,377 um.
+The outline is fixed at RTL freeze from the synthesized area (pending first synthesis).
+
+Every macro pin sits on one long edge, on Metal2 and Metal3, and the macros block Metal1 to Metal4.
+Every SRAM has a 40 um halo, or 10 um on the sides that face an output-buffer channel, and is placed by a script that finds it by name.
+
+West column.
+``u_cap0`` (south) and ``u_cap1`` (north) stand against the west core edge, turned so that their pins face east, 336.46 um wide and 416.64 um tall each.
+A 60 um channel separates them, so the column is 2 x 416.64 + 60 = 893.3 um tall and, with the east halo, 376.5 um wide.
+The 44 west pins (42 sample, valid and pilot bits, the clock and the reset) sit on the west edge at the channel, where at a pitch of three Metal3 tracks (1.26 um) they take 55.4 um.
+Bits that do not fit in the channel cross the column on Metal5 under the TopMetal1 grid.
+
+North strip.
+``u_trace0`` to ``u_trace3`` stand in a row along the north core edge from the west corner, pins facing south.
+With 40 um between them the strip is 4 x 236.80 + 3 x 40 = 1,067.2 um long and, with its halo, 158.8 um deep.
+Below it, the west column with its north and south halos takes 973.3 um of the 1,138 um left at the smaller core.
+
+East block.
+The four output buffers stand against the east core edge, centred vertically, with stream 1's banks above stream 0's.
+Within a pair the two banks face each other across a 160 um channel that opens to the east edge, where that stream's ``dec`` pins sit.
+The 10 um halos leave 140 um of rows (37 rows of 3.78 um) for the stream's writer registers, reader and BIST logic, and about 744 macro pins (372 per bank) face each channel.
+A pair is 136.97 + 160 + 136.97 = 433.9 um tall, and the block with 40 um above, between and below the pairs is 987.9 um, about 1,000 um, tall and 742.8 um wide.
+
+Loop band.
+The loop fills the band between the west column and the east block, 827 to 947 um wide.
+The input stage and receive rotators lie beside the capture column, the equalizer and LMS in the middle, and the transmit rotators, slicers and detectors next to the output block.
+The map, loop filters and NCOs lie between the two rotator sets under the trace strip, and no loop wire crosses an SRAM.
+The AHB pins sit on the free part of the north edge east of the trace strip, with the slave and registers below them, and the scan and BIST pins sit on the south edge.
+
+Halos take about 300,000 um2, which leaves 1.45 to 1.77 mm2 of rows and a cell density there of about 40%.
+
+Power grid
+----------
+
+Signals and supply use Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
+The chip feeds each rail at five taps from its TopMetal2 straps, three on the north edge at 1/6, 1/2 and 5/6 of the die width and two on the south edge at 1/4 and 3/4.
+The block's only supply pins are these taps, on TopMetal1, with VDD and VSS side by side at each place.
+
+- TopMetal1 straps run north to south over the whole core.
+- Metal5 straps cross them and the Metal4 supply pins of the output buffers and trace macros.
+- The turned capture macros are reached from TopMetal1 through stacked vias, so Metal5 stays free over them for the input bus.
+- Metal1 follows the rows.
+
+The requirements allow a static drop of 2% per rail at 1.25 times full-load power.
+Static drop is linear in current, so this is 2% / 1.25 = 1.6% at the workload's power, which is the limit that sign-off checks (19.2 mV at the nominal 1.2 V).
+The chip's own drop to the taps is outside this budget, since the levels' drops add.
+Strap width and pitch follow from the first placed power figure (not yet run).
+
+Status
+------
+
+No run has been made yet.
+First synthesis, placement, global route and sign-off results go into the run table with their records, and the pending rows above are filled from them.
