@@ -568,11 +568,11 @@ BIST
    * - Case
      - Outcome
    * - BIST start during traffic
-     - BIST holds the writers, capture, trace and the bridge. A bridge access in flight completes first. It waits until every word already handed to a reader has been accepted at the decoder port, then tests. Samples are ignored from the hold to the end of the run, so the loops and the LMS keep their state and no word is formed or counted. Words in a writer's partial bank at the hold are lost and not counted in ``DROPN``.
+     - BIST holds the writers, capture, trace and the bridge. A bridge access in flight completes first. It waits until every word already handed to a reader has been accepted at the decoder port, then tests. Samples are ignored from the hold to the end of the run, so the loops and the LMS keep their state and no word is formed or counted. Words in a writer's partial bank at the hold, and the words of samples still in the pipeline then, are lost without being counted in ``DROPN`` or flagged.
    * - After a BIST run
      - Capture is IDLE, ``RUN`` is 0, memory contents are undefined, and the buffers restart through the reset restart handshake before the first word. The loops and the configuration are unchanged.
    * - Bridge access while BIST runs
-     - ERROR.
+     - ERROR at every bridge address while ``STATUS[8]`` is set, and after a fabric reset in a run until that run has ended.
    * - Start while BIST runs
      - ``BIST_START`` and a rise of ``bist_start`` are ignored.
    * - Symbol reset during BIST

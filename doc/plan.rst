@@ -292,8 +292,8 @@ A commit with ``RESTART`` clears at activation every loop (I, u, phi and the ope
 A stream that a commit switches on gets the same for its row and its lock detector, and a loop that a commit switches on gets it for that loop.
 The restart wins at edge E+1.
 Every register that it clears takes its cleared value at that edge, and any update that the edge would have made to it is lost.
+A word formed at E+1 on a restarted stream therefore carries lock 0, and a restarted loop that updates its phase at E+1 reports and traces phase 0.
 A sample that reaches edge 10 at E+1 still uses the slot value from before E+1.
-A word formed at E+1 on a restarted stream carries the lock value of its own update, while the lock register is cleared.
 After a symbol reset the symbol side requests the configuration itself, as a commit with ``RESTART``, and ignores samples until it is loaded.
 
 A stream switched off has its phase error forced to 0 at the map input, so no stale error drives the loops.
@@ -564,7 +564,8 @@ MEN and BIST_MEN are low for two cycles on each side of every change of BIST_EN,
 The ten memories run March C- at once, the 256-word memories at addresses below 256, which takes about 10,800 ``clk_sym`` cycles, and each port-B pass takes about 270 ``clk_dec`` cycles.
 A run ends within 12,000 ``clk_sym`` cycles of the hold being granted.
 A decoder reset during a port-B pass ends the run with the fail bits of the four buffers set.
-After BIST the buffers restart through the reset restart handshake, capture goes to IDLE and trace ``RUN`` to 0.
+After BIST the buffers restart through the reset restart handshake, and samples are taken again only once both writers run, unless a decoder reset holds them back.
+Capture is then IDLE and trace ``RUN`` is 0.
 
 Floorplan
 ---------

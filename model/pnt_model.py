@@ -213,6 +213,7 @@ class Model:
         for k in range(4):
             if loops >> k & 1:
                 self._clear_loop(k)
+        return streams, loops
 
     def busy(self):
         return any(stage is not None for stage in self.common)
@@ -449,10 +450,19 @@ class Model:
         self.operand = operand_new
 
         # RESTART AT E+1
+        # The restart wins over this edge's updates, so a word formed now on a
+        # cleared row carries lock 0 and a cleared loop records phase 0.
         if self.pending is not None:
             config, restart, streams, loops = self.pending
             self.pending = None
-            self._restart(config, restart, streams, loops)
+            streams, loops = self._restart(config, restart, streams, loops)
+            for i in range(2):
+                if streams >> i & 1 and self.words[i] and self.words[i][-1][0] == edge:
+                    at, line, word = self.words[i][-1]
+                    self.words[i][-1] = (at, line, word & ~(1 << 30))
+            for k in range(4):
+                if loops >> k & 1 and self.phases[k] and self.phases[k][-1][0] == edge:
+                    self.phases[k][-1] = (edge, 0)
 
     def registers(self):
         """Register state after the last edge, for the edge trace."""

@@ -86,6 +86,18 @@ def test_switch_off_and_on_edges():
     assert min(line for line in lines if line > 150) == 200 - 2
 
 
+def test_restart_wins_at_next_edge():
+    stim, config = continuous(400)
+    config = replace(config, lock_thr=16383)
+    result = simulate(stim, config, [Commit(350, config, restart=True)])
+    for i in range(2):
+        lock = {edge: word >> 30 & 1 for edge, _, word in result.words[i]}
+        assert lock[350] == 1 and lock[351] == 0
+    for k in range(4):
+        phase = dict(result.phases[k])
+        assert phase[350] != 0 and phase[351] == 0
+
+
 def test_state_frozen_while_idle():
     stim, config = continuous(100)
     model = Model(config)

@@ -102,6 +102,7 @@ module bharani #(
   logic                  mbist_done;
   logic [9:0]            mbist_fail;
   logic                  mbist_hold;
+  logic                  mbist_obuf_hold;
   logic                  mbist_dec_hold;
   logic                  mbist_dec_wake;
 
@@ -274,6 +275,7 @@ module bharani #(
     .bridge_addr   (bridge_addr),
     .bridge_write  (bridge_write),
     .sym_in_reset  (sym_export_fab),
+    .bist_busy     (bist_busy),
     .bridge_done   (bridge_done),
     .bridge_error  (bridge_error),
     .bridge_rdata  (bridge_rdata)
@@ -537,7 +539,7 @@ module bharani #(
     .word_valid          (word_valid),
     .word                (word),
     .stream_off          (stream_off),
-    .hold                (mbist_hold),
+    .hold                (mbist_obuf_hold),
     .dec_rst_export_sync (dec_export_sym),
     .drop_count          (drop_count),
     .drop_pulse          (drop_pulse),
@@ -565,6 +567,7 @@ module bharani #(
   // MEMORY BIST
   pnt_mbist u_mbist (
     .clk_sym             (clk_sym_root),
+    .clk_sym_free        (clk_sym),
     .rst_sym_n           (sym_reset_n),
     .clk_dec             (clk_dec_root),
     .clk_dec_free        (clk_dec),
@@ -575,9 +578,11 @@ module bharani #(
     .done                (mbist_done),
     .fail                (mbist_fail),
     .hold                (mbist_hold),
+    .obuf_hold           (mbist_obuf_hold),
     .capture_busy        (capture_busy),
     .trace_busy          (trace_busy),
     .obuf_held           (obuf_held),
+    .obuf_busy           (obuf_sym_busy),
     .dec_rst_export_sync (dec_export_sym),
     .dec_hold            (mbist_dec_hold),
     .dec_wake            (mbist_dec_wake),

@@ -28,6 +28,7 @@ module pnt_ahb_slave (
   output logic [15:0] bridge_addr,
   output logic        bridge_write,
   input  logic        sym_in_reset,
+  input  logic        bist_busy,
   input  logic        bridge_done,
   input  logic        bridge_error,
   input  logic [31:0] bridge_rdata
@@ -67,7 +68,7 @@ module pnt_ahb_slave (
                       | (addr_q[1:0] != 2'b00)
                       | ~(fabric_hit | bridge_hit)
                       | (fabric_hit & reg_error)
-                      | (bridge_hit & sym_in_reset);
+                      | (bridge_hit & (sym_in_reset | bist_busy));
 
   assign reg_addr     = addr_q[7:2];
   assign access_write = write_q;

@@ -138,7 +138,7 @@ module pnt_bridge_sym (
               state     <= BRIDGE_TARGET;
             end else begin
               ack       <= 1'b1;
-              ack_error <= ~local_hit;
+              ack_error <= ~local_hit | hold;
               ack_rdata <= local_word;
               state     <= BRIDGE_ACK;
             end

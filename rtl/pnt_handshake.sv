@@ -3,15 +3,18 @@ module pnt_handshake #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk_src,
+  input  logic             clk_src_sync,  // acknowledge synchronizer, ungated where src_busy wakes a root
   input  logic             rst_src_n,
-  input  logic             send,         // taken only while src_busy is low
+  input  logic             send,          // taken only while src_busy is low
   input  logic [WIDTH-1:0] src_data,
   output logic             src_busy,
   input  logic             clk_dst,
+  input  logic             clk_dst_sync,  // request synchronizer, ungated where dst_busy wakes a root
   input  logic             rst_dst_n,
-  output logic             dst_request,  // level, with dst_data stable, until dst_ack
+  output logic             dst_request,   // level, with dst_data stable, until dst_ack
   output logic [WIDTH-1:0] dst_data,
-  input  logic             dst_ack
+  input  logic             dst_ack,
+  output logic             dst_busy       // destination side needs clk_dst
 );
 
   logic             request;
@@ -24,7 +27,7 @@ module pnt_handshake #(
   // The acknowledge synchronizer resets to 1, so a source that comes out of reset
   // first waits for an old acknowledge to clear before it raises a new request.
   pnt_sync2 #(.RESET_VALUE(1'b1)) u_sync_ack (
-    .clk   (clk_src),
+    .clk   (clk_src_sync),
     .rst_n (rst_src_n),
     .d     (ack),
     .q     (ack_seen)
@@ -50,7 +53,7 @@ module pnt_handshake #(
 
   // DESTINATION SIDE
   pnt_sync2 u_sync_request (
-    .clk   (clk_dst),
+    .clk   (clk_dst_sync),
     .rst_n (rst_dst_n),
     .d     (request),
     .q     (request_seen)
@@ -68,5 +71,6 @@ module pnt_handshake #(
 
   assign dst_request = request_seen & ~ack;
   assign dst_data    = hold_data;
+  assign dst_busy    = request_seen ^ ack;
 
 endmodule

@@ -1,6 +1,7 @@
 // Memory BIST of all ten SRAMs: March C- through the BIST pins, then a port-B pass.
 module pnt_mbist (
   input  logic             clk_sym,             // clk_sym root
+  input  logic             clk_sym_free,        // clk_sym before the root gate
   input  logic             rst_sym_n,
   input  logic             clk_dec,             // clk_dec root
   input  logic             clk_dec_free,        // clk_dec before the root gate
@@ -13,9 +14,11 @@ module pnt_mbist (
   output logic             done,
   output logic [9:0]       fail,                // cap0, cap1, obuf s0b0, s0b1, s1b0, s1b1, trace0 to trace3
   output logic             hold,
+  output logic             obuf_hold,
   input  logic             capture_busy,
   input  logic             trace_busy,
   input  logic [1:0]       obuf_held,
+  input  logic [1:0]       obuf_busy,
   input  logic             dec_rst_export_sync,
   output logic             dec_hold,
   output logic             dec_wake,
@@ -63,7 +66,8 @@ module pnt_mbist (
     STEP_PORTB_SEND,
     STEP_PORTB_WAIT,
     STEP_DRAIN,
-    STEP_DISABLE
+    STEP_DISABLE,
+    STEP_RESUME
   } step_t;
 
   step_t      step;
@@ -99,19 +103,23 @@ module pnt_mbist (
   logic       request_pending;
   logic       request_phase;
   logic       request_ack;
+  logic       request_wake;
   logic       portb_busy;
   logic       result_send;
   logic [3:0] result_data;
   logic       result_busy;
   logic       result_ready;
+  logic       result_wake;
   logic [3:0] result;
 
   // CLOCK GATE
-  assign busy = (step != STEP_IDLE);
+  // The clock stays on after a run until the result crossing is back at rest,
+  // otherwise its acknowledge would never drop and clk_dec would stay open.
+  assign busy = (step != STEP_IDLE) | result_wake;
 
   pnt_clock_gate u_gate (
     .clk         (clk_sym),
-    .enable      (start | busy | result_ready),
+    .enable      (start | busy),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -134,6 +142,7 @@ module pnt_mbist (
       step          <= STEP_IDLE;
       wait_count    <= 2'd0;
       hold          <= 1'b0;
+      obuf_hold     <= 1'b0;
       done          <= 1'b0;
       enable        <= 1'b0;
       men_cap       <= 1'b0;
@@ -151,9 +160,10 @@ module pnt_mbist (
       case (step)
         STEP_IDLE: begin
           if (start) begin
-            step <= STEP_QUIESCE;
-            hold <= 1'b1;
-            done <= 1'b0;
+            step      <= STEP_QUIESCE;
+            hold      <= 1'b1;
+            obuf_hold <= 1'b1;
+            done      <= 1'b0;
           end
         end
 
@@ -245,9 +255,19 @@ module pnt_mbist (
           end
         end
 
-        default: begin
+        STEP_DISABLE: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd1) begin
+            step      <= STEP_RESUME;
+            obuf_hold <= 1'b0;
+          end
+        end
+
+        // Samples stay ignored until both writers have restarted, since a
+        // word that met a writer still in its restart would be dropped. A
+        // decoder reset ends the wait, and its own restart rules apply.
+        default: begin
+          if (((obuf_held == 2'b00) & (obuf_busy == 2'b00)) | dec_rst_export_sync) begin
             step <= STEP_IDLE;
             hold <= 1'b0;
             done <= 1'b1;
@@ -330,16 +350,19 @@ module pnt_mbist (
   // PORT-B PASS
   // The request is synchronized on the ungated decoder clock because it opens the clk_dec root.
   pnt_handshake #(.WIDTH(1)) u_request (
-    .clk_src     (gated_clk),
-    .rst_src_n   (rst_sym_n),
-    .send        (request_send),
-    .src_data    (pattern_phase),
-    .src_busy    (request_busy),
-    .clk_dst     (clk_dec_free),
-    .rst_dst_n   (rst_dec_n),
-    .dst_request (request_pending),
-    .dst_data    (request_phase),
-    .dst_ack     (request_ack)
+    .clk_src      (gated_clk),
+    .clk_src_sync (gated_clk),
+    .rst_src_n    (rst_sym_n),
+    .send         (request_send),
+    .src_data     (pattern_phase),
+    .src_busy     (request_busy),
+    .clk_dst      (clk_dec_free),
+    .clk_dst_sync (clk_dec_free),
+    .rst_dst_n    (rst_dec_n),
+    .dst_request  (request_pending),
+    .dst_data     (request_phase),
+    .dst_ack      (request_ack),
+    .dst_busy     (request_wake)
   );
 
   pnt_mbist_portb u_portb (
@@ -360,21 +383,26 @@ module pnt_mbist (
     .bist_rdata  (obuf_b_bist_rdata)
   );
 
-  // A result that arrives outside a run, after a reset of either side, is taken and dropped.
+  // Both synchronizers of the result run on the ungated clocks, because
+  // result_busy and result_wake open the roots. A result that arrives
+  // outside a run, after a reset of either side, is taken and dropped.
   pnt_handshake #(.WIDTH(4)) u_result (
-    .clk_src     (clk_dec),
-    .rst_src_n   (rst_dec_n),
-    .send        (result_send),
-    .src_data    (result_data),
-    .src_busy    (result_busy),
-    .clk_dst     (gated_clk),
-    .rst_dst_n   (rst_sym_n),
-    .dst_request (result_ready),
-    .dst_data    (result),
-    .dst_ack     (result_ready)
+    .clk_src      (clk_dec),
+    .clk_src_sync (clk_dec_free),
+    .rst_src_n    (rst_dec_n),
+    .send         (result_send),
+    .src_data     (result_data),
+    .src_busy     (result_busy),
+    .clk_dst      (gated_clk),
+    .clk_dst_sync (clk_sym_free),
+    .rst_dst_n    (rst_sym_n),
+    .dst_request  (result_ready),
+    .dst_data     (result),
+    .dst_ack      (result_ready),
+    .dst_busy     (result_wake)
   );
 
   assign dec_hold = portb_busy;
-  assign dec_wake = request_pending | portb_busy | result_busy;
+  assign dec_wake = request_wake | portb_busy | result_busy;
 
 endmodule

@@ -80,11 +80,13 @@ module pnt_obuf_writer (
   );
 
   // WRITE AND DROP
+  // Words of samples still in the pipeline when BIST holds the writer are
+  // lost with the partial bank, so they are neither counted nor flagged.
   assign run        = (mode == MODE_RUN);
   assign free       = ~full & ~taken_seen;
   assign other_free = bank ? free[0] : free[1];
   assign write      = word_valid & run & have_bank;
-  assign drop       = word_valid & ~write;
+  assign drop       = word_valid & ~write & ~hold;
 
   assign bank_write = {write & bank, write & ~bank};
   assign write_addr = fill;
