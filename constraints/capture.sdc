@@ -1,0 +1,68 @@
+# CLOCKS
+# Each clock port is driven by the 25 MHz tester clock in test modes.
+create_clock -name clk_sym -period 40.0 [get_ports clk_sym]
+create_clock -name clk_dec -period 40.0 [get_ports clk_dec]
+create_clock -name clk_fab -period 40.0 [get_ports clk_fab]
+
+set_clock_uncertainty -setup 1.2 [get_clocks {clk_sym clk_dec clk_fab}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_sym clk_dec clk_fab}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Capture: the flops take their functional inputs while the reset synchronizers stay bypassed to the pins.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SYMBOL DOMAIN PORTS (clk_sym)
+set sym [at_mean_arrival clk_sym]
+set sym_inputs [get_ports {rst_sym_n ant_valid ant_pilot ant0_i[*] ant0_q[*] ant1_i[*] ant1_q[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set sym_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$sym -max 10.0 $sym_inputs
+set_input_delay {*}$sym -min 0.0 $sym_inputs
+set_output_delay {*}$sym -max 10.0 $sym_outputs
+set_output_delay {*}$sym -min 0.0 $sym_outputs
+
+# DECODER DOMAIN PORTS (clk_dec)
+set dec [at_mean_arrival clk_dec]
+set dec_inputs [get_ports {rst_dec_n dec0_ready dec1_ready scan_in[6]}]
+set dec_outputs [get_ports {dec0_data[*] dec1_data[*] dec0_valid dec1_valid scan_out[6]}]
+set_input_delay {*}$dec -max 10.0 $dec_inputs
+set_input_delay {*}$dec -min 0.0 $dec_inputs
+set_output_delay {*}$dec -max 10.0 $dec_outputs
+set_output_delay {*}$dec -min 0.0 $dec_outputs
+
+# FABRIC DOMAIN PORTS (clk_fab)
+set fab [at_mean_arrival clk_fab]
+set fab_inputs [get_ports {rst_fab_n ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start scan_en scan_mode scan_in[7]}]
+set fab_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq bist_done bist_fail scan_out[7]}]
+set_input_delay {*}$fab -max 10.0 $fab_inputs
+set_input_delay {*}$fab -min 0.0 $fab_inputs
+set_output_delay {*}$fab -max 10.0 $fab_outputs
+set_output_delay {*}$fab -min 0.0 $fab_outputs
+
+# CROSSINGS
+# No pattern clocks two domains at once and the chains stay within their domains, so a crossing is never captured in
+# test. Each is still bounded by the test period, with no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks {clk_dec clk_fab}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_dec] -to [get_clocks {clk_sym clk_fab}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks {clk_sym clk_dec}]
+
+# The same crossings carry no hold check, for the same reason.
+set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks {clk_dec clk_fab}]
+set_false_path -hold -from [get_clocks clk_dec] -to [get_clocks {clk_sym clk_fab}]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {clk_sym clk_dec}]

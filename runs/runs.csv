@@ -1,0 +1,9 @@
+run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
+r01,development top,global placement,,,,,,,r01_flow_bringup.rst
+r02,bharani,synthesis,,,,,,1431886,r02_first_synthesis.rst
+r03,bharani (Booth trial),detailed placement,-9.43,-2169.63,-0.16,,,1383072,r03_booth_trial.rst
+r04,bharani,global placement,,,,,,,r04_early_signoff.rst
+r05,bharani,detailed placement,-7.26,-1250.66,-0.15,0,,1583425,r05_first_placement.rst
+r06,bharani,clock tree,-0.22,-1.88,0.05,,,1705616,r06_clock_tree.rst
+r07,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r07_global_route.rst
+r08,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r08_grid_estimate.rst
