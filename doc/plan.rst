@@ -2,7 +2,8 @@ Bharani-PNT specification
 =========================
 
 Bharani-PNT tracks the phase noise of the four oscillators of a 2x2 line-of-sight MIMO link and separates its two streams.
-It is one flat block in IHP SG13G2 with top module ``bharani``, about 32,000 instances and ten kit SRAMs, clocked at 105 MHz on the symbol clock.
+It is one flat block in IHP SG13G2 with top module ``bharani`` and ten kit SRAMs, clocked at 105 MHz on the symbol clock.
+The requirements estimated about 32,000 instances; the first synthesis gave 134,644 logic cells, and that is the planned size from now on (section Size).
 Each of the link's four antennas has its own oscillator, so the block tracks four phase-noise processes from two decision streams.
 What the ports and registers show, and the outcome wherever two requests meet, is given in the interface specification.
 
@@ -154,6 +155,7 @@ A stream switched on at activation edge E therefore gives its first word for the
 After reset or restart every phi, I and u is 0 and every operand register holds the values for phase 0 (c = T[255] = 2047, s = T[0] = 6).
 Every complex product is listed as four real products.
 The three-multiplier form gives the same sums, so it may replace them in a stage if first synthesis shows that it is smaller and the stage still meets timing.
+The slicer registers each decision as three radix-4 Booth digits instead of d itself, so the edge 8 stage forms z_im d_re - z_re d_im as one sum of six partial products and decides the saturation on the unshifted difference beside the shift.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -254,10 +256,22 @@ The reference model carries the same parameter.
 
    * - Figure
      - Value
-   * - first synthesis: logic cells N for LMS_ENGINES 1 and 2
-     - pending first synthesis
+   * - first synthesis, logic cells without buffers, ``LMS_ENGINES`` = 1 (run r02)
+     - 134,644
+   * - first synthesis, logic cells without buffers, ``LMS_ENGINES`` = 2 (same settings, run r09)
+     - 141,844
    * - ``LMS_ENGINES`` chosen
-     - pending first synthesis
+     - 1
+
+Size
+~~~~
+
+Both engine counts lie far above the estimate of 32,000, so the count rule picks ``LMS_ENGINES = 1``.
+The cells are set by the products: about 9,800 bit-products in two-input gates, because the kit has no full-adder cell.
+The largest units are the equalizer rows, the error-map columns, the LMS error rotators, the transmit rotators and the LMS engine (run r02).
+Booth products with the default ABC script cut the count to 98,818 but missed the period by 3.4 ns after repair (run r09), so they are not used.
+The locked cell ceiling of 64,000, of which synthesis may hold 1.5 times, is therefore exceeded and stays open in the pending list.
+Nothing was padded or cut to reach a size.
 
 Lock detector and clip
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -482,6 +496,8 @@ Below the roots, a gate covers each of these units:
 Synthesis adds register-level gates for the remaining enables.
 Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
 In fallback, stream 1's TX rotator, slicer, detector, map column, writer and reader, row 1 of the equalizer and the LMS, and the TX1 loop, NCO and trace are stopped.
+The receive rotators and the LMS x delay line keep running in fallback, so the x operands of each equalizer row and of each LMS engine are forced to zero while the stream of that row is disabled.
+The forcing term is the same stream enable that gates the product registers, so no loaded product changes.
 A per-unit power estimate on the first placed netlist shows whether fallback reaches 60%, while RTL changes are still cheap.
 
 Power figures

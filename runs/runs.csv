@@ -7,3 +7,4 @@ r05,bharani,detailed placement,-7.26,-1250.66,-0.15,0,,1583425,r05_first_placeme
 r06,bharani,clock tree,-0.22,-1.88,0.05,,,1705616,r06_clock_tree.rst
 r07,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r07_global_route.rst
 r08,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r08_grid_estimate.rst
+r09,bharani (Booth, default ABC script),clock tree (stopped),-3.45,-878.9,,,,1235964,r09_size_trial.rst
