@@ -155,7 +155,7 @@ A stream switched on at activation edge E therefore gives its first word for the
 After reset or restart every phi, I and u is 0 and every operand register holds the values for phase 0 (c = T[255] = 2047, s = T[0] = 6).
 Every complex product is listed as four real products.
 The three-multiplier form gives the same sums, so it may replace them in a stage if first synthesis shows that it is smaller and the stage still meets timing.
-The slicer registers each decision as three radix-4 Booth digits instead of d itself, so the edge 8 stage forms z_im d_re - z_re d_im as one sum of six partial products and decides the saturation on the unshifted difference beside the shift.
+The slicer registers each decision as three radix-4 Booth digits instead of d itself, and the edge 8 stage forms z_im d_re - z_re d_im from them as one sum of six partial products, with the saturation decided on the unshifted difference beside the shift.
 
 Loop latency
 ~~~~~~~~~~~~

@@ -158,8 +158,8 @@ module pnt_datapath #(
     logic signed [13:0] z_re;
     logic signed [13:0] z_im;
     logic               clip_z;
-    logic signed [5:0]  d_re;
-    logic signed [5:0]  d_im;
+    logic [6:0]         d_re_booth;
+    logic [6:0]         d_im_booth;
     logic signed [13:0] z_re_decided;
     logic signed [13:0] z_im_decided;
     logic               clip_decided;
@@ -178,18 +178,19 @@ module pnt_datapath #(
 
     // equalizer row
     pnt_equalizer_row u_equalizer_row (
-      .clk           (clk_root),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .load_products (load[3]),
-      .load_sum      (load[4]),
-      .x_re          (x_re),
-      .x_im          (x_im),
-      .w_re          (row_re),
-      .w_im          (row_im),
-      .y_re          (y_re),
-      .y_im          (y_im),
-      .clip          (clip_y)
+      .clk            (clk_root),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .load_products  (load[3]),
+      .load_sum       (load[4]),
+      .operand_enable (stream_enable[i]),
+      .x_re           (x_re),
+      .x_im           (x_im),
+      .w_re           (row_re),
+      .w_im           (row_im),
+      .y_re           (y_re),
+      .y_im           (y_im),
+      .clip           (clip_y)
     );
 
     // transmit rotator
@@ -216,38 +217,38 @@ module pnt_datapath #(
 
     // slicer and detector
     pnt_slicer u_slicer (
-      .clk       (clk_root),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .load      (load[7]),
-      .qam       (cfg.qam[i]),
-      .z_re      (z_re),
-      .z_im      (z_im),
-      .clip_in   (clip_z),
-      .d_re      (d_re),
-      .d_im      (d_im),
-      .e_re      (e_re[i]),
-      .e_im      (e_im[i]),
-      .z_re_held (z_re_decided),
-      .z_im_held (z_im_decided),
-      .clip      (clip_decided)
+      .clk        (clk_root),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .load       (load[7]),
+      .qam        (cfg.qam[i]),
+      .z_re       (z_re),
+      .z_im       (z_im),
+      .clip_in    (clip_z),
+      .d_re_booth (d_re_booth),
+      .d_im_booth (d_im_booth),
+      .e_re       (e_re[i]),
+      .e_im       (e_im[i]),
+      .z_re_held  (z_re_decided),
+      .z_im_held  (z_im_decided),
+      .clip       (clip_decided)
     );
 
     pnt_phase_detector u_phase_detector (
-      .clk       (clk_root),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .load      (load[8]),
-      .qam       (cfg.qam[i]),
-      .z_re      (z_re_decided),
-      .z_im      (z_im_decided),
-      .d_re      (d_re),
-      .d_im      (d_im),
-      .clip_in   (clip_decided),
-      .pe        (pe[i]),
-      .z_re_held (z_re_word),
-      .z_im_held (z_im_word),
-      .clip      (clip_word)
+      .clk        (clk_root),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .load       (load[8]),
+      .qam        (cfg.qam[i]),
+      .z_re       (z_re_decided),
+      .z_im       (z_im_decided),
+      .d_re_booth (d_re_booth),
+      .d_im_booth (d_im_booth),
+      .clip_in    (clip_decided),
+      .pe         (pe[i]),
+      .z_re_held  (z_re_word),
+      .z_im_held  (z_im_word),
+      .clip       (clip_word)
     );
 
     pnt_lock_detector u_lock_detector (

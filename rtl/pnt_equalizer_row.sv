@@ -5,6 +5,7 @@ module pnt_equalizer_row (
   input  logic               scan_en,
   input  logic               load_products,
   input  logic               load_sum,
+  input  logic               operand_enable,
   input  logic signed [11:0] x_re [2],
   input  logic signed [11:0] x_im [2],
   input  logic signed [15:0] w_re [2],
@@ -18,6 +19,18 @@ module pnt_equalizer_row (
   localparam int SUM_W     = 30;
   localparam int ROUNDED_W = SUM_W - 10;
   localparam logic signed [SUM_W-1:0] HALF = SUM_W'(512);
+
+  // OPERAND ISOLATION
+  // x comes from the receive rotators, which keep running while this row is
+  // switched off, so it is zeroed ahead of the multipliers. The enable is the
+  // stream enable that also gates load_products, so every loaded product is unchanged.
+  logic signed [11:0] x_re_operand [2];
+  logic signed [11:0] x_im_operand [2];
+
+  for (genvar j = 0; j < 2; j++) begin : g_operand
+    assign x_re_operand[j] = x_re[j] & {12{operand_enable}};
+    assign x_im_operand[j] = x_im[j] & {12{operand_enable}};
+  end
 
   // PRODUCT STAGE
   logic                        clk_products;
@@ -41,10 +54,10 @@ module pnt_equalizer_row (
         wr_xi[j] <= '0;
         wi_xr[j] <= '0;
       end else begin
-        wr_xr[j] <= PRODUCT_W'(w_re[j]) * PRODUCT_W'(x_re[j]);
-        wi_xi[j] <= PRODUCT_W'(w_im[j]) * PRODUCT_W'(x_im[j]);
-        wr_xi[j] <= PRODUCT_W'(w_re[j]) * PRODUCT_W'(x_im[j]);
-        wi_xr[j] <= PRODUCT_W'(w_im[j]) * PRODUCT_W'(x_re[j]);
+        wr_xr[j] <= PRODUCT_W'(w_re[j]) * PRODUCT_W'(x_re_operand[j]);
+        wi_xi[j] <= PRODUCT_W'(w_im[j]) * PRODUCT_W'(x_im_operand[j]);
+        wr_xi[j] <= PRODUCT_W'(w_re[j]) * PRODUCT_W'(x_im_operand[j]);
+        wi_xr[j] <= PRODUCT_W'(w_im[j]) * PRODUCT_W'(x_re_operand[j]);
       end
     end
   end

@@ -143,19 +143,20 @@ module pnt_lms #(
     assign engine_write[n] = engine_loaded[n] & lms_en & stream_en[engine_row[n]];
 
     pnt_lms_engine u_engine (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .load    (engine_load[n]),
-      .eb_re   (eb_re[row_now]),
-      .eb_im   (eb_im[row_now]),
-      .x_re    (x_delay_re[9][slot[0]]),
-      .x_im    (x_delay_im[9][slot[0]]),
-      .mu      (mu),
-      .acc_re  (acc_re[engine_row[n]][slot_update[0]]),
-      .acc_im  (acc_im[engine_row[n]][slot_update[0]]),
-      .next_re (engine_next_re[n]),
-      .next_im (engine_next_im[n])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .load           (engine_load[n]),
+      .operand_enable (stream_en[row_now]),
+      .eb_re          (eb_re[row_now]),
+      .eb_im          (eb_im[row_now]),
+      .x_re           (x_delay_re[9][slot[0]]),
+      .x_im           (x_delay_im[9][slot[0]]),
+      .mu             (mu),
+      .acc_re         (acc_re[engine_row[n]][slot_update[0]]),
+      .acc_im         (acc_im[engine_row[n]][slot_update[0]]),
+      .next_re        (engine_next_re[n]),
+      .next_im        (engine_next_im[n])
     );
   end
 

@@ -4,6 +4,7 @@ module pnt_lms_engine (
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               load,
+  input  logic               operand_enable,
   input  logic signed [13:0] eb_re,
   input  logic signed [13:0] eb_im,
   input  logic signed [11:0] x_re,
@@ -14,6 +15,16 @@ module pnt_lms_engine (
   output logic signed [23:0] next_re,
   output logic signed [23:0] next_im
 );
+
+  // OPERAND ISOLATION
+  // The delayed x keeps moving while the row of this slot is switched off, so
+  // it is zeroed ahead of the multipliers. The enable is the row enable that
+  // also gates load.
+  logic signed [11:0] x_re_operand;
+  logic signed [11:0] x_im_operand;
+
+  assign x_re_operand = x_re & {12{operand_enable}};
+  assign x_im_operand = x_im & {12{operand_enable}};
 
   // GRADIENT
   logic               clk_gradient;
@@ -32,8 +43,8 @@ module pnt_lms_engine (
       gradient_re <= '0;
       gradient_im <= '0;
     end else begin
-      gradient_re <= 27'(eb_re) * 27'(x_re) + 27'(eb_im) * 27'(x_im);
-      gradient_im <= 27'(eb_im) * 27'(x_re) - 27'(eb_re) * 27'(x_im);
+      gradient_re <= 27'(eb_re) * 27'(x_re_operand) + 27'(eb_im) * 27'(x_im_operand);
+      gradient_im <= 27'(eb_im) * 27'(x_re_operand) - 27'(eb_re) * 27'(x_im_operand);
     end
   end
 

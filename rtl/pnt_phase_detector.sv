@@ -7,8 +7,8 @@ module pnt_phase_detector (
   input  logic [2:0]         qam,
   input  logic signed [13:0] z_re,
   input  logic signed [13:0] z_im,
-  input  logic signed [5:0]  d_re,
-  input  logic signed [5:0]  d_im,
+  input  logic [6:0]         d_re_booth,   // radix-4 digits from the slicer
+  input  logic [6:0]         d_im_booth,
   input  logic               clip_in,
   output logic signed [15:0] pe,
   output logic signed [13:0] z_re_held,
@@ -16,27 +16,68 @@ module pnt_phase_detector (
   output logic               clip
 );
 
-  // CROSS PRODUCT
-  logic signed [20:0] cross_product;
-  logic [3:0]         gain_shift;
-  logic signed [20:0] scaled;
-  logic signed [15:0] next_pe;
+  // PARTIAL PRODUCTS
+  // A negative digit adds the inverted row and a one at the row's lowest bit.
+  // Flipping the digit signs of d_im subtracts z_re d_im, so the whole
+  // difference is one sum with a single carry chain. |z d| stays below 2^18,
+  // so 20 bits hold the difference.
+  function automatic logic [19:0] row(input logic signed [13:0] z, input logic negative, input logic one, input logic two);
+    logic [19:0] multiple;
+    multiple = ({20{one}} & 20'(z)) | ({20{two}} & (20'(z) << 1));
+    return multiple ^ {20{negative}};
+  endfunction
 
-  assign cross_product = 21'(z_im) * 21'(d_re) - 21'(z_re) * 21'(d_im);
+  logic [2:0]         negative_re;
+  logic [2:0]         negative_im;
+  logic [19:0]        row_re [3];
+  logic [19:0]        row_im [3];
+  logic [19:0]        correction;
+  logic signed [19:0] cross_product;
+
+  assign negative_re = {d_re_booth[6], d_re_booth[3], d_re_booth[0]};
+  assign negative_im = ~{d_im_booth[6], d_im_booth[3], d_im_booth[0]};
+
+  assign row_re[0] = row(z_im, negative_re[0], 1'b1, 1'b0);
+  assign row_re[1] = row(z_im, negative_re[1], d_re_booth[1], d_re_booth[2]);
+  assign row_re[2] = row(z_im, negative_re[2], d_re_booth[4], d_re_booth[5]);
+  assign row_im[0] = row(z_re, negative_im[0], 1'b1, 1'b0);
+  assign row_im[1] = row(z_re, negative_im[1], d_im_booth[1], d_im_booth[2]);
+  assign row_im[2] = row(z_re, negative_im[2], d_im_booth[4], d_im_booth[5]);
+
+  assign correction = 20'({negative_re[2], 1'b0, negative_re[1], 1'b0, negative_re[0]})
+                    + 20'({negative_im[2], 1'b0, negative_im[1], 1'b0, negative_im[0]});
+
+  assign cross_product = row_re[0] + (row_re[1] << 2) + (row_re[2] << 4)
+                       + row_im[0] + (row_im[1] << 2) + (row_im[2] << 4)
+                       + correction;
+
+  // SHIFT AND SATURATION
+  // The clamp is decided on the unshifted difference against 2^(15+g), beside
+  // the shift. Shifts of 5 and more cannot leave 16 bits.
+  logic [4:0]         shift_select;
+  logic signed [15:0] shifted;
+  logic               overflow;
+  logic signed [15:0] next_pe;
 
   always_comb begin
     case (qam)
-      3'd0:    gain_shift = 4'd1;
-      3'd1:    gain_shift = 4'd3;
-      3'd2:    gain_shift = 4'd5;
-      3'd3:    gain_shift = 4'd7;
-      default: gain_shift = 4'd9;
+      3'd0:    shift_select = 5'b00001;
+      3'd1:    shift_select = 5'b00010;
+      3'd2:    shift_select = 5'b00100;
+      3'd3:    shift_select = 5'b01000;
+      default: shift_select = 5'b10000;
     endcase
   end
 
-  assign scaled = cross_product >>> gain_shift;
+  assign shifted = ({16{shift_select[0]}} & 16'(cross_product >>> 1))
+                 | ({16{shift_select[1]}} & 16'(cross_product >>> 3))
+                 | ({16{shift_select[2]}} & 16'(cross_product >>> 5))
+                 | ({16{shift_select[3]}} & 16'(cross_product >>> 7))
+                 | ({16{shift_select[4]}} & 16'(cross_product >>> 9));
 
-  assign next_pe = (scaled[20:15] != {6{scaled[20]}}) ? {scaled[20], {15{~scaled[20]}}} : scaled[15:0];
+  assign overflow = (shift_select[0] & (cross_product[19:16] != {4{cross_product[19]}}))
+                  | (shift_select[1] & (cross_product[19:18] != {2{cross_product[19]}}));
+  assign next_pe  = overflow ? {cross_product[19], {15{~cross_product[19]}}} : shifted;
 
   // REGISTERS
   logic clk_detector;

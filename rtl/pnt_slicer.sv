@@ -8,8 +8,8 @@ module pnt_slicer (
   input  logic signed [13:0] z_re,
   input  logic signed [13:0] z_im,
   input  logic               clip_in,
-  output logic signed [5:0]  d_re,
-  output logic signed [5:0]  d_im,
+  output logic [6:0]         d_re_booth,
+  output logic [6:0]         d_im_booth,
   output logic signed [13:0] e_re,
   output logic signed [13:0] e_im,
   output logic signed [13:0] z_re_held,
@@ -37,6 +37,12 @@ module pnt_slicer (
       return {difference[14], {13{~difference[14]}}};
     end
     return difference[13:0];
+  endfunction
+
+  // The decision is odd, so its lowest radix-4 digit is 1 or -1 and only the
+  // sign is kept. Layout {neg2, two2, one2, neg1, two1, one1, neg0}.
+  function automatic logic [6:0] recode(input logic [5:1] d);
+    return {d[5], (d[5] ^ d[4]) & ~(d[4] ^ d[3]), d[4] ^ d[3], d[3], (d[3] ^ d[2]) & ~(d[2] ^ d[1]), d[2] ^ d[1], d[1]};
   endfunction
 
   logic signed [5:0] limit;
@@ -68,21 +74,21 @@ module pnt_slicer (
 
   always_ff @(posedge clk_slicer or negedge rst_n) begin
     if (!rst_n) begin
-      d_re      <= '0;
-      d_im      <= '0;
-      e_re      <= '0;
-      e_im      <= '0;
-      z_re_held <= '0;
-      z_im_held <= '0;
-      clip      <= 1'b0;
+      d_re_booth <= '0;
+      d_im_booth <= '0;
+      e_re       <= '0;
+      e_im       <= '0;
+      z_re_held  <= '0;
+      z_im_held  <= '0;
+      clip       <= 1'b0;
     end else begin
-      d_re      <= next_d_re;
-      d_im      <= next_d_im;
-      e_re      <= error_of(next_d_re, z_re);
-      e_im      <= error_of(next_d_im, z_im);
-      z_re_held <= z_re;
-      z_im_held <= z_im;
-      clip      <= clip_in;
+      d_re_booth <= recode(next_d_re[5:1]);
+      d_im_booth <= recode(next_d_im[5:1]);
+      e_re       <= error_of(next_d_re, z_re);
+      e_im       <= error_of(next_d_im, z_im);
+      z_re_held  <= z_re;
+      z_im_held  <= z_im;
+      clip       <= clip_in;
     end
   end
 
