@@ -7,7 +7,7 @@ ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
              PLAN_DIR=$(PLAN_DIR) NUM_CORES=8 $(ORFS_ARGS)
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit -python
 
-.PHONY: synth plan floorplan place cts route final ci ci-flow check-floorplan check-floorplan-bad early report-place clean-flow
+.PHONY: synth plan floorplan place cts route final function model-test cases ci ci-flow pictures check-floorplan check-floorplan-bad early report-place clean-flow
 
 # STAGES
 synth:
@@ -33,8 +33,19 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# FUNCTION
+# Sign-off's function checks need only the sources. A run empties its own folder, so each gets one.
+function:
+	signoff run signoff/bharani.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
+
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
 # CONTINUOUS INTEGRATION
-ci: ci-flow check-floorplan-bad early
+ci: model-test function ci-flow check-floorplan-bad power-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -55,6 +66,11 @@ check-floorplan-bad:
 
 early:
 	signoff run signoff/bharani.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# The layout and congestion pictures of the README, from the globally routed database.
+pictures:
+	QT_QPA_PLATFORM=offscreen PROJECT_DIR=$(CURDIR) LAYOUT_ODB=$(RESULTS)/5_1_grt.odb LAYOUT_DIR=$(CURDIR)/doc/images \
+	  openroad -gui -no_splash -threads 8 -exit flow/save_layout.tcl
 
 report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_STAGE=3_place REPORT_CONGESTION=1 RUN_LOG_NAME_STEM=3_place_timing

@@ -3,7 +3,9 @@ Design review
 
 The architecture was reviewed before any design work, against the requirements and the plan only, and the specification was reviewed again in the same way.
 Each fault below was shown with a concrete failing case, and the fix is part of the specification.
-None of the tests or runs named here has been made yet, and their results go into the run table.
+The testbench runs named here all pass on the RTL (sign-off's bench check).
+Of the flow runs, first synthesis, placement, global route (no overflow, run r07) and the early power estimate (runs r05 and power_early) have been made.
+The sign-off clocks, crossings and power checks and the BIST run on the final netlist wait for the first routed design.
 
 Architecture
 ------------
@@ -51,7 +53,7 @@ Architecture
      - March C- ends on a read of 0, so a stuck port-B address bit or a port-B data bit stuck at 0 passed. A start during traffic collided with a capture write and with a bank being read.
      - serious
      - Address-unique pattern and complement through port A and back through port B. BIST starts only with writers, capture, trace and bridge held and the banks returned, with MEN low around every BIST_EN change.
-     - bist run on the final netlist, and a planted port-B fault that must fail it
+     - bist run (passes on the RTL; the final netlist is still to come), and the planted port-B fault of tests/faults, which fails the bist run (sign-off faults check)
    * - DR-8
      - After a fallback commit, stream 1's gated detector kept its last error, and the map fed it to three loops, so an NCO frequency ramped. The partial bank was never handed over.
      - serious
@@ -71,7 +73,7 @@ Architecture
      - Counted in multiplier bit-products, fallback stopped only 28% of the arithmetic and landed at about 72 to 78% of full load.
      - serious
      - Gates per map column, LMS on row 0 only, the TX1 loop, NCO and trace stopped, and stream 1's writer and reader stopped.
-     - placement (per-unit power estimate), sign-off power
+     - placement (per-unit power estimate, run power_early), which led to operand isolation of equalizer row 1 and the LMS engines; sign-off power
    * - DR-12
      - The kit has no full-adder cell, so the multipliers alone need about 30,000 cells, about 46,000 logic cells and 730,000 um2 in all, against the 560,000 um2 planned.
      - serious

@@ -31,8 +31,9 @@ execute_dft_plan
 
 # CHAIN ENDS
 # A chain must not end on a synchronizer's first stage, because scan_out would then load the metastable net in
-# functional operation. Where the stitcher put one last, it swaps places with the flop before it, so that the first
-# stage drives only its second stage and a scan input, which scan_en = 0 holds off.
+# functional operation. Where the stitcher put one or more first stages last, the nearest flop before them that is
+# not one is moved to the end of the chain, so that each first stage drives only its second stage and a scan input,
+# which scan_en = 0 holds off.
 proc driver_inst {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -54,16 +55,25 @@ for {set index 0} {$index < 8} {incr index} {
     set last [driver_inst $end_net]
   }
   if {$last eq "NULL" || ![regexp $first_stage [$last getName]]} continue
-  set last_scan [$last findITerm SCD]
-  set previous [driver_inst [$last_scan getNet]]
-  if {$previous eq "NULL" || [regexp $first_stage [$previous getName]]} {
-    error "chain $index ends on [$last getName] and cannot be turned round"
+
+  # walk back over the first stages at the end
+  set oldest $last
+  set previous [driver_inst [[$oldest findITerm SCD] getNet]]
+  while {$previous ne "NULL" && [regexp $first_stage [$previous getName]]} {
+    set oldest $previous
+    set previous [driver_inst [[$oldest findITerm SCD] getNet]]
   }
+  if {$previous eq "NULL"} {
+    error "chain $index ends on [$last getName] and has no flop to put after it"
+  }
+
+  # move that flop to the end
   set previous_scan [$previous findITerm SCD]
   set chain_in [$previous_scan getNet]
-  $last_scan disconnect
+  set oldest_scan [$oldest findITerm SCD]
+  $oldest_scan disconnect
+  $oldest_scan connect $chain_in
   $previous_scan disconnect
-  $last_scan connect $chain_in
   $previous_scan connect $end_net
   $sink disconnect
   $sink connect [[$previous findITerm Q] getNet]
