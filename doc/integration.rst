@@ -135,7 +135,7 @@ Scan and BIST access
 --------------------
 
 Scan is full scan in eight chains, ``scan_in[n]`` to ``scan_out[n]`` for chain n.
-Chains 0 to 5 are on ``clk_sym``, chain 6 on ``clk_dec`` and chain 7 on ``clk_fab``, and their lengths are pending first synthesis.
+Chains 0 to 5 are on ``clk_sym``, chain 6 on ``clk_dec`` and chain 7 on ``clk_fab``, with 741 or 742 flops on each ``clk_sym`` chain, 639 on chain 6 and 464 on chain 7 in the current build.
 
 .. list-table::
    :header-rows: 1

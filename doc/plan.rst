@@ -512,19 +512,21 @@ At the typical corner that model gives a leakage of 0.40 uW for each 1024x32, 0.
 
    * - Figure
      - Target
-     - Measured
+     - Placed design, estimate (run r10)
    * - idle standard-cell power / full load
      - at most 15%
-     - not yet run
+     - 0.7%
    * - fallback standard-cell power / full load
      - at most 60%
-     - not yet run
+     - 57.1%
    * - flops behind clock gates
      - at least 95%
-     - not yet run
+     - 98.6% (5,479 of 5,554)
    * - idle SRAM power
      - leakage only
-     - not yet run
+     - 1.628 uW, equal to the leakage
+
+The final netlist has not been measured yet. After the clock tree, the tree's own power raises the fallback share (run power_early), so the tree must be built for power before sign-off.
 
 Test
 ----
@@ -542,13 +544,13 @@ The SRAM macros are outside the chains and are covered by BIST.
      - Length
    * - 0 to 5
      - ``clk_sym``
-     - pending first synthesis
+     - 741 to 742 flops
    * - 6
      - ``clk_dec``
-     - pending first synthesis
+     - 639 flops
    * - 7
      - ``clk_fab``
-     - pending first synthesis
+     - 464 flops
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +617,7 @@ The SRAMs take 778,000 um2, from the macro sizes in the kit's LEF:
 The synthesized cells are estimated at 560,000 to 730,000 um2, because the kit has no full-adder cell and the multipliers cost more cells than elsewhere.
 At 53% utilization of cells and macros over the core, the core is (778,000 + cells) / 0.53 = 2.52 to 2.85 mm2.
 At 3:2 that is 1,946 x 1,297 um to 2,066 x 1,377 um.
-The outline is fixed at RTL freeze from the synthesized area (pending first synthesis).
+The outline is fixed at RTL freeze from the synthesized area. The first synthesis (run r02) gives a die of 2,524.32 x 1,689.66 um at 53% starting utilization.
 
 Every macro pin sits on one long edge, on Metal2 and Metal3, and the macros block Metal1 to Metal4.
 Every SRAM has a 40 um halo, or 10 um on the sides that face an output-buffer channel, and is placed by a script that finds it by name.

@@ -8,3 +8,4 @@ r06,bharani,clock tree,-0.22,-1.88,0.05,,,1705616,r06_clock_tree.rst
 r07,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r07_global_route.rst
 r08,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r08_grid_estimate.rst
 r09,bharani (Booth, default ABC script),clock tree (stopped),-3.45,-878.9,,,,1235964,r09_size_trial.rst
+r10,bharani,clock tree,-0.21,-1.24,0.05,,,,r10_operand_isolation.rst

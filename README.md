@@ -8,7 +8,7 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 The picture shows cell density over the globally routed design of run r07 (die 2,524 x 1,690 um), drawn by `make pictures`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The routing congestion map of the same run is doc/images/congestion.png.
 
-**This design is not signed off.** The RTL, testbench, constraints and flow run through the clock tree and global route; detailed routing, GDS and a whole sign-off run are still to come, and the open items are listed in signoff/pending and below.
+**This design is not signed off.** The RTL, testbench, constraints and flow run through the clock tree and global route. Detailed routing, GDS and a whole sign-off run are still to come. The open items are in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, clk_sym misses by 0.21 ns after the clock tree, and the grid is not yet sized for the 1.6% drop.
 
 ## Targets
 
@@ -16,22 +16,22 @@ The picture shows cell density over the globally routed design of run r07 (die 2
 |---|---|---|---|
 | throughput | 1 symbol per stream per cycle | 1.0 | bench, workload run |
 | loop latency | at most 14 cycles | 13 | bench, loop run |
-| clk_sym setup, slow corner | met at 9.524 ns | @CLKSYM@ | @CLKSYMRUN@ |
-| clk_dec setup, slow corner | met at 8.0 ns | @CLKDEC@ | @CLKSYMRUN@ |
-| clk_fab setup, slow corner | met at 20.0 ns | @CLKFAB@ | @CLKSYMRUN@ |
-| hold, fast corner | met | @HOLD@ | @CLKSYMRUN@ |
+| clk_sym setup, slow corner | met at 9.524 ns | -0.21 ns, 15 of 13,992 endpoints | r10, clock tree, placement parasitics |
+| clk_dec setup, slow corner | met at 8.0 ns | +0.46 ns | r10 |
+| clk_fab setup, slow corner | met at 20.0 ns | +0.01 ns | r10 |
+| hold, fast corner | met | +0.05 ns on every clock | r10 |
 | global-route overflow | none | 0 | r07 |
-| logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 134,644 | r02 |
-| mutants caught | 26 of 30, 14 of 20 in control | @MUT@ | CI function checks |
-| line and branch coverage | 90% each | passes | CI function checks |
-| idle power / full load | at most 15% | @IDLE@ | @POWERRUN@ |
-| fallback power / full load | at most 60% | @FALLBACK@ | @POWERRUN@ |
-| flops behind clock gates | at least 95% | @GATED@ | @POWERRUN@ |
-| idle SRAM power | leakage only | @SRAMIDLE@ | @POWERRUN@ |
-| static IR drop at workload power | 1.6% per rail | not yet run | |
+| logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 136,122 (open) | r10 synthesis |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | runs/mutants.rst |
+| line and branch coverage | 90% each | 98.7% and 97.6% | runs/mutants.rst |
+| idle power / full load | at most 15% | 0.7% (estimate) | r10, placed |
+| fallback power / full load | at most 60% | 57.1% (estimate) | r10, placed |
+| flops behind clock gates | at least 95% | 98.6% | r10, placed |
+| idle SRAM power | leakage only | leakage only, 1.63 uW (estimate) | r10, placed |
+| static IR drop at workload power | 1.6% per rail | not yet run; a first estimate at other conditions read 21% (open) | r08 |
 | DRC, LVS, antennas | clean | not yet run | |
 
-Power figures rest on the SRAMs' typical-only scalar Liberty and are estimates.
+Run r10 and the bench, coverage and mutant figures were made on the RTL of commit 9af7f85 (the bench as extended in 22ac7f7). Power figures rest on the SRAMs' typical-only scalar Liberty and are estimates.
 
 ## Using it
 
