@@ -9,3 +9,4 @@ r07,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r07_global_route.rst
 r08,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r08_grid_estimate.rst
 r09,bharani (Booth, default ABC script),clock tree (stopped),-3.45,-878.9,,,,1235964,r09_size_trial.rst
 r10,bharani,clock tree,-0.21,-1.24,0.05,,,,r10_operand_isolation.rst
+r11,bharani,global route,-0.58,-18.90,0.03,0,,,r11_global_route.rst

@@ -6,7 +6,7 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Placed design](doc/images/layout.png)
 
-The picture shows cell density over the globally routed design of run r07 (die 2,524 x 1,690 um), drawn by `make pictures`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The routing congestion map of the same run is doc/images/congestion.png.
+The picture shows cell density over the globally routed design of run r11 (die 2,528 x 1,693 um), drawn by `make pictures`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The routing congestion map of the same run is doc/images/congestion.png.
 
 **This design is not signed off.** The RTL, testbench, constraints and flow run through the clock tree and global route. Detailed routing, GDS and a whole sign-off run are still to come. The open items are in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, clk_sym misses by 0.21 ns after the clock tree, and the grid is not yet sized for the 1.6% drop.
 
@@ -20,7 +20,8 @@ The picture shows cell density over the globally routed design of run r07 (die 2
 | clk_dec setup, slow corner | met at 8.0 ns | +0.46 ns | r10 |
 | clk_fab setup, slow corner | met at 20.0 ns | +0.01 ns | r10 |
 | hold, fast corner | met | +0.05 ns on every clock | r10 |
-| global-route overflow | none | 0 | r07 |
+| global-route overflow | none | 0 | r11 |
+| clk_sym setup at global route | met | -0.58 ns, 121 endpoints | r11 |
 | logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 136,122 (open) | r10 synthesis |
 | mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | runs/mutants.rst |
 | line and branch coverage | 90% each | 98.7% and 97.6% | runs/mutants.rst |
