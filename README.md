@@ -8,7 +8,7 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 The picture shows cell density over the globally routed design of run r11 (die 2,528 x 1,693 um), drawn by `make pictures`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The routing congestion map of the same run is doc/images/congestion.png.
 
-**This design is not signed off.** The RTL, testbench, constraints and flow run through the clock tree and global route. Detailed routing, GDS and a whole sign-off run are still to come. The open items are in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, clk_sym misses by 0.21 ns after the clock tree, and the grid is not yet sized for the 1.6% drop.
+**This design is not signed off.** The RTL, testbench, constraints and flow run through the clock tree and global route. Detailed routing, GDS and a whole sign-off run are still to come. The open items are in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, clk_sym misses by 0.21 ns after the clock tree and by 0.58 ns at global route, and the grid is not yet sized for the 1.6% drop.
 
 ## Targets
 
@@ -44,7 +44,9 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check and the early sign-off run |
 | `make function` | `signoff run signoff/bharani.toml --only lock,design,bench,coverage,mutants,faults` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow |
-| `make power` | the three power figures, the gated-flop share and idle SRAM power |
+| `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing) |
+| `make pictures` | the layout and congestion pictures from the globally routed database |
 | `make cases` | regenerates tests/cases from the reference model |
 
 The test command is `make ci`, which `.ci/run` calls.
