@@ -116,6 +116,20 @@ module pnt_lms #(
     end
   end
 
+  // OPERAND ENABLE
+  // The row enables registered beside the engines. load needs stream_valid at
+  // edge 9, which the datapath registers only while the stream is enabled, so a
+  // row's registered enable is 1 in every cycle in which its engine loads.
+  logic [1:0] operand_enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_enable_q <= '0;
+    end else begin
+      operand_enable_q <= stream_en;
+    end
+  end
+
   // ENGINES
   // One engine serves all four coefficients in slot order, two engines own one row each.
   logic [LMS_ENGINES-1:0] engine_load;
@@ -147,7 +161,7 @@ module pnt_lms #(
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .load           (engine_load[n]),
-      .operand_enable (stream_en[row_now]),
+      .operand_enable (operand_enable_q[row_now]),
       .eb_re          (eb_re[row_now]),
       .eb_im          (eb_im[row_now]),
       .x_re           (x_delay_re[9][slot[0]]),

@@ -18,13 +18,22 @@ module pnt_lms_engine (
 
   // OPERAND ISOLATION
   // The delayed x keeps moving while the row of this slot is switched off, so
-  // it is zeroed ahead of the multipliers. The enable is the row enable that
-  // also gates load.
+  // it is zeroed ahead of the multipliers. The enable is the row enable
+  // registered beside the engine (see pnt_lms), which is 1 whenever load is 1.
   logic signed [11:0] x_re_operand;
   logic signed [11:0] x_im_operand;
 
   assign x_re_operand = x_re & {12{operand_enable}};
   assign x_im_operand = x_im & {12{operand_enable}};
+
+`ifndef SYNTHESIS
+  // Simulation check that isolation never changes a loaded gradient.
+  always @(posedge clk) begin
+    if (rst_n && load && !operand_enable) begin
+      $error("pnt_lms_engine: gradient loaded with the operands isolated");
+    end
+  end
+`endif
 
   // GRADIENT
   logic               clk_gradient;

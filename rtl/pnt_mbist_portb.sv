@@ -131,7 +131,9 @@ module pnt_mbist_portb (
   end
 
   // CHECK
-  assign expected = {check_addr2, ~check_addr2, check_addr2, ~check_addr2} ^ {32{pass_phase}};
+  // The expected word is registered beside check_addr2. pass_phase changes only
+  // when a pass starts, with no check in flight, so the word is the one that
+  // check_addr2 and pass_phase give in the same cycle.
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,12 +141,14 @@ module pnt_mbist_portb (
       check2      <= 1'b0;
       check_addr1 <= 8'd0;
       check_addr2 <= 8'd0;
+      expected    <= 32'd0;
       result      <= 4'd0;
     end else begin
       check1      <= bist_men & bist_ren;
       check2      <= check1;
       check_addr1 <= bist_addr;
       check_addr2 <= check_addr1;
+      expected    <= {check_addr1, ~check_addr1, check_addr1, ~check_addr1} ^ {32{pass_phase}};
 
       if (start) begin
         result <= 4'd0;
