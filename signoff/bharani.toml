@@ -44,3 +44,47 @@ input_ns = [0.0, 4.3]
 [[fault]]
 patch = "tests/faults/obuf_port_b_stuck.patch"
 fails = "bench:run/test=bist"
+
+# CROSSINGS
+# Handshake requests, acknowledgements and the domain-export levels, each into its own two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_fab.req", "u_bridge_sym.ack", "u_clock_control.bist_ack_sym", "u_clock_control.bist_req_q",
+        "u_clock_control.dec_export_dec", "u_clock_control.fab_export_fab", "u_clock_control.sym_export_sym",
+        "u_commit_fab.commit_req", "u_commit_sym.cfg_request", "u_commit_sym.commit_ack", "u_irq.report_ack",
+        "u_irq.report_req", "u_mbist.u_request.ack", "u_mbist.u_request.request", "u_mbist.u_result.ack",
+        "u_mbist.u_result.request", "u_obuf.g_stream[*].u_stream.u_reader.restart_ack",
+        "u_obuf.g_stream[*].u_stream.u_reader.taken", "u_obuf.g_stream[*].u_stream.u_writer.full",
+        "u_obuf.g_stream[*].u_stream.u_writer.restart_req"]
+reason = "four-phase handshake signals and reset-export levels, held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n", "rst_dec_n", "rst_fab_n"]
+modes = ["func"]
+reason = "each domain's reset pin asserts at once and is released through its own two-flop synchronizer"
+
+# In capture mode scan_mode bypasses the reset synchronizers, so the tester drives each reset pin on its own clock.
+[[crossing]]
+scheme = "other"
+from = ["rst_sym_n", "rst_dec_n", "rst_fab_n"]
+modes = ["capture"]
+reason = "reset synchronizers bypassed by scan_mode; the tester holds each reset pin steady around the capture pulse"
+
+# Words held by the sending side until the synchronized request or acknowledgement tells the receiver to take them.
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fab.req_addr", "u_bridge_fab.req_wdata", "u_bridge_fab.req_write", "u_bridge_sym.ack_rdata",
+        "u_bridge_sym.ack_error", "u_regfile.cfg", "u_regfile.lms_en", "u_regfile.lock_thr", "u_regfile.loop_en",
+        "u_regfile.loop_gain", "u_regfile.mu", "u_regfile.qam0", "u_regfile.qam1", "u_regfile.stream_en",
+        "u_commit_fab.restart", "u_irq.report_events", "u_irq.report_lock", "u_mbist.fail",
+        "u_mbist.u_request.dst_data", "u_mbist.u_result.dst_data", "u_obuf.g_stream[*].u_stream.u_writer.last"]
+reason = "bus request and response words, the configuration copy, interrupt reports, BIST requests and results, and the last-word flag of a handed-over bank"
+
+# scan_out carries a chain's last flop and is read only in shift mode, where every chain runs on the scan clock.
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "scan_out has no functional receiver; the tester reads it only in shift mode"
