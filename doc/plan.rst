@@ -497,7 +497,10 @@ Synthesis adds register-level gates for the remaining enables.
 Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
 In fallback, stream 1's TX rotator, slicer, detector, map column, writer and reader, row 1 of the equalizer and the LMS, and the TX1 loop, NCO and trace are stopped.
 The receive rotators and the LMS x delay line keep running in fallback, so the x operands of each equalizer row and of each LMS engine are forced to zero while the stream of that row is disabled.
-The forcing term is the same stream enable that gates the product registers, so no loaded product changes.
+In each equalizer row the forcing term is the same stream enable that gates the product registers, so no loaded product changes.
+In the LMS unit the term is that enable registered beside the engines, which keeps the configuration register off the multiplier paths.
+It is 1 in every cycle in which an engine loads, because the edge-9 valid bits are registered only while their stream is enabled, and a simulation check in the engine reports any load with the operands forced.
+The same register cannot serve the equalizer rows, whose products load from edge 2, where the valid bit is not yet qualified.
 A per-unit power estimate on the first placed netlist shows whether fallback reaches 60%, while RTL changes are still cheap.
 
 Power figures

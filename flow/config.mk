@@ -70,11 +70,14 @@ export SCAN_CHAINS_SYM     = 6
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# Without a list the tree is built of sg13g2_buf_16 alone, which took 30% of the power at full load after r10.
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/connect_supply.tcl
 export USE_FILL   = 1
 # Fill only, because the decap cells break Metal1 spacing (M1.b) next to some cells.

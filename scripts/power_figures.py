@@ -23,6 +23,7 @@ STAGES = {
     "synth": ("1_synth.odb", "1_synth.sdc", "1_2_yosys.v"),
     "place": ("3_place.odb", "3_place.sdc"),
     "cts": ("4_cts.odb", "4_cts.sdc"),
+    "final": ("6_final.odb", "6_final.sdc"),
 }
 
 IDLE_LIMIT = 0.15
@@ -289,14 +290,15 @@ def standard_cell_power(figures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", choices=list(STAGES),
-                        help="netlist to estimate, by default the latest of the placed and synthesized databases")
+                        help="netlist to estimate, by default the latest of the final, placed and synthesized databases")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
                         help="use this VCD or SAIF for a run instead of simulating it")
     parser.add_argument("--build", type=Path, default=ROOT / "build/power")
     parser.add_argument("--threads", type=int, default=3)
     arguments = parser.parse_args()
 
-    stage = arguments.stage or ("place" if (RESULTS / STAGES["place"][0]).exists() else "synth")
+    stage = arguments.stage or next(name for name in ("final", "place", "synth")
+                                    if (RESULTS / STAGES[name][0]).exists() or name == "synth")
     folder = arguments.build / stage
     folder.mkdir(parents=True, exist_ok=True)
 
