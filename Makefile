@@ -45,7 +45,7 @@ cases:
 	python3 model/gen_cases.py
 
 # CONTINUOUS INTEGRATION
-ci: model-test function ci-flow check-floorplan-bad power-bad early
+ci: model-test function ci-flow check-floorplan-bad power-bad reset-x reset-x-bad views-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -95,3 +95,109 @@ power-bad:
 	  --activity fallback=tests/cases/power_busy_idle.vcd > build/power/bad.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL  idle standard-cell power 100.0% of full load' build/power/bad.txt
 	grep -E '^FAIL  fallback standard-cell power 100.0% of full load' build/power/bad.txt
+
+# HAND-OFF VIEWS
+# Every view comes from the routed database in a session of its own, and each Liberty corner alone. Set VIEWS_ODB,
+# VIEWS_GDS, VIEWS_SDC and VIEWS_OUT to build them from another database, and VIEWS_PARASITICS=placement for one that
+# is not routed yet (no SPEF then).
+.PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad
+
+VIEWS_ODB        ?= $(RESULTS)/6_final.odb
+VIEWS_GDS        ?= $(RESULTS)/6_final.gds
+VIEWS_SDC        ?= $(RESULTS)/6_final.sdc
+VIEWS_OUT        ?= $(CURDIR)/build/views
+VIEWS_THREADS     = 4
+VIEWS_PARASITICS ?= spef
+VIEWS_CORNERS     = slow typ fast
+VIEWS_MODES       = func shift capture
+VIEWS_RUN         = VIEWS_ODB=$(VIEWS_ODB) VIEWS_GDS=$(VIEWS_GDS) VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUT=$(VIEWS_OUT) \
+                    VIEWS_PARASITICS=$(VIEWS_PARASITICS) PROJECT_DIR=$(CURDIR) \
+                    openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/flow/write_views.tcl
+
+# A step's log is kept, and its tail shown when the step fails or stops short of its last line.
+views_step = mkdir -p $(VIEWS_OUT)/logs && echo "views: $(1)" && $(2) $(VIEWS_RUN) > $(VIEWS_OUT)/logs/$(1).log 2>&1 \
+             && grep '^views: .* done in' $(VIEWS_OUT)/logs/$(1).log || { tail -n 20 $(VIEWS_OUT)/logs/$(1).log; exit 1; }
+
+views: views-gds views-lef views-netlist views-spef views-lib views-sdc
+
+views-gds:
+	@$(call views_step,gds,VIEWS_STEP=gds)
+
+views-lef:
+	@$(call views_step,lef,VIEWS_STEP=lef)
+
+views-netlist:
+	@$(call views_step,netlist,VIEWS_STEP=netlist)
+
+views-spef:
+ifeq ($(VIEWS_PARASITICS),spef)
+	@$(call views_step,spef,VIEWS_STEP=spef)
+else
+	@echo "views: no SPEF, since VIEWS_PARASITICS is $(VIEWS_PARASITICS)"
+endif
+
+views-lib: views-spef
+	@for corner in $(VIEWS_CORNERS); do $(call views_step,lib_$$corner,VIEWS_STEP=lib VIEWS_CORNER=$$corner); done
+
+views-sdc: views-spef
+	@for mode in $(VIEWS_MODES); do $(call views_step,sdc_$$mode,VIEWS_STEP=sdc VIEWS_MODE=$$mode); done
+
+views-check:
+	python3 scripts/views_check.py --lef $(VIEWS_OUT)/bharani.lef \
+	  --lib $(foreach corner,slow typ fast,$(VIEWS_OUT)/lib/bharani_$(corner).lib)
+
+# The check must reject these hand-written views, which have irq on Metal1, irq turned into an input at typical and
+# a fast model that repeats the typical delays.
+views-check-bad:
+	@mkdir -p build/views
+	python3 scripts/views_check.py --lef tests/cases/views_bad/bharani.lef \
+	  --lib $(foreach corner,slow typ fast,tests/cases/views_bad/bharani_$(corner).lib) > build/views/check_bad.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  LEF signal pins on Metal2 to Metal5 only .*off those layers: irq' build/views/check_bad.txt
+	grep -E '^FAIL  typ Liberty pin directions match the LEF \(not irq input/output\)' build/views/check_bad.txt
+	grep -E '^FAIL  every delay is longer at typ than at fast' build/views/check_bad.txt
+
+# GATE-LEVEL AND RESET SIMULATION
+# The netlists come from the flow's final database unless another is given, e.g. make scan-shift
+# SCAN_NETLIST=/path/to/4_cts.v (tests/gates/write_netlist.tcl writes one from a copy of a database). Each target
+# rebuilds its simulator in its own folder under build/.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SIM_WORK      = $(CURDIR)/build/sim
+SIM_THREADS   = 4
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad bist-gates bist-gates-faulty
+
+scan-shift:
+	python3 tests/gates/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SIM_WORK)/scan --threads $(SIM_THREADS)
+
+# The copy has the SCD and D connections of the middle flop of chain 3 swapped, and the SCE of the middle flop of
+# chain 5 tied low. Chain 3 must fail both the trace and the shift, and chain 5, which still traces whole, the shift.
+scan-shift-bad:
+	@mkdir -p $(SIM_WORK)
+	python3 tests/cases/scan_break.py --netlist $(SCAN_NETLIST) --out $(SIM_WORK)/scan_broken.v
+	python3 tests/gates/scan_shift.py --netlist $(SIM_WORK)/scan_broken.v --work $(SIM_WORK)/scan_bad \
+	  --threads $(SIM_THREADS) > $(SIM_WORK)/scan_bad.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  chain 3 can be followed' $(SIM_WORK)/scan_bad.txt
+	grep -E '^FAIL  chain 3: .*zeros none, ones none, random none' $(SIM_WORK)/scan_bad.txt
+	grep -E '^PASS  chain 5 runs from scan_in\[5\] to scan_out\[5\]' $(SIM_WORK)/scan_bad.txt
+	grep -E '^FAIL  chain 5: scan_out\[5\] repeats' $(SIM_WORK)/scan_bad.txt
+	grep -E '^SCAN SHIFT FAIL' $(SIM_WORK)/scan_bad.txt
+
+reset-x:
+	python3 tests/reset/run_reset.py --work $(SIM_WORK)/reset
+
+# The patch takes the fabric reset off bist_fail in a copy of the RTL, so bist_fail must read X.
+reset-x-bad:
+	@mkdir -p $(SIM_WORK)
+	python3 tests/reset/run_reset.py --work $(SIM_WORK)/reset_bad --patch tests/cases/reset_bist_fail_unreset.patch \
+	  > $(SIM_WORK)/reset_bad.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  power-up released +bist_fail +is x' $(SIM_WORK)/reset_bad.txt
+	grep -E '^RESET FAIL' $(SIM_WORK)/reset_bad.txt
+
+bist-gates:
+	python3 tests/gates/bist_gates.py --netlist $(SCAN_NETLIST) --work $(SIM_WORK)/bist_good \
+	  --model good --threads $(SIM_THREADS)
+
+# Every two-port buffer model reads port-B bit 0 as 0, so the bist run must raise bist_fail and fail.
+bist-gates-faulty:
+	python3 tests/gates/bist_gates.py --netlist $(SCAN_NETLIST) --work $(SIM_WORK)/bist_faulty \
+	  --model faulty --threads $(SIM_THREADS)

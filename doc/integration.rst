@@ -110,26 +110,92 @@ The workload power and the IR map are not yet run.
 Hand-off views
 --------------
 
+``make views`` builds the views from the routed database (``6_final.odb``, ``6_final.gds`` and ``6_final.sdc`` of the flow) into ``build/views``.
+Each step runs in an OpenROAD session of its own on 4 threads and stops with an error when one of its inputs is missing or empty.
+``VIEWS_ODB``, ``VIEWS_GDS``, ``VIEWS_SDC`` and ``VIEWS_OUT`` point the steps at another database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``bharani.gds``
+     - the flow's final layout, kit SRAMs merged
+   * - ``bharani.lef``
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``, signal pins on Metal2 and Metal3, VDD and VSS as five TopMetal1 taps each
+   * - ``lib/bharani_slow.lib``, ``_typ``, ``_fast``
+     - timing model of each corner from ``write_timing_model``, with VDD and VSS as pg_pins
+   * - ``bharani.v``
+     - final netlist without fill, tap and antenna cells, for simulation and timing
+   * - ``bharani_pwr.v``
+     - final netlist with supply pins and every cell, for LVS
+   * - ``spef/bharani_slow.spef``, ``_typ``, ``_fast``
+     - parasitics extracted by OpenRCX from the final layout
+   * - ``sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - constraints of each mode, resolved on the routed block
+
+The corners are these:
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - final layout with the kit SRAMs
-   * - LEF
-     - abstract with the pins on their edges, the supply taps on TopMetal1 and blockages up to TopMetal1
-   * - Liberty
-     - timing model of the block at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners
-   * - netlist
-     - final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - constraints of the func, shift and capture modes
+   * - Corner
+     - Cells
+     - SRAMs
+     - Wire capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - nominal x 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - nominal x 0.88
 
-The Makefile's hand-off target, which builds these views from the final database, is not yet written, and no view has been built.
-SRAM timing in the Liberty model rests on the kit's SRAM Liberty, so it is an estimate.
+Parasitics come from the platform's OpenRCX rules (``rcx_patterns.rules``, the same file as the kit's ``IHP_rcx_patterns.rules``), which hold the nominal corner only.
+The slow and fast SPEF take their capacitance scaled by 1.12 and 0.88, which is the spread of the kit's max and min rule sets, and sign-off's extraction does the same.
+Wire resistance stays nominal at every corner.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session with only that corner's Liberty and SPEF loaded.
+With several corners in one session, the fast model takes the slow corner's clock-to-output, which would hide hold misses at the chip.
+The models are written from the flow's final SDC with every ``set_driving_cell`` left out, because ``write_timing_model`` counts the clock port's driver into every arc.
+Clocks are propagated and their source latency is 0, so each model carries the block's own insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), which the chip's tree must balance.
+The arcs include the block's 5% derates, so the chip should leave the block instance out of its own cell derate, or the clock-to-output and insertion delays are derated twice.
+``scan_en`` and ``scan_mode`` carry no arcs, since the models are of the func mode, in which both are held at 0.
+SRAM timing in the models rests on the kit's SRAM Liberty, so it is an estimate.
+
+Mode constraints
+~~~~~~~~~~~~~~~~
+
+Each mode's SDC is sourced on the routed block with the slow and fast corners and their SPEF loaded, and written out by ``write_sdc``, so it needs no helper script.
+The port delays count from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), as the port budgets above do.
+These files therefore apply to the netlist with its SPEF.
+A chip that reads the Liberty models times the ports from the models' arcs instead, which count from the block's clock pins.
+
+Checks
+~~~~~~
+
+``make views-check`` reads the abstract and the three models and fails unless all of the following hold:
+
+- the macro is of class BLOCK, with VDD and VSS on TopMetal1 only and five taps each,
+- every signal pin lies on Metal2 to Metal5 and has a direction,
+- each model has the LEF's signal pins with the same directions, and VDD and VSS as primary power and ground pg_pins,
+- each model's nominal voltage and temperature are its corner's,
+- the three models have the same arcs, every clock-to-output and clock-tree delay is longer at slow than at typ and at typ than at fast, and the median table grows by at least 5% from one corner to the next.
+
+``make views-check-bad`` runs the check on the hand-written views in ``tests/cases/views_bad`` and passes only if the check rejects the signal pin on Metal1, the turned pin direction and the fast model that repeats the typical delays.
+
+So far the views have been built only from the database after clock tree synthesis, with placement parasitics in place of the SPEF (``VIEWS_PARASITICS=placement``).
+``make views-check`` passed on those, with 228 signal pins and 875 arcs at each corner, and slow delays 1.56 times the typical and typical 1.44 times the fast in the median table.
+The GDS and SPEF steps need the routed database and have not run on this block yet, so the views of the routed block are still to be built and checked.
 
 Scan and BIST access
 --------------------
