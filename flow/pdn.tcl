@@ -10,12 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP PLAN
 # TopMetal1 pairs stand every 1/24 of the die width, so that the taps at 1/6, 1/4, 1/2, 3/4 and 5/6 each sit on one.
+# Each strap is 30 um wide because the drop along the five tap straps dominates the static drop. That keeps
+# TopMetal1 at about 64% in any 200 um window (70% allowed) and under the 35 um plate size that needs slits.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
-set strap_width 10.0
+set strap_width 30.0
 set strap_spacing 4.0
 set strap_pitch [expr {round($die_width / 24 * 200) / 200.0}]
 set pair_offset [expr {($strap_width + $strap_spacing) / 2}]
