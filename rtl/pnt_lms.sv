@@ -156,22 +156,35 @@ module pnt_lms #(
 
     assign engine_write[n] = engine_loaded[n] & lms_en & stream_en[engine_row[n]];
 
-    pnt_lms_engine u_engine (
+    pnt_lms_engine #(
+      .ROW (LMS_ENGINES == 1 ? -1 : n)
+    ) u_engine (
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .load           (engine_load[n]),
-      .operand_enable (operand_enable_q[row_now]),
-      .eb_re          (eb_re[row_now]),
-      .eb_im          (eb_im[row_now]),
-      .x_re           (x_delay_re[9][slot[0]]),
-      .x_im           (x_delay_im[9][slot[0]]),
+      .step           (valid[9]),
+      .clear_slot     (clear_slot),
+      .operand_enable (operand_enable_q),
+      .eb_re          (eb_re),
+      .eb_im          (eb_im),
+      .x_re           (x_delay_re[9]),
+      .x_im           (x_delay_im[9]),
       .mu             (mu),
       .acc_re         (acc_re[engine_row[n]][slot_update[0]]),
       .acc_im         (acc_im[engine_row[n]][slot_update[0]]),
       .next_re        (engine_next_re[n]),
       .next_im        (engine_next_im[n])
     );
+
+`ifndef SYNTHESIS
+    // Simulation check that the engine's slot copy equals the counter.
+    always @(posedge clk) begin
+      if (rst_n && u_engine.slot != slot) begin
+        $error("pnt_lms: engine slot copy differs from the slot counter");
+      end
+    end
+`endif
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_row

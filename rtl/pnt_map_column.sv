@@ -11,12 +11,12 @@ module pnt_map_column (
 );
 
   // A disabled stream loads zero products once, then the column stays gated.
-  logic               zeroed;
-  logic               load;
-  logic signed [15:0] pe_masked;
+  // The products are selected after the multipliers, so that the stream enable,
+  // which comes from the configuration across the die, stays off their inputs.
+  logic zeroed;
+  logic load;
 
-  assign load      = valid & (enable | ~zeroed);
-  assign pe_masked = enable ? pe : 16'sd0;
+  assign load = valid & (enable | ~zeroed);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,7 +41,7 @@ module pnt_map_column (
       if (!rst_n) begin
         product[k] <= '0;
       end else begin
-        product[k] <= 32'(map[k]) * 32'(pe_masked);
+        product[k] <= enable ? 32'(map[k]) * 32'(pe) : 32'd0;
       end
     end
   end
