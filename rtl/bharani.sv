@@ -68,6 +68,7 @@ module bharani #(
   logic                  restart;
   logic [1:0]            stream_on;
   logic [1:0]            stream_off;
+  logic [1:0]            stream_en_next;
   logic [3:0]            loop_on;
   logic                  cfg_loaded;
   logic [31:0]           samples;
@@ -351,28 +352,29 @@ module bharani #(
   );
 
   pnt_commit_sym u_commit_sym (
-    .clk         (clk_sym),
-    .clk_root    (clk_sym_root),
-    .rst_n       (sym_reset_n),
-    .scan_en     (scan_en),
-    .sym_export  (sym_export_sym),
-    .fab_export  (fab_export_sym),
-    .commit_req  (commit_req),
-    .restart_req (commit_restart),
-    .cfg_fab     (cfg_fab),
-    .commit_ack  (commit_ack),
-    .cfg_request (cfg_request),
-    .in_valid    (in_valid),
-    .cfg         (cfg_sym),
-    .cfg_load    (cfg_load),
-    .restart     (restart),
-    .stream_on   (stream_on),
-    .stream_off  (stream_off),
-    .loop_on     (loop_on),
-    .cfg_loaded  (cfg_loaded),
-    .samples     (samples),
-    .cfg_stamp   (cfg_stamp),
-    .wake        (commit_sym_wake)
+    .clk            (clk_sym),
+    .clk_root       (clk_sym_root),
+    .rst_n          (sym_reset_n),
+    .scan_en        (scan_en),
+    .sym_export     (sym_export_sym),
+    .fab_export     (fab_export_sym),
+    .commit_req     (commit_req),
+    .restart_req    (commit_restart),
+    .cfg_fab        (cfg_fab),
+    .commit_ack     (commit_ack),
+    .cfg_request    (cfg_request),
+    .in_valid       (in_valid),
+    .cfg            (cfg_sym),
+    .cfg_load       (cfg_load),
+    .restart        (restart),
+    .stream_on      (stream_on),
+    .stream_off     (stream_off),
+    .stream_en_next (stream_en_next),
+    .loop_on        (loop_on),
+    .cfg_loaded     (cfg_loaded),
+    .samples        (samples),
+    .cfg_stamp      (cfg_stamp),
+    .wake           (commit_sym_wake)
   );
 
   // BRIDGE
@@ -442,36 +444,37 @@ module bharani #(
   pnt_datapath #(
     .LMS_ENGINES (LMS_ENGINES)
   ) u_datapath (
-    .clk_sym     (clk_sym),
-    .clk_root    (clk_sym_root),
-    .rst_n       (sym_reset_n),
-    .scan_en     (scan_en),
-    .accept      (accept),
-    .ant_valid   (ant_valid),
-    .ant_pilot   (ant_pilot),
-    .ant0_i      (ant0_i),
-    .ant0_q      (ant0_q),
-    .ant1_i      (ant1_i),
-    .ant1_q      (ant1_q),
-    .cfg         (cfg_sym),
-    .cfg_load    (cfg_load),
-    .restart     (restart),
-    .stream_on   (stream_on),
-    .loop_on     (loop_on),
-    .in_valid    (in_valid),
-    .in_pilot    (in_pilot),
-    .in0_i       (in0_i),
-    .in0_q       (in0_q),
-    .in1_i       (in1_i),
-    .in1_q       (in1_q),
-    .word_valid  (word_valid),
-    .word        (word),
-    .phase_valid (phase_valid),
-    .phase       (phase),
-    .lock        (lock_sym),
-    .w_re        (w_re),
-    .w_im        (w_im),
-    .busy        (datapath_busy)
+    .clk_sym        (clk_sym),
+    .clk_root       (clk_sym_root),
+    .rst_n          (sym_reset_n),
+    .scan_en        (scan_en),
+    .accept         (accept),
+    .ant_valid      (ant_valid),
+    .ant_pilot      (ant_pilot),
+    .ant0_i         (ant0_i),
+    .ant0_q         (ant0_q),
+    .ant1_i         (ant1_i),
+    .ant1_q         (ant1_q),
+    .cfg            (cfg_sym),
+    .cfg_load       (cfg_load),
+    .restart        (restart),
+    .stream_on      (stream_on),
+    .stream_en_next (stream_en_next),
+    .loop_on        (loop_on),
+    .in_valid       (in_valid),
+    .in_pilot       (in_pilot),
+    .in0_i          (in0_i),
+    .in0_q          (in0_q),
+    .in1_i          (in1_i),
+    .in1_q          (in1_q),
+    .word_valid     (word_valid),
+    .word           (word),
+    .phase_valid    (phase_valid),
+    .phase          (phase),
+    .lock           (lock_sym),
+    .w_re           (w_re),
+    .w_im           (w_im),
+    .busy           (datapath_busy)
   );
 
   // CAPTURE AND TRACE

@@ -21,6 +21,7 @@ module pnt_commit_sym (
   output logic                 restart,
   output logic [1:0]           stream_on,
   output logic [1:0]           stream_off,
+  output logic [1:0]           stream_en_next, // cfg.stream_en after the next edge
   output logic [3:0]           loop_on,
   output logic                 cfg_loaded,
   output logic [31:0]          samples,
@@ -133,6 +134,8 @@ module pnt_commit_sym (
       cfg <= shadow;
     end
   end
+
+  assign stream_en_next = activate ? shadow.stream_en : cfg.stream_en;
 
   // ACTIVATION PULSES
   // The first load after a symbol reset always restarts, because reset

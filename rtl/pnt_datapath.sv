@@ -17,6 +17,7 @@ module pnt_datapath #(
   input  logic                  cfg_load,
   input  logic                  restart,
   input  logic [1:0]            stream_on,
+  input  logic [1:0]            stream_en_next,
   input  logic [3:0]            loop_on,
   output logic                  in_valid,
   output logic                  in_pilot,
@@ -178,20 +179,29 @@ module pnt_datapath #(
 
     // equalizer row
     pnt_equalizer_row u_equalizer_row (
-      .clk            (clk_root),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .load_products  (load[3]),
-      .load_sum       (load[4]),
-      .operand_enable (stream_enable[i]),
-      .x_re           (x_re),
-      .x_im           (x_im),
-      .w_re           (row_re),
-      .w_im           (row_im),
-      .y_re           (y_re),
-      .y_im           (y_im),
-      .clip           (clip_y)
+      .clk                 (clk_root),
+      .rst_n               (rst_n),
+      .scan_en             (scan_en),
+      .load_products       (load[3]),
+      .load_sum            (load[4]),
+      .operand_enable_next (stream_en_next[i]),
+      .x_re                (x_re),
+      .x_im                (x_im),
+      .w_re                (row_re),
+      .w_im                (row_im),
+      .y_re                (y_re),
+      .y_im                (y_im),
+      .clip                (clip_y)
     );
+
+`ifndef SYNTHESIS
+    // Simulation check that the row's copy follows the active stream enable.
+    always @(posedge clk_root) begin
+      if (rst_n && u_equalizer_row.operand_enable != stream_enable[i]) begin
+        $error("pnt_datapath: operand enable copy of row %0d differs from the stream enable", i);
+      end
+    end
+`endif
 
     // transmit rotator
     pnt_rotator #(

@@ -5,7 +5,7 @@ module pnt_equalizer_row (
   input  logic               scan_en,
   input  logic               load_products,
   input  logic               load_sum,
-  input  logic               operand_enable,
+  input  logic               operand_enable_next,
   input  logic signed [11:0] x_re [2],
   input  logic signed [11:0] x_im [2],
   input  logic signed [15:0] w_re [2],
@@ -22,10 +22,22 @@ module pnt_equalizer_row (
 
   // OPERAND ISOLATION
   // x comes from the receive rotators, which keep running while this row is
-  // switched off, so it is zeroed ahead of the multipliers. The enable is the
-  // stream enable that also gates load_products, so every loaded product is unchanged.
+  // switched off, so it is zeroed ahead of the multipliers. The enable is a copy
+  // of the stream enable, loaded here from the same next value as the active
+  // configuration, so that the multipliers do not start from the configuration
+  // register across the die. It gates load_products too, so every loaded
+  // product is unchanged.
+  logic               operand_enable;
   logic signed [11:0] x_re_operand [2];
   logic signed [11:0] x_im_operand [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_enable <= 1'b0;
+    end else begin
+      operand_enable <= operand_enable_next;
+    end
+  end
 
   for (genvar j = 0; j < 2; j++) begin : g_operand
     assign x_re_operand[j] = x_re[j] & {12{operand_enable}};
