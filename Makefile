@@ -2,9 +2,10 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/bharani/base
 REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/bharani/base
 PLAN_DIR   = $(FLOW_WORK)/plan
+# The flow repeats exactly only at one thread count, so it is pinned to the count of the recorded runs.
 ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
-             PLAN_DIR=$(PLAN_DIR) NUM_CORES=8 $(ORFS_ARGS)
+             PLAN_DIR=$(PLAN_DIR) NUM_CORES=6 $(ORFS_ARGS)
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit -python
 
 .PHONY: synth plan floorplan place cts route final function model-test cases ci ci-flow pictures check-floorplan check-floorplan-bad early report-place clean-flow
@@ -201,3 +202,24 @@ bist-gates:
 bist-gates-faulty:
 	python3 tests/gates/bist_gates.py --netlist $(SCAN_NETLIST) --work $(SIM_WORK)/bist_faulty \
 	  --model faulty --threads $(SIM_THREADS)
+
+# SIGN-OFF
+# The whole sign-off rebuilds the design, runs the command in every mode and corner, then the project's own checks on
+# the final netlist and database. Every check runs even after a failure, and the target fails if any of them failed.
+.PHONY: signoff own-checks check-floorplan-final ir-map
+
+OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check ir-map
+
+signoff: final views
+	@status=0; \
+	signoff run signoff/bharani.toml --out build/signoff/bharani || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+check-floorplan-final:
+	$(OPENROAD) scripts/check_floorplan.py -- --odb $(RESULTS)/6_final.odb --config flow/config.mk
+
+ir-map:
+	python3 scripts/ir_map.py --ir build/signoff/bharani/ir --out doc/images

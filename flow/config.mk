@@ -5,7 +5,7 @@ export PLATFORM        = ihp-sg13g2
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PLAN_DIR    ?= $(WORK_HOME)/plan
 
-export NUM_CORES = 8
+export NUM_CORES = 6
 export OR_SEED   = 7
 
 # SOURCES
