@@ -8,7 +8,7 @@ ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
              PLAN_DIR=$(PLAN_DIR) NUM_CORES=6 $(ORFS_ARGS)
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit -python
 
-.PHONY: synth plan floorplan place cts route final function model-test cases ci ci-flow pictures check-floorplan check-floorplan-bad early report-place clean-flow
+.PHONY: synth plan floorplan place cts route final function model-test cases ci ci-flow pictures picture-routed check-floorplan check-floorplan-bad early report-place clean-flow
 
 # STAGES
 synth:
@@ -72,6 +72,11 @@ early:
 pictures:
 	QT_QPA_PLATFORM=offscreen PROJECT_DIR=$(CURDIR) LAYOUT_ODB=$(RESULTS)/5_1_grt.odb LAYOUT_DIR=$(CURDIR)/doc/images \
 	  openroad -gui -no_splash -threads 8 -exit flow/save_layout.tcl
+
+# The picture of the routed design at the head of the README.
+picture-routed:
+	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_DIR=$(CURDIR)/doc/images \
+	  openroad -gui -no_splash -threads 4 -exit flow/save_routed.tcl
 
 report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_STAGE=3_place REPORT_CONGESTION=1 RUN_LOG_NAME_STEM=3_place_timing

@@ -198,6 +198,7 @@ A 2-bit slot counter advances on every valid sample entering edge 10 (v9), wheth
 With ``LMS_ENGINES`` = 1, slots 0 to 3 update W_00, W_01, W_10 and W_11, one coefficient per valid sample.
 With ``LMS_ENGINES`` = 2, engine 0 updates W_0j and engine 1 updates W_1j with j = slot[0], so each coefficient is updated every second sample.
 Updates of row i are skipped, and its engine gated, while stream i is disabled.
+Each engine keeps its own copy of the slot counter, so that its operand selects are driven from beside the multipliers, and the copy always equals the counter.
 The equalizer reads W from the accumulators, so with continuous valid an update made at edge 11 of sample n first reaches the equalizer products of sample n+9.
 
 The sign follows e = d - z and A += g, so W moves toward the decision.
@@ -665,7 +666,11 @@ The block's only supply pins are these taps, on TopMetal1, with VDD and VSS side
 The requirements allow a static drop of 2% per rail at 1.25 times full-load power.
 Static drop is linear in current, so this is 2% / 1.25 = 1.6% at the workload's power, which is the limit that sign-off checks (19.2 mV at the nominal 1.2 V).
 The chip's own drop to the taps is outside this budget, since the levels' drops add.
-Strap width and pitch follow from the first placed power figure (not yet run).
+TopMetal1 straps are 30 um wide in pairs every 1/24 of the die width, so that each tap sits on the end of one pair.
+Most of the drop builds up along the five tapped straps, which carry each tap's current into the core.
+A PDNSim estimate on a placed database, fed only at the taps with the kit's resistances and 120 mW at the typical corner from a global activity, gave a worst drop of 21.5 mV (1.79%) on VDD with 10 um straps and 11.9 mV (0.99%) with 30 um.
+This is an estimate, and the sign-off figure comes from the workload's activity on the final database.
+The wider straps put TopMetal1 at about 64% in the densest 200 um window, under the 70% density limit, and each stays under the 35 um at which the kit asks for slits.
 
 Status
 ------

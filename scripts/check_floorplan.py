@@ -322,7 +322,7 @@ def clock_root(iterm, limit=64):
 
 
 def follow(net, seen):
-    """Scan flops and ports reached from a net, through buffers and inverters."""
+    """Scan flops and ports reached from a net, through buffers, inverters and hold delay cells."""
     reached = []
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
@@ -332,7 +332,7 @@ def follow(net, seen):
         master = inst.getMaster().getName()
         if term.getMTerm().getName() == "SCD":
             reached.append(("flop", inst))
-        elif re.match(r"sg13g2_(buf|inv)_", master) and term.isInputSignal() and inst.getName() not in seen:
+        elif re.match(r"sg13g2_(buf|inv|dlygate\w*)_", master) and term.isInputSignal() and inst.getName() not in seen:
             seen.add(inst.getName())
             out = inst.findITerm("X") or inst.findITerm("Y")
             if out is not None and out.getNet() is not None:

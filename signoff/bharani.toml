@@ -1,5 +1,7 @@
 include = "signoff/bharani.limits.toml"
 design = "design.json"
+# A flat block of about 150,000 cells: every tool gets four times its default time.
+patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bharani/base/1_2_yosys.v"
