@@ -8,7 +8,7 @@ ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
              PLAN_DIR=$(PLAN_DIR) NUM_CORES=6 $(ORFS_ARGS)
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit -python
 
-.PHONY: synth plan floorplan place cts route final function model-test cases ci ci-flow pictures picture-routed check-floorplan check-floorplan-bad early report-place clean-flow
+.PHONY: synth plan floorplan place cts route final eco function model-test cases ci ci-flow pictures picture-routed check-floorplan check-floorplan-bad early report-place clean-flow
 
 # STAGES
 synth:
@@ -34,6 +34,19 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# ECO
+# The last electrical and hold misses are repaired on a copy of the routed database in the variant eco, whose
+# 6_final files then replace the base ones for sign-off.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bharani/eco
+ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
+
+eco: route
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_pre_eco.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_pre_eco.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ECO) do-finish do-gds
+
 # FUNCTION
 # Sign-off's function checks need only the sources. A run empties its own folder, so each gets one.
 function:
@@ -46,7 +59,7 @@ cases:
 	python3 model/gen_cases.py
 
 # CONTINUOUS INTEGRATION
-ci: model-test function ci-flow check-floorplan-bad power-bad reset-x reset-x-bad views-check-bad early
+ci: model-test function ci-flow check-floorplan-bad power-bad reset-x reset-x-bad views-check-bad ir-map-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -211,7 +224,7 @@ bist-gates-faulty:
 # SIGN-OFF
 # The whole sign-off rebuilds the design, runs the command in every mode and corner, then the project's own checks on
 # the final netlist and database. Every check runs even after a failure, and the target fails if any of them failed.
-.PHONY: signoff own-checks check-floorplan-final ir-map
+.PHONY: signoff own-checks check-floorplan-final ir-map ir-map-bad
 
 OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check ir-map
 
@@ -228,3 +241,9 @@ check-floorplan-final:
 
 ir-map:
 	python3 scripts/ir_map.py --ir build/signoff/bharani/ir --out doc/images
+
+# The map must stop on a voltage file with an unreadable line rather than draw what it could read.
+ir-map-bad:
+	@mkdir -p build/ir_bad
+	python3 scripts/ir_map.py --ir tests/cases/ir_bad --out build/ir_bad > build/ir_bad/out.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  .*VDD.voltage.csv:3 cannot be read' build/ir_bad/out.txt

@@ -16,6 +16,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# With scan_mode set a reset pin reaches its flops directly and would clear the chains, so the tester holds every
+# reset released while it shifts.
+set_case_analysis 1 [get_ports {rst_sym_n rst_dec_n rst_fab_n}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

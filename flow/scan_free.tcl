@@ -5,6 +5,5 @@ unset_case_analysis [get_ports scan_en]
 # The enable itself settles within the 40 ns test clock and is timed in the shift and capture modes.
 set_false_path -from [get_ports scan_en]
 
-# The scan inputs carry the functional-mode port budget against clk_fab, which only means something in shift.
-# Their setup is timed in the shift mode; their hold stays in the flow.
+# The setup of the scan inputs means something only in shift, where it is timed. Their hold stays in the flow.
 set_false_path -setup -from [get_ports {scan_in[*]}]

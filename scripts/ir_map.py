@@ -11,7 +11,7 @@ from pathlib import Path
 
 import numpy as np
 
-BIN_UM = 20.0
+BIN_UM = 8.0
 SUPPLY_V = 1.2    # typical corner, the one sign-off's power and drop are taken at
 LIMIT_PCT = 1.6
 
@@ -85,7 +85,7 @@ def draw(points, net, out):
     image = colour(worst / (SUPPLY_V * LIMIT_PCT / 100.0))
     image[~seen] = (255, 255, 255)
     image = np.flipud(image)
-    image = np.repeat(np.repeat(image, 2, axis=0), 2, axis=1)
+    image = np.repeat(np.repeat(image, 3, axis=0), 3, axis=1)
     target = out / f"ir_{net.lower()}.png"
     write_png(target, np.ascontiguousarray(image))
     return drop.max(), target

@@ -90,3 +90,9 @@ from = ["u_*"]
 to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "scan_out has no functional receiver; the tester reads it only in shift mode"
+
+# AHB-Lite HTRANS[0] tells SEQ from NONSEQ. The slave serves every single transfer alike and needs only HTRANS[1].
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike, so only HTRANS[1] is read"
