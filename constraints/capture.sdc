@@ -16,6 +16,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# With scan_mode set a reset pin reaches its flops directly, so the tester holds every reset released around the
+# capture pulse.
+set_case_analysis 1 [get_ports {rst_sym_n rst_dec_n rst_fab_n}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -58,11 +62,11 @@ set_output_delay {*}$fab -min 0.0 $fab_outputs
 # CROSSINGS
 # No pattern clocks two domains at once and the chains stay within their domains, so a crossing is never captured in
 # test. Each is still bounded by the test period, with no hold check.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks {clk_dec clk_fab}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_dec] -to [get_clocks {clk_sym clk_fab}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks {clk_sym clk_dec}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks {clk_dec clk_fab}]  ;# test-period bound
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_dec] -to [get_clocks {clk_sym clk_fab}]  ;# test-period bound
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks {clk_sym clk_dec}]  ;# test-period bound
 
 # The same crossings carry no hold check, for the same reason.
-set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks {clk_dec clk_fab}]
-set_false_path -hold -from [get_clocks clk_dec] -to [get_clocks {clk_sym clk_fab}]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {clk_sym clk_dec}]
+set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks {clk_dec clk_fab}]  ;# no hold check across domains
+set_false_path -hold -from [get_clocks clk_dec] -to [get_clocks {clk_sym clk_fab}]  ;# no hold check across domains
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {clk_sym clk_dec}]  ;# no hold check across domains

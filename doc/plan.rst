@@ -675,5 +675,10 @@ The wider straps put TopMetal1 at about 64% in the densest 200 um window, under 
 Status
 ------
 
-No run has been made yet.
-First synthesis, placement, global route and sign-off results go into the run table with their records, and the pending rows above are filled from them.
+The RTL of commit 35d61a6 is frozen.
+A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason.
+At the freeze the testbench passes all ten runs on the RTL, with 98.7% of lines and 97.7% of branches covered, and coverage runs in CI.
+
+The design has been built to GDS twice.
+The build of commit ec384e2 (r13) went through one whole sign-off run in all three modes at the slow, typical and fast corners, and the build of the frozen RTL (r14) through the checks that read the layout.
+Their results and the items still open are in the run table, the records r13 and r14, and the pending list.

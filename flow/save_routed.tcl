@@ -16,4 +16,4 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -resolution 2 $::env(LAYOUT_DIR)/routed.png
+save_image -area $area -resolution 3 $::env(LAYOUT_DIR)/routed.png

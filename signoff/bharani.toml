@@ -66,13 +66,6 @@ from = ["rst_sym_n", "rst_dec_n", "rst_fab_n"]
 modes = ["func"]
 reason = "each domain's reset pin asserts at once and is released through its own two-flop synchronizer"
 
-# In capture mode scan_mode bypasses the reset synchronizers, so the tester drives each reset pin on its own clock.
-[[crossing]]
-scheme = "other"
-from = ["rst_sym_n", "rst_dec_n", "rst_fab_n"]
-modes = ["capture"]
-reason = "reset synchronizers bypassed by scan_mode; the tester holds each reset pin steady around the capture pulse"
-
 # Words held by the sending side until the synchronized request or acknowledgement tells the receiver to take them.
 [[crossing]]
 scheme = "qualified"

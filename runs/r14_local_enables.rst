@@ -1,0 +1,72 @@
+Local operand enables and wider straps
+======================================
+
+The RTL of 35d61a6 and the grid of 4a67ddb were built from synthesis to GDS at six threads. The build differs from
+r13 in three places:
+
+- each equalizer row registers its own copy of the stream enable from the next value that pnt_commit_sym exports,
+- the error-map columns select zero after their multipliers instead of masking the phase error before them,
+- each LMS engine counts the slot itself and selects its operands from that copy,
+
+and in the TopMetal1 straps, which are 30 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r13
+     - r14
+   * - clock tree and repair, WNS
+     - -0.831 ns, 252 endpoints
+     - -0.093 ns, 2 endpoints
+   * - global route and repair, WNS (flow metric)
+     - -0.256 ns
+     - -0.347 ns, TNS -1.54 ns, hold +0.048 ns
+   * - global-route overflow
+     - 0
+     - 0, 30.1% of the tracks used, Metal4 18.3% and Metal5 17.1%
+   * - detailed route
+     - 0 violations, 5.44 m, 912,232 vias
+     - 0 violations after 48 minutes, two antenna rounds (29 and 1 nets), 5.42 m, 915,998 vias
+   * - flow's final report
+     - WNS -0.54 ns, TNS -1.20 ns, 7 hold violations
+     - WNS -0.48 ns, TNS -1.94 ns, 4 hold violations
+
+The clock-tree repair no longer meets the configuration register in the datapath: the worst endpoints after it are
+two bits of the LMS gradient.
+
+Sign-off, in part
+-----------------
+
+A run of the checks that read the layout (not ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``drc``, ``lvs``
+and ``faults``) with the constraints of 33d0fe0, from a copy of the configuration that points at this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - structure, equiv, rtl, placement, macros, grid, antenna, parasitics, corners, power
+     - pass
+   * - size
+     - 137,290 logic cells against 96,000
+   * - crossings
+     - fail: the scan_out entry matched nothing once the scan ports were timed in their own domains; the entry was
+       removed
+   * - slack, func, slow corner
+     - setup -1.04 ns on 72 endpoints, worst from the phase detector through an error-map multiplier to its product
+       register, and -0.85 ns from the BIST port-A compare (``u_mbist/expect2`` to ``fail[3]``); ``ahb_hrdata``
+       -0.55 ns on 13 of 111 outputs
+   * - slack, hold
+     - -0.075 ns at the fast corner from ``scan_in[1]`` to the head of chain 1, in every mode
+   * - slack, capture mode
+     - removal -0.62 ns from the reset pins, as in shift mode in r13
+   * - electrical
+     - slew up to 3.37 ns at the output buffers' ``B_BIST_ADDR`` pins and 46 pins over 300 fF, on the BIST buses
+
+The scan inputs and the shift-mode removal are gone. The error-map column is worse than in r13, where the slicer to
+phase-detector path was the worst register path at -0.45 ns. The select after the multipliers is the RTL change on
+that path; the path itself has not been read cell by cell yet.
+
+The capture-mode reset hold was added afterwards, with the removal of the capture-mode reset entry from the
+crossings. Their check is in r14's second part below.

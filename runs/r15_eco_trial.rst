@@ -1,0 +1,22 @@
+ECO trial on the routed database
+================================
+
+``flow/eco.tcl`` was tried on a copy of the routed database of r13 (``5_route.odb``), in a variant of its own. With
+the flow's extraction it found setup met and hold at -0.885 ns under the flow's constraints::
+
+    ECO before
+    worst slack max 0.910
+    worst slack min -0.885
+
+``repair_design`` added 43 buffers on 34 nets for fanout, and ``repair_timing -hold`` added 565 hold buffers and
+reached +0.050 ns. Detailed placement moved cells within its limits, and the wiring of 3,495 nets on new, resized or
+moved cells was removed.
+
+The first attempt stopped at ``detailed_route``, which no longer takes ``-bottom_routing_layer`` (DRT-0509); the
+script now sets the layers with ``set_routing_layers``. The second stopped at the start of detailed routing::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2527.68, 609.84) end=(2528.16, 610.26), layer Metal3 on net dec0...
+
+The wires that it names end at the decoder port pins on the east edge. Whether the ECO touched those nets was not
+read. Nothing was written, so the stage is not yet usable, and the slew, capacitance and hold misses of r13 and
+r14 wait for it. The next attempt removes and routes again the wiring of every net on a port as well.

@@ -4,11 +4,13 @@ Bharani-PNT is the phase-noise tracker and 2x2 spatial equalizer of a line-of-si
 It derotates both receive antennas, separates the two streams with an LMS-adapted complex equalizer, slices up to 1024-QAM, and maps the two stream phase errors onto the four oscillators of the link, whose second-order loops close in 13 cycles of the 105 MHz symbol clock.
 The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, phase trace and the ping-pong output buffers, a 32-bit AHB-Lite control port and two 32-bit valid/ready decoder ports.
 
-![Placed design](doc/images/layout.png)
+![Routed design](doc/images/routed.png)
 
-The picture shows cell density over the globally routed design of run r11 (die 2,528 x 1,693 um), drawn by `make pictures`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The routing congestion map of the same run is doc/images/congestion.png.
+The picture shows the routed design of run r14 (die 2,528 x 1,693 um) without fill cells and TopMetal1 straps, drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The static drop maps of r14 are doc/images/ir_vdd.png and ir_vss.png, and the congestion map at global route of r11 is doc/images/congestion.png.
 
-**This design is not signed off.** The RTL, testbench, constraints and flow run through the clock tree and global route. Detailed routing, GDS and a whole sign-off run are still to come. The open items are in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, clk_sym misses by 0.21 ns after the clock tree and by 0.58 ns at global route, and the grid is not yet sized for the 1.6% drop.
+**This design is not signed off.** The design has been built to GDS twice (r13, r14) and signed off as a whole once, on the build of commit ec384e2 (r13); the build of the frozen RTL (r14) has had the checks that read the layout. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, setup misses on the error-map column, the BIST compares and the bus read data, the BIST buses break slew and capacitance limits after routing, hold misses at a scan input and a decoder input, the `clk_dec` port skew and some clock-pin slew are over their limits, and the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`. The ECO stage meant for the electrical and hold misses stopped in detailed routing (r15).
+
+RTL freeze: the RTL of commit 35d61a6 is frozen. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -16,23 +18,28 @@ The picture shows cell density over the globally routed design of run r11 (die 2
 |---|---|---|---|
 | throughput | 1 symbol per stream per cycle | 1.0 | bench, workload run |
 | loop latency | at most 14 cycles | 13 | bench, loop run |
-| clk_sym setup, slow corner | met at 9.524 ns | -0.21 ns, 15 of 13,992 endpoints | r10, clock tree, placement parasitics |
-| clk_dec setup, slow corner | met at 8.0 ns | +0.46 ns | r10 |
-| clk_fab setup, slow corner | met at 20.0 ns | +0.01 ns | r10 |
-| hold, fast corner | met | +0.05 ns on every clock | r10 |
-| global-route overflow | none | 0 | r11 |
-| clk_sym setup at global route | met | -0.58 ns, 121 endpoints | r11 |
-| logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 136,122 (open) | r10 synthesis |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | runs/mutants.rst |
-| line and branch coverage | 90% each | 98.7% and 97.6% | runs/mutants.rst |
-| idle power / full load | at most 15% | 0.7% (estimate) | r10, placed |
-| fallback power / full load | at most 60% | 57.1% (estimate) | r10, placed |
-| flops behind clock gates | at least 95% | 98.6% | r10, placed |
-| idle SRAM power | leakage only | leakage only, 1.63 uW (estimate) | r10, placed |
-| static IR drop at workload power | 1.6% per rail | not yet run; a first estimate at other conditions read 21% (open) | r08 |
-| DRC, LVS, antennas | clean | not yet run | |
+| setup, func, slow corner | met on every clock | -1.04 ns, 72 of 12,121 endpoints (open) | r14, sign-off |
+| output setup, func, slow corner | met | -0.55 ns on 13 of 111 outputs, `ahb_hrdata` (open) | r14, sign-off |
+| hold, every mode and corner | met | -0.075 ns at `scan_in[1]`, fast corner (open) | r14, sign-off |
+| removal, test modes | met | met in shift; capture -0.62 ns in r14 before the reset hold of capture mode | r14, sign-off |
+| clock slew at typical, port-register skew | 150 ps, 0.5 ns for `clk_dec` | 394 ps on 19 pins, 0.645 ns (open) | r13, sign-off |
+| slew, capacitance, fanout | the kit's and the SDC's limits | 99 pins over slew, 46 over capacitance, on the BIST buses (open) | r14, sign-off |
+| global-route overflow | none | 0 | r14 |
+| detailed-route violations, antennas | none | 0, antenna check passes | r14, sign-off |
+| static IR drop at workload power | 1.6% per rail | 0.53% on VDD and 0.66% on VSS (0.89% each with the 10 um straps of r13) | r14, sign-off |
+| DRC, LVS | clean | see runs/r13_first_gds.rst | r13, sign-off |
+| logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 137,290 (open) | r14, sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | sign-off on 35d61a6 |
+| line and branch coverage | 90% each | 98.7% and 97.7% | sign-off on 35d61a6 |
+| idle power / full load | at most 15% | 3.7% (estimate) | r13, clock-tree database |
+| fallback power / full load | at most 60% | 60.4% (estimate, open) | r13, clock-tree database |
+| flops behind clock gates | at least 95% | 98.7% | r13, clock-tree database |
+| idle SRAM power | leakage only | leakage only, 1.63 uW (estimate) | r13, clock-tree database |
+| scan shift through every chain | every chain flushes | 8 of 8 chains on the clock-tree netlist of r12 | `make scan-shift` |
+| BIST on a netlist, with a faulty memory | passes, and `bist_fail` rises | both, on the clock-tree netlist of r12 | `make bist-gates`, `bist-gates-faulty` |
+| control outputs known after each reset | no X or Z | 15 of 15 at every edge | `make reset-x` |
 
-Run r10 and the bench, coverage and mutant figures were made on the RTL of commit 9af7f85 (the bench as extended in 22ac7f7). Power figures rest on the SRAMs' typical-only scalar Liberty and are estimates.
+Power figures rest on the SRAMs' typical-only scalar Liberty and are estimates. Of the own checks, only the floorplan check has run on a final database (r13, 156 of 156 items); `make signoff` runs every one there.
 
 ## Using it
 
@@ -41,12 +48,16 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check and the early sign-off run |
+| `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the bad-input runs of the own checks and the early sign-off run |
 | `make function` | `signoff run signoff/bharani.toml --only lock,design,bench,coverage,mutants,faults` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow |
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing) |
-| `make pictures` | the layout and congestion pictures from the globally routed database |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing; `check-floorplan-final` reads the final database) |
+| `make eco` | the ECO stage on a copy of the routed database, in the flow variant eco (not yet working, r15) |
+| `make views` | the hand-off views from the final database: GDS, abstract LEF, Liberty for each corner, netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together) |
+| `make signoff` | builds the design and its views, runs `signoff run signoff/bharani.toml` and then every own check on the final database and netlist |
+| `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
+| `make pictures`, `picture-routed`, `ir-map` | the layout, congestion, routed-layout and drop-map pictures |
 | `make cases` | regenerates tests/cases from the reference model |
 
 The test command is `make ci`, which `.ci/run` calls.
@@ -58,6 +69,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | rtl/ | SystemVerilog, one module per file, compile order in rtl/files.f |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model and the generator of tests/cases |
+| tests/ | generated cases and bad inputs (tests/cases), the planted fault, and the gate-level, reset and power benches |
 | constraints/ | SDC for the func, shift and capture modes |
 | flow/, scripts/ | flow settings and hooks, floorplan generator, checks of our own |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
