@@ -130,6 +130,15 @@ module pnt_lms #(
     end
   end
 
+  // ENGINE OPERANDS
+  logic signed [11:0] x_engine_re [2];
+  logic signed [11:0] x_engine_im [2];
+
+  for (genvar j = 0; j < 2; j++) begin : g_engine_operand
+    assign x_engine_re[j] = x_delay_re[9][j];
+    assign x_engine_im[j] = x_delay_im[9][j];
+  end
+
   // ENGINES
   // One engine serves all four coefficients in slot order, two engines own one row each.
   logic [LMS_ENGINES-1:0] engine_load;
@@ -168,8 +177,8 @@ module pnt_lms #(
       .operand_enable (operand_enable_q),
       .eb_re          (eb_re),
       .eb_im          (eb_im),
-      .x_re           (x_delay_re[9]),
-      .x_im           (x_delay_im[9]),
+      .x_re           (x_engine_re),
+      .x_im           (x_engine_im),
       .mu             (mu),
       .acc_re         (acc_re[engine_row[n]][slot_update[0]]),
       .acc_im         (acc_im[engine_row[n]][slot_update[0]]),

@@ -48,6 +48,8 @@ and ``faults``) with the constraints of 33d0fe0, from a copy of the configuratio
      - result
    * - structure, equiv, rtl, placement, macros, grid, antenna, parasitics, corners, power
      - pass
+   * - ir
+     - pass, 6.35 mV (0.53%) on VDD and 7.90 mV (0.66%) on VSS, fed at the ten taps
    * - size
      - 137,290 logic cells against 96,000
    * - crossings
@@ -68,5 +70,27 @@ The scan inputs and the shift-mode removal are gone. The error-map column is wor
 phase-detector path was the worst register path at -0.45 ns. The select after the multipliers is the RTL change on
 that path; the path itself has not been read cell by cell yet.
 
-The capture-mode reset hold was added afterwards, with the removal of the capture-mode reset entry from the
-crossings. Their check is in r14's second part below.
+The same run found that timing each chain's scan ports in its own domain breaks the sdc check, because the lock
+gives every scan port a 10 ns budget, which neither 9.52 ns nor 8 ns can carry. The scan ports went back to
+``clk_fab`` in func mode, and each scan input's crossing into the chain heads is now bounded by the 40 ns test
+period. Capture mode holds the reset pins released as shift mode does, and the crossings entry for capture-mode
+resets, which then matched nothing, was removed.
+
+A second run of crossings, sdc, constrained, exceptions, slack and clocks with those constraints (commit 17025a5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - crossings, sdc, constrained, exceptions
+     - pass
+   * - slack
+     - setup and output setup as above; no removal miss; hold -0.075 ns from ``scan_in[1]`` in shift and capture
+       mode at the fast corner, and -0.020 ns in func mode into the scan input of ``u_lms/slot[1]``
+   * - clocks
+     - ``clk_dec`` port skew 0.711 ns (at most 0.5) on 33 of 78 port registers; clock-pin slew 481 ps (at most 150)
+       on 22 pins at the typical corner, the worst at ``u_reset_sync_dec/stage2``
+
+Not run on this build: bench, gatesim, coverage, mutants (run on the same RTL, 24 of 30), drc, lvs, faults and
+record.

@@ -20,9 +20,9 @@ RTL freeze: the RTL of commit 35d61a6 is frozen. A later RTL change needs a reas
 | loop latency | at most 14 cycles | 13 | bench, loop run |
 | setup, func, slow corner | met on every clock | -1.04 ns, 72 of 12,121 endpoints (open) | r14, sign-off |
 | output setup, func, slow corner | met | -0.55 ns on 13 of 111 outputs, `ahb_hrdata` (open) | r14, sign-off |
-| hold, every mode and corner | met | -0.075 ns at `scan_in[1]`, fast corner (open) | r14, sign-off |
-| removal, test modes | met | met in shift; capture -0.62 ns in r14 before the reset hold of capture mode | r14, sign-off |
-| clock slew at typical, port-register skew | 150 ps, 0.5 ns for `clk_dec` | 394 ps on 19 pins, 0.645 ns (open) | r13, sign-off |
+| hold, every mode and corner | met | -0.075 ns at `scan_in[1]` in the test modes, -0.020 ns in func mode, fast corner (open) | r14, sign-off |
+| removal, test modes | met | met, with the reset pins held released in shift and capture | r14, sign-off |
+| clock slew at typical, port-register skew | 150 ps, 0.5 ns for `clk_dec` | 481 ps on 22 pins, 0.711 ns on 33 of 78 registers (open) | r14, sign-off |
 | slew, capacitance, fanout | the kit's and the SDC's limits | 99 pins over slew, 46 over capacitance, on the BIST buses (open) | r14, sign-off |
 | global-route overflow | none | 0 | r14 |
 | detailed-route violations, antennas | none | 0, antenna check passes | r14, sign-off |
