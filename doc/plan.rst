@@ -675,8 +675,9 @@ The wider straps put TopMetal1 at about 64% in the densest 200 um window, under 
 Status
 ------
 
-The RTL of commit 35d61a6 is frozen.
+The RTL of commit 183a0e8 is frozen.
 A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason.
+The build of r14 was made from 35d61a6, whose logic is the same: 183a0e8 only connects the LMS engine's operands through arrays that Icarus can elaborate.
 At the freeze the testbench passes all ten runs on the RTL, with 98.7% of lines and 97.7% of branches covered, and coverage runs in CI.
 
 The design has been built to GDS twice.

@@ -10,7 +10,7 @@ The picture shows the routed design of run r14 (die 2,528 x 1,693 um) without fi
 
 **This design is not signed off.** The design has been built to GDS twice (r13, r14) and signed off as a whole once, on the build of commit ec384e2 (r13); the build of the frozen RTL (r14) has had the checks that read the layout. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, setup misses on the error-map column, the BIST compares and the bus read data, the BIST buses break slew and capacitance limits after routing, hold misses at a scan input and a decoder input, the `clk_dec` port skew and some clock-pin slew are over their limits, and the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`. The ECO stage meant for the electrical and hold misses stopped in detailed routing (r15).
 
-RTL freeze: the RTL of commit 35d61a6 is frozen. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reason from a report, a review or a failing test. The build of r14 was made from 35d61a6, whose logic is the same; 183a0e8 only connects the LMS engine's operands through arrays that Icarus can elaborate.
 
 ## Targets
 
@@ -29,8 +29,8 @@ RTL freeze: the RTL of commit 35d61a6 is frozen. A later RTL change needs a reas
 | static IR drop at workload power | 1.6% per rail | 0.53% on VDD and 0.66% on VSS (0.89% each with the 10 um straps of r13) | r14, sign-off |
 | DRC, LVS | clean | see runs/r13_first_gds.rst | r13, sign-off |
 | logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 137,290 (open) | r14, sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | sign-off on 35d61a6 |
-| line and branch coverage | 90% each | 98.7% and 97.7% | sign-off on 35d61a6 |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | sign-off on the RTL of 35d61a6 |
+| line and branch coverage | 90% each | 98.7% and 97.7% | sign-off on the RTL of 35d61a6 |
 | idle power / full load | at most 15% | 3.7% (estimate) | r13, clock-tree database |
 | fallback power / full load | at most 60% | 60.4% (estimate, open) | r13, clock-tree database |
 | flops behind clock gates | at least 95% | 98.7% | r13, clock-tree database |
