@@ -49,8 +49,8 @@ Sign-off
 
    * - check
      - result
-   * - lock, design, bench, coverage, equiv, rtl, placement, macros, grid, antenna, parasitics, corners, crossings,
-       power, sdc, constrained, exceptions
+   * - lock, design, bench, coverage, equiv, rtl, placement, macros, grid, antenna, routing, lvs, parasitics, corners,
+       crossings, power, sdc, constrained, exceptions
      - pass; ``rtl`` rests on 20,000 random cycles for 43 of 18,736 compare points, in the LMS gradient
    * - ir
      - pass, 10.7 mV (0.89%) worst on each rail, fed at the ten taps
@@ -73,6 +73,17 @@ Sign-off
    * - electrical
      - fail: slew up to 2.16 ns at the SRAMs' ``A_BIST_DIN`` pins and 29 pins over 300 fF at the slow corner, on the
        BIST buses that cross the east block
+
+LVS passed (12 of 12 items, the SRAMs as the kit's black boxes), and so did the router's own checker. DRC had not
+reported when this record was written. The kit's front-end and back-end decks had found no
+marker and four of the six tiles of the extra rules had finished, with one marker between them::
+
+    <category>'M2.d'</category>
+    <value>polygon: (1699.58,1692.84;1699.58,1693.44;1699.78,1693.44;1699.78,1692.84)</value>
+
+This is a Metal2 shape of 0.2 x 0.6 um at the north edge, where the host port pins stand, below the layer's minimum
+area. The other two tiles were still running after two hours. The faults, goals, levels and record checks had not
+reported either.
 
 Behind the scan inputs, the worst register path in func mode at the slow corner runs from the slicer's Booth digits
 to the phase detector (-0.45 ns), as in r10.

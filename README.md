@@ -27,7 +27,8 @@ RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reas
 | global-route overflow | none | 0 | r14 |
 | detailed-route violations, antennas | none | 0, antenna check passes | r14, sign-off |
 | static IR drop at workload power | 1.6% per rail | 0.53% on VDD and 0.66% on VSS (0.89% each with the 10 um straps of r13) | r14, sign-off |
-| DRC, LVS | clean | see runs/r13_first_gds.rst | r13, sign-off |
+| LVS, routing check | clean | both pass | r13, sign-off |
+| DRC | clean | not finished: the kit's front-end and back-end decks found nothing and the extra rules one M2.d marker at a pin, with two of six tiles still running after two hours (open) | r13, sign-off |
 | logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 137,290 (open) | r14, sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | sign-off on the RTL of 35d61a6 |
 | line and branch coverage | 90% each | 98.7% and 97.7% | sign-off on the RTL of 35d61a6 |
