@@ -68,12 +68,12 @@ Architecture
      - ``ant_valid`` ended at the root gate latch and an ungated counter as well as the gated input registers, a spread of about 1.4 ns against the 300 ps port-skew bar. The AHB address phase had the same fault.
      - serious
      - Port registers sit on one always-on branch balanced to the gated leaves, and the roots open from registered port signals.
-     - sign-off clocks check (port skew)
+     - sign-off clocks check (port skew): passes for ``clk_sym`` and ``clk_fab`` in r13 and r14; ``clk_dec`` is open at 0.71 ns in r14, since the tree builder does not yet keep the decoder port registers on one branch
    * - DR-11
      - Counted in multiplier bit-products, fallback stopped only 28% of the arithmetic and landed at about 72 to 78% of full load.
      - serious
      - Gates per map column, LMS on row 0 only, the TX1 loop, NCO and trace stopped, and stream 1's writer and reader stopped.
-     - placement (per-unit power estimate, run power_early), which led to operand isolation of equalizer row 1 and the LMS engines; sign-off power
+     - placement (per-unit power estimate, run power_early), which led to operand isolation of equalizer row 1 and the LMS engines; 60.4% on the clock-tree database of r13 (open)
    * - DR-12
      - The kit has no full-adder cell, so the multipliers alone need about 30,000 cells, about 46,000 logic cells and 730,000 um2 in all, against the 560,000 um2 planned.
      - serious

@@ -57,6 +57,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The port nets are routed again too: on the routed database of r13 the router stopped at their pin wires
+# (DRT-1010, a non-orthogonal wire) once the ECO had run.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
+}
 puts "ECO nets routed again: $touched"
 global_route -end_incremental
 
