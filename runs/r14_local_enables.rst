@@ -46,8 +46,11 @@ and ``faults``) with the constraints of 33d0fe0, from a copy of the configuratio
 
    * - check
      - result
-   * - structure, equiv, rtl, placement, macros, grid, antenna, parasitics, corners, power
-     - pass
+   * - structure, equiv, rtl, placement, macros, grid, antenna, routing, parasitics, corners
+     - pass; cell area 1,701,386 um2 at 59.0% utilization, 153,873 placed cells
+   * - power
+     - pass; 77.2 mW at the typical corner over the workload, 17.8 mW of it in the clock network and 3.3 mW in the
+       SRAMs (an estimate, from their typical-only Liberty)
    * - ir
      - pass, 6.35 mV (0.53%) on VDD and 7.90 mV (0.66%) on VSS, fed at the ten taps
    * - size

@@ -8,7 +8,7 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 The picture shows the routed design of run r14 (die 2,528 x 1,693 um) without fill cells and TopMetal1 straps, drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The static drop maps of r14 are doc/images/ir_vdd.png and ir_vss.png, and the congestion map at global route of r11 is doc/images/congestion.png.
 
-**This design is not signed off.** The design has been built to GDS twice (r13, r14) and signed off as a whole once, on the build of commit ec384e2 (r13); the build of the frozen RTL (r14) has had the checks that read the layout. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, setup misses on the error-map column, the BIST compares and the bus read data, the BIST buses break slew and capacitance limits after routing, hold misses at a scan input and a decoder input, the `clk_dec` port skew and some clock-pin slew are over their limits, and the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`. The ECO stage meant for the electrical and hold misses stopped in detailed routing (r15).
+**This design is not signed off.** The design has been built to GDS twice (r13, r14). The build of commit ec384e2 (r13) went through one whole sign-off run, whose DRC had not finished when this was written, and the build of the frozen RTL (r14) through the checks that read the layout. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, setup misses on the error-map column, the BIST compares and the bus read data, the BIST buses break slew and capacitance limits after routing, hold misses at a scan input and a decoder input, the `clk_dec` port skew and some clock-pin slew are over their limits, and the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`. The ECO stage meant for the electrical and hold misses stopped in detailed routing (r15).
 
 RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reason from a report, a review or a failing test. The build of r14 was made from 35d61a6, whose logic is the same; 183a0e8 only connects the LMS engine's operands through arrays that Icarus can elaborate.
 
@@ -25,9 +25,9 @@ RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reas
 | clock slew at typical, port-register skew | 150 ps, 0.5 ns for `clk_dec` | 481 ps on 22 pins, 0.711 ns on 33 of 78 registers (open) | r14, sign-off |
 | slew, capacitance, fanout | the kit's and the SDC's limits | 99 pins over slew, 46 over capacitance, on the BIST buses (open) | r14, sign-off |
 | global-route overflow | none | 0 | r14 |
-| detailed-route violations, antennas | none | 0, antenna check passes | r14, sign-off |
+| routing check, antennas | clean | both pass | r14, sign-off |
 | static IR drop at workload power | 1.6% per rail | 0.53% on VDD and 0.66% on VSS (0.89% each with the 10 um straps of r13) | r14, sign-off |
-| LVS, routing check | clean | both pass | r13, sign-off |
+| LVS | clean | passes, the SRAMs as the kit's black boxes | r13, sign-off |
 | DRC | clean | not finished: the kit's front-end and back-end decks found nothing and the extra rules one M2.d marker at a pin, with two of six tiles still running after two hours (open) | r13, sign-off |
 | logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 137,290 (open) | r14, sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | sign-off on the RTL of 35d61a6 |
