@@ -18,5 +18,14 @@ script now sets the layers with ``set_routing_layers``. The second stopped at th
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2527.68, 609.84) end=(2528.16, 610.26), layer Metal3 on net dec0...
 
 The wires that it names end at the decoder port pins on the east edge. Whether the ECO touched those nets was not
-read. Nothing was written, so the stage is not yet usable, and the slew, capacitance and hold misses of r13 and
-r14 wait for it. The next attempt removes and routes again the wiring of every net on a port as well.
+read. Nothing was written.
+
+The script now also removes the wiring of every net on a port (commit 8910e1f). In a third trial on the same
+database it removed the wiring of 3,646 nets, and detailed routing got past track assignment, where the second had
+stopped::
+
+    ECO nets routed again: 3646
+    [INFO DRT-0182] Complete track assignment.
+
+That routing was still running when this record was written, so the stage has not yet produced a database, and
+the slew, capacitance and hold misses of r13 and r14 wait for it.

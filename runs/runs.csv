@@ -13,4 +13,4 @@ r11,bharani,global route,-0.58,-18.90,0.03,0,,,r11_global_route.rst
 r12,bharani (f8dbaca with the flow changes of ec384e2),global route (stopped in repair),-0.26,,,0,,,r12_tree_and_diodes.rst
 r13,bharani (ec384e2),GDS and whole sign-off,-5.35,-33.09,-0.13,0,,,r13_first_gds.rst
 r14,bharani (35d61a6 with the grid of 4a67ddb),GDS and sign-off of the layout,-1.04,-19.37,-0.075,0,,1701386,r14_local_enables.rst
-r15,bharani (r13 database),ECO (stopped in detailed routing),,,,,,,r15_eco_trial.rst
+r15,bharani (r13 database),ECO (detailed routing not finished),,,,,,,r15_eco_trial.rst
