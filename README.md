@@ -8,7 +8,7 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 The picture shows the routed design of run r14 (die 2,528 x 1,693 um) without fill cells and TopMetal1 straps, drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The static drop maps of r14 are doc/images/ir_vdd.png and ir_vss.png, and the congestion map at global route of r11 is doc/images/congestion.png.
 
-**This design is not signed off.** The design has been built to GDS twice (r13, r14). The build of commit ec384e2 (r13) went through one whole sign-off run, whose DRC had not finished when this was written, and the build of the frozen RTL (r14) through the checks that read the layout. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, setup misses on the error-map column, the BIST compares and the bus read data, the BIST buses break slew and capacitance limits after routing, hold misses at a scan input and a decoder input, the `clk_dec` port skew and some clock-pin slew are over their limits, and the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`. The ECO stage meant for the electrical and hold misses stopped in detailed routing (r15).
+**This design is not signed off.** The design has been built to GDS twice (r13, r14). The build of commit ec384e2 (r13) went through one whole sign-off run, whose DRC had not finished when this was written, and the build of the frozen RTL (r14) through the checks that read the layout. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, setup misses on the error-map column, the BIST compares and the bus read data, the BIST buses break slew and capacitance limits after routing, hold misses at a scan input and a decoder input, the `clk_dec` port skew and some clock-pin slew are over their limits, and the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`. The ECO stage meant for the electrical and hold misses has not yet produced a routed database (r15).
 
 RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reason from a report, a review or a failing test. The build of r14 was made from 35d61a6, whose logic is the same; 183a0e8 only connects the LMS engine's operands through arrays that Icarus can elaborate.
 
@@ -54,7 +54,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow |
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing; `check-floorplan-final` reads the final database) |
-| `make eco` | the ECO stage on a copy of the routed database, in the flow variant eco (not yet working, r15) |
+| `make eco` | the ECO stage on a copy of the routed database, in the flow variant eco (not yet through detailed routing, r15) |
 | `make views` | the hand-off views from the final database: GDS, abstract LEF, Liberty for each corner, netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together) |
 | `make signoff` | builds the design and its views, runs `signoff run signoff/bharani.toml` and then every own check on the final database and netlist |
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
