@@ -75,6 +75,11 @@ export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+# Repair aims 20% inside the slew and capacitance limits, since routed wires came out longer than the estimates: in
+# r14, fanout buffers of drive 1 sized on the estimates drove 200 to 350 fF after routing, and the BIST buses broke
+# the limits.
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_grt.tcl

@@ -244,16 +244,18 @@ def write_plan(out, plan, placed, pins):
     write_if_changed(out / "macros.tcl", "\n".join(lines) + "\n")
 
     layer = {"west": "Metal3", "east": "Metal3", "north": "Metal2", "south": "Metal2"}
+    # 0.2 x 0.8 um = 0.16 um2, above the kit's minimum metal area of 0.144 um2 (M2.d, M3.d): a 0.2 x 0.6 um pin
+    # left alone by the router broke it in run r13.
     lines = ["# Written by scripts/floorplan.py"]
     for name, side, position in pins:
         if side == "west":
-            x, y, size = die[0], position, "0.6 0.2"
+            x, y, size = die[0], position, "0.8 0.2"
         elif side == "east":
-            x, y, size = die[2], position, "0.6 0.2"
+            x, y, size = die[2], position, "0.8 0.2"
         elif side == "north":
-            x, y, size = position, die[3], "0.2 0.6"
+            x, y, size = position, die[3], "0.2 0.8"
         else:
-            x, y, size = position, die[1], "0.2 0.6"
+            x, y, size = position, die[1], "0.2 0.8"
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer[side]} -location {{{x:.3f} {y:.3f}}} "
                      f"-pin_size {{{size}}} -force_to_die_boundary")
     write_if_changed(out / "pins.tcl", "\n".join(lines) + "\n")
