@@ -31,19 +31,22 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
-	$(ORFS) finish
-
-# ECO
-# The last electrical and hold misses are repaired on a copy of the routed database in the variant eco, whose
-# 6_final files then replace the base ones for sign-off.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bharani/eco
+# FINISH
+# The routed database goes through the ECO stage, and its copy in the variant eco is finished: fill, final
+# database, netlist, SPEF and GDS. Sign-off, the views and the own checks read the final files of that variant.
+# The ECO runs again only when the routed database or the ECO script has changed.
+FINAL       = $(FLOW_WORK)/results/ihp-sg13g2/bharani/eco
 ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
 
-eco: route
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_pre_eco.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_pre_eco.sdc
+final: route
+	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
+
+eco: final
+
+$(FINAL)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/5_route.odb $(FINAL)/5_route_pre_eco.odb
+	cp $(RESULTS)/5_route.sdc $(FINAL)/5_route_pre_eco.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_ECO) do-finish do-gds
 
@@ -88,7 +91,7 @@ pictures:
 
 # The picture of the routed design at the head of the README.
 picture-routed:
-	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_DIR=$(CURDIR)/doc/images \
+	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FINAL)/6_final.odb LAYOUT_DIR=$(CURDIR)/doc/images \
 	  openroad -gui -no_splash -threads 4 -exit flow/save_routed.tcl
 
 report-place:
@@ -121,9 +124,9 @@ power-bad:
 # is not routed yet (no SPEF then).
 .PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad
 
-VIEWS_ODB        ?= $(RESULTS)/6_final.odb
-VIEWS_GDS        ?= $(RESULTS)/6_final.gds
-VIEWS_SDC        ?= $(RESULTS)/6_final.sdc
+VIEWS_ODB        ?= $(FINAL)/6_final.odb
+VIEWS_GDS        ?= $(FINAL)/6_final.gds
+VIEWS_SDC        ?= $(FINAL)/6_final.sdc
 VIEWS_OUT        ?= $(CURDIR)/build/views
 VIEWS_THREADS     = 4
 VIEWS_PARASITICS ?= spef
@@ -179,7 +182,7 @@ views-check-bad:
 # The netlists come from the flow's final database unless another is given, e.g. make scan-shift
 # SCAN_NETLIST=/path/to/4_cts.v (tests/gates/write_netlist.tcl writes one from a copy of a database). Each target
 # rebuilds its simulator in its own folder under build/.
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL)/6_final.v
 SIM_WORK      = $(CURDIR)/build/sim
 SIM_THREADS   = 4
 
@@ -237,7 +240,7 @@ signoff: final views
 own-checks: $(OWN_CHECKS)
 
 check-floorplan-final:
-	$(OPENROAD) scripts/check_floorplan.py -- --odb $(RESULTS)/6_final.odb --config flow/config.mk
+	$(OPENROAD) scripts/check_floorplan.py -- --odb $(FINAL)/6_final.odb --config flow/config.mk
 
 ir-map:
 	python3 scripts/ir_map.py --ir build/signoff/bharani/ir --out doc/images

@@ -1,6 +1,7 @@
 # ECO ON THE ROUTED DATABASE
-# Slew, capacitance and hold misses that only routed parasitics show are repaired on a copy of the routed database
-# (5_route_pre_eco.odb of this variant), and only the nets whose cells changed or moved are routed again.
+# Slew, capacitance, setup and hold misses that only routed parasitics show are repaired on a copy of the routed
+# database (5_route_pre_eco.odb of this variant). Cells that were there before stay where they are; only the nets
+# whose cells are new, resized or moved, and the nets that the router cannot read back, are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 
@@ -9,35 +10,83 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PROJECT_DIR)/flow/scan_free.tcl
 set_propagated_clock [all_clocks]
 
-proc extract_and_report {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+set block [ord::get_db_block]
+set spef_dir $::env(RESULTS_DIR)/eco_spef
+file mkdir $spef_dir
+
+# EXTRACTION
+# The platform's rules are the kit's nominal set. The slow corner takes its capacitance scaled by 1.12 and the fast
+# corner by 0.88, the spread of the kit's max and min rule sets, as the hand-off views do.
+proc extract_corners {label} {
+  global spef_dir
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $spef_dir/${label}_slow.spef
+  adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $spef_dir/${label}_fast.spef
+  read_spef -corner slow $spef_dir/${label}_slow.spef
+  read_spef -corner fast $spef_dir/${label}_fast.spef
+}
+
+proc report_eco {label} {
   puts "ECO $label"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
+  report_checks -path_delay min -group_path_count 2 -digits 3
 }
 
-extract_and_report "before"
+extract_corners before
+report_eco before
 
 # CELLS BEFORE THE REPAIR
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 # REPAIR
+# Slew and capacitance first, then setup, then hold, each on the extracted wires of the nets it has not touched.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 remove_fillers
 global_route -start_incremental
 repair_design_helper
+repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Cells that were there before are locked, so that legalisation moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Every net on a new, resized or moved cell loses its wiring and is routed again.
+# WIRES ROUTED AGAIN
+proc drop_wire {net} {
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Every net on a new, resized or moved cell.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -46,31 +95,25 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+    incr touched [drop_wire [$iterm getNet]]
   }
 }
-# The port nets are routed again too: on the routed database of r13 the router stopped at their pin wires
-# (DRT-1010, a non-orthogonal wire) once the ECO had run.
+# The router cannot read back its own off-grid wires to the port pins and the SRAM pins (DRT-1010, a non-orthogonal
+# wire, on the routed database of r13 once the ECO had run), so those nets are routed again too.
 foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
+  incr touched [drop_wire [$bterm getNet]]
+}
+set macro_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr touched
+  foreach iterm [$inst getITerms] {
+    incr macro_nets [drop_wire [$iterm getNet]]
   }
 }
-puts "ECO nets routed again: $touched"
+incr touched $macro_nets
+puts "ECO nets routed again: $touched ($macro_nets on SRAM pins)"
 global_route -end_incremental
 
 # ROUTING
@@ -83,6 +126,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_and_report "after"
+extract_corners after
+report_eco after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -19,6 +19,8 @@ SRAM_MODELS = [KIT / f"sg13g2_sram/verilog/{name}.v" for name in SRAMS] + [
     KIT / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 RESULTS = ROOT / "build/flow/results/ihp-sg13g2/bharani/base"
+# The final database is the one that the ECO stage finished, in the flow variant eco.
+FINAL = ROOT / "build/flow/results/ihp-sg13g2/bharani/eco"
 STAGES = {
     "synth": ("1_synth.odb", "1_synth.sdc", "1_2_yosys.v"),
     "place": ("3_place.odb", "3_place.sdc"),
@@ -287,6 +289,10 @@ def standard_cell_power(figures):
 
 
 # FIGURES
+def folder_of(stage):
+    return FINAL if stage == "final" else RESULTS
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", choices=list(STAGES),
@@ -298,17 +304,18 @@ def main():
     arguments = parser.parse_args()
 
     stage = arguments.stage or next(name for name in ("final", "place", "synth")
-                                    if (RESULTS / STAGES[name][0]).exists() or name == "synth")
+                                    if (folder_of(name) / STAGES[name][0]).exists() or name == "synth")
     folder = arguments.build / stage
     folder.mkdir(parents=True, exist_ok=True)
 
     # The flow may rewrite its results during a run, so the database and its SDC are copied first, and the
     # simulated netlist is written from that copy.
     database, sdc = folder / STAGES[stage][0], folder / STAGES[stage][1]
+    results = folder_of(stage)
     for name in STAGES[stage]:
-        if not (RESULTS / name).exists():
-            raise Failure(f"{RESULTS / name} is missing")
-        shutil.copy2(RESULTS / name, folder / name)
+        if not (results / name).exists():
+            raise Failure(f"{results / name} is missing")
+        shutil.copy2(results / name, folder / name)
     netlist = folder / "1_2_yosys.v" if stage == "synth" else prepare_database(database, folder)
 
     activities = {}
