@@ -231,9 +231,12 @@ bist-gates-faulty:
 
 OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check ir-map
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
+
 signoff: final views
 	@status=0; \
-	signoff run signoff/bharani.toml --out build/signoff/bharani || status=1; \
+	signoff run signoff/bharani.toml --out build/signoff/bharani $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 # ECO ON THE ROUTED DATABASE
 # Slew, capacitance, setup and hold misses that only routed parasitics show are repaired on a copy of the routed
-# database (5_route_pre_eco.odb of this variant). Cells that were there before stay where they are; only the nets
-# whose cells are new, resized or moved, and the nets that the router cannot read back, are routed again.
+# database (5_route_pre_eco.odb of this variant). Cells that were there before stay where they are, and the design is
+# routed again in detail from its global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 
@@ -25,6 +25,9 @@ proc extract_corners {label} {
   write_spef $spef_dir/${label}_slow.spef
   adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
   write_spef $spef_dir/${label}_fast.spef
+  # Every net gets placement estimates first, so that a net which the repair changes is estimated again from its
+  # pins rather than from wire-load models (EST-0027); the extracted values then replace them on the others.
+  estimate_parasitics -placement
   read_spef -corner slow $spef_dir/${label}_slow.spef
   read_spef -corner fast $spef_dir/${label}_fast.spef
 }
@@ -74,53 +77,47 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES ROUTED AGAIN
-proc drop_wire {net} {
-  if {$net eq "NULL" || [$net isSpecial]} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
-
-# Every net on a new, resized or moved cell.
+# Every signal net loses its wiring and is routed again from its guides, which global routing renews for the nets
+# whose cells are new, resized or moved. Routing only the touched nets left the others' wires, which the router
+# read back without their off-grid pin wires (DRT-1010 on the routed database of r13) and, once those nets were
+# routed again too, with 812,756 violations that did not fall from one iteration to the next (r14).
 set touched 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {!([dict exists $before $name] && [dict get $before $name] eq $now)} {
+    incr moved
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    incr touched [drop_wire [$iterm getNet]]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
   }
 }
-# The router cannot read back its own off-grid wires to the port pins and the SRAM pins (DRT-1010, a non-orthogonal
-# wire, on the routed database of r13 once the ECO had run), so those nets are routed again too.
-foreach bterm [$block getBTerms] {
-  incr touched [drop_wire [$bterm getNet]]
-}
-set macro_nets 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    incr macro_nets [drop_wire [$iterm getNet]]
-  }
-}
-incr touched $macro_nets
-puts "ECO nets routed again: $touched ($macro_nets on SRAM pins)"
+puts "ECO cells new, resized or moved: $moved; nets routed again: $touched"
 global_route -end_incremental
 
 # ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+# With the flow's own arguments and antenna rounds, as in its detailed-route step.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
   detailed_route {*}$route_args
+  incr rounds
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
