@@ -225,22 +225,31 @@ bist-gates-faulty:
 	  --model faulty --threads $(SIM_THREADS)
 
 # SIGN-OFF
-# The whole sign-off rebuilds the design, runs the command in every mode and corner, then the project's own checks on
-# the final netlist and database. Every check runs even after a failure, and the target fails if any of them failed.
-.PHONY: signoff own-checks check-floorplan-final ir-map ir-map-bad
+# The whole sign-off rebuilds the design, then runs the command in every mode and corner beside the views and the
+# project's own checks on the final netlist and database, and draws the drop maps from the command's voltage files.
+# Every check runs even after a failure, and the target fails if any of them failed.
+.PHONY: signoff signoff-command own-checks check-floorplan-final ir-map ir-map-bad
 
-OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check ir-map
+OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff: final
 	@status=0; \
-	signoff run signoff/bharani.toml --out build/signoff/bharani $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-command own-checks || status=1; \
+	$(MAKE) --no-print-directory ir-map || status=1; \
 	exit $$status
 
-own-checks: $(OWN_CHECKS)
+signoff-command:
+	signoff run signoff/bharani.toml --out build/signoff/bharani $(SIGNOFF_ARGS)
+
+# The views come first, since views-check reads them; the checks then run one after another.
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 check-floorplan-final:
 	$(OPENROAD) scripts/check_floorplan.py -- --odb $(FINAL)/6_final.odb --config flow/config.mk

@@ -55,10 +55,13 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, then setup, then hold, each on the extracted wires of the nets it has not touched.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 remove_fillers
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# As in the flow's global-route step, incremental global routing brackets only the legalisation: opened before the
+# repair, it had the repair estimate changed nets from routes that no longer reached their pins (GRT-0703).
+global_route -start_incremental
 
 # Cells that were there before are locked, so that legalisation moves only new and resized cells.
 set locked {}
