@@ -52,9 +52,15 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and capacitance first, then setup, then hold, each on the extracted wires of the nets it has not touched.
+# Clock-pin slew first, then slew and capacitance, then setup, then hold, each on the extracted wires of the nets
+# that it has not touched.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 remove_fillers
+# Far register clock pins first, so that the repair below times the new clock buffers; a second pass takes the pins
+# that the first one left over.
+source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+::bharani_buffer_far_clock_pins 0.17 60
+::bharani_buffer_far_clock_pins 0.17 60
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

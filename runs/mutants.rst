@@ -48,3 +48,8 @@ The bench gained checks on the way (the end of a BIST run under traffic, writes 
      - Bank 0 would be read again only if bank 1 had been issued to its last word while bank 0 was still taken. The writer hands over a bank of fewer than 256 words only when the other bank is free, and read-ahead is 4 words, so this state is never reached.
 
 Sign-off did not replace any of them by a proof of equivalence, so the full draw stays open in the pending list.
+
+A later run of the mutants check alone, on the RTL of commit 4cb4169 with a copy of the configuration whose
+``patience`` was 30 instead of 4, drew the same 50 mutants and gave the same verdicts: 24 of 30 and 15 of 20. Each
+equivalence proof still ran under a CPU limit of 20 seconds (``prlimit --cpu=20`` in its command file), so patience
+does not lengthen them, and none of the six full-draw survivors was decided. The configuration keeps patience 4.

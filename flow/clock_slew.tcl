@@ -1,0 +1,55 @@
+# CLOCK-PIN SLEW
+# Sourced by eco.tcl. Sign-off holds registers' clock pins to 150 ps at the typical corner, and a few leaf nets of
+# the tree reach registers that placement pulled far from the rest of their cluster: 481 ps at typical on 22 pins in
+# r14. The ECO loads the slow and fast corners only; there the same edges are about 1.25 times slower (0.598 ns
+# against 0.481 ns at u_reset_sync_dec/stage2 in r14), so a register clock pin above 0.17 ns at the slow corner gets
+# a buffer among the far sinks of its net. Sinks within 60 um of each other share one, at most eight to a buffer
+# (the kit's fanout limit).
+
+proc ::bharani_buffer_far_clock_pins {limit_ns radius_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {$radius_um * $dbu}]
+
+  # Far sinks by net, each cluster {x_sum y_sum pins}.
+  set clusters [dict create]
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit_ns} {
+      continue
+    }
+    incr over
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set list [expr {[dict exists $clusters $net] ? [dict get $clusters $net] : {}}]
+    set placed 0
+    for {set i 0} {$i < [llength $list]} {incr i} {
+      lassign [lindex $list $i] sx sy pins
+      set n [llength $pins]
+      if {$n < 8 && abs($sx / $n - $x) + abs($sy / $n - $y) < $radius} {
+        lset list $i [list [expr {$sx + $x}] [expr {$sy + $y}] [concat $pins [list [get_full_name $pin]]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend list [list $x $y [list [get_full_name $pin]]]
+    }
+    dict set clusters $net $list
+  }
+
+  set count 0
+  dict for {net list} $clusters {
+    foreach cluster $list {
+      lassign $cluster sx sy pins
+      set n [llength $pins]
+      set location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -location $location \
+        -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+      incr count
+    }
+  }
+  puts "ECO clock pins over $limit_ns ns at the slow corner: $over; buffers inserted: $count"
+  return $count
+}
