@@ -66,7 +66,13 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 
 # As in the flow's global-route step, incremental global routing brackets only the legalisation: opened before the
-# repair, it had the repair estimate changed nets from routes that no longer reached their pins (GRT-0703).
+# repair, it had the repair estimate changed nets from routes that no longer reached their pins (GRT-0703). Its layer
+# adjustments are those of flow/pre_grt.tcl: without them, changed nets got routes over the Metal5 supply straps that
+# detailed routing could not keep off them (9 shorts on one net, r16).
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # Cells that were there before are locked, so that legalisation moves only new and resized cells.
