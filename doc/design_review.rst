@@ -68,7 +68,7 @@ Architecture
      - ``ant_valid`` ended at the root gate latch and an ungated counter as well as the gated input registers, a spread of about 1.4 ns against the 300 ps port-skew bar. The AHB address phase had the same fault.
      - serious
      - Port registers sit on one always-on branch balanced to the gated leaves, and the roots open from registered port signals.
-     - sign-off clocks check (port skew): passes for ``clk_sym`` and ``clk_fab`` in r13 and r14; ``clk_dec`` is open at 0.71 ns in r14, since the tree builder does not yet keep the decoder port registers on one branch
+     - sign-off clocks check (port skew): passes for ``clk_sym`` and ``clk_fab`` in r13, r14 and r17; ``clk_dec`` is open at 0.63 ns in r17 (0.71 ns in r14), since the tree builder does not yet keep the decoder port registers on one branch
    * - DR-11
      - Counted in multiplier bit-products, fallback stopped only 28% of the arithmetic and landed at about 72 to 78% of full load.
      - serious

@@ -29,3 +29,8 @@ stopped::
 
 That routing was still running when this record was written, so the stage has not yet produced a database, and
 the slew, capacitance and hold misses of r13 and r14 wait for it.
+
+That third trial later stopped in detailed routing's first iteration with 78 DRT-1010 errors of the same kind, on
+nets that end at SRAM pins (the capture column's east edge at x = 347.85 um, the trace strip's pins at
+y = 1561.27 um and the output buffers' pins at y = 511.06 and 1025.01 um), so it wrote no database either. The
+trials on the r14 database that followed are in r16.

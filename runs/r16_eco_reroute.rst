@@ -52,3 +52,9 @@ antenna rounds. Before routing::
     legalisation      310 cells new, resized or moved; 151,398 nets routed again
 
 Detailed routing fell to 27,378 violations after its first iteration, as the flow's own routing does.
+It ended its 64 iterations after 53 minutes with 9 violations, all Metal5 shorts of one net,
+``u_datapath/pe[24]``, against the VDD and VSS straps. Two antenna rounds (32 nets in the first) kept those 9, and
+the trial was stopped in its third round, so it wrote no database. In this trial the incremental global routing
+ran without the layer adjustments that flow/pre_grt.tcl gives the flow's own global routing; the script now sets
+them, so that a changed net is not routed globally over the Metal5 straps. Whether that was the cause is shown
+only by the next run (r17).

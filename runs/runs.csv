@@ -14,3 +14,5 @@ r12,bharani (f8dbaca with the flow changes of ec384e2),global route (stopped in 
 r13,bharani (ec384e2),GDS and whole sign-off,-5.35,-33.09,-0.13,0,,,r13_first_gds.rst
 r14,bharani (35d61a6 with the grid of 4a67ddb),GDS and sign-off of the layout,-1.04,-19.37,-0.075,0,,1701386,r14_local_enables.rst
 r15,bharani (r13 database),ECO (detailed routing not finished),,,,,,,r15_eco_trial.rst
+r16,bharani (r14 database),ECO trials (no database written),,,,,9,,r16_eco_reroute.rst
+r17,bharani (4cb4169),GDS and whole sign-off of the flow's final database,-0.698,-2.323,-0.080,0,0,1703292,r17_whole_signoff.rst

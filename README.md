@@ -6,38 +6,40 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the routed design of run r14 (die 2,528 x 1,693 um) without fill cells and TopMetal1 straps, drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The static drop maps of r14 are doc/images/ir_vdd.png and ir_vss.png, and the congestion map at global route of r11 is doc/images/congestion.png.
+The picture shows the routed design of run r17 (die 2,533 x 1,697 um) without fill cells and TopMetal1 straps, drawn by `make picture-routed` from the flow's own final database. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The static drop maps of r17 are doc/images/ir_vdd.png and ir_vss.png, and the congestion map at global route of r11 is doc/images/congestion.png.
 
-**This design is not signed off.** The design has been built to GDS twice (r13, r14). The build of commit ec384e2 (r13) went through one whole sign-off run, whose DRC had not finished when this was written, and the build of the frozen RTL (r14) through the checks that read the layout. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, setup misses on the error-map column, the BIST compares and the bus read data, the BIST buses break slew and capacitance limits after routing, hold misses at a scan input and a decoder input, the `clk_dec` port skew and some clock-pin slew are over their limits, and the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`. The ECO stage meant for the electrical and hold misses has not yet produced a routed database (r15).
+**This design is not signed off.** The frozen RTL was built to GDS with the flow of commit 4cb4169 (r17), and `signoff run` was made whole on the flow's own final database in all three modes at the slow, typical and fast corners, DRC and LVS included: 24 checks pass, and mutants, gatesim, size, slack, clocks, electrical and record fail. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`, and on that database setup misses by 0.70 ns on 16 endpoints, hold by 0.08 ns at the trace SRAMs' address pins, 14 pins break the slew limit and 15 the capacitance limit on the BIST buses, and the `clk_dec` port skew and clock-pin slew on 32 pins are over their limits. The ECO stage that `make final` now runs repairs those on the extracted routed database (setup 0.000 ns and hold +0.051 ns before routing again on r17) and routes the design again; see the status section of runs/r17_whole_signoff.rst for how far it got. runs/signoff.csv has not been written yet.
 
-RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reason from a report, a review or a failing test. The build of r14 was made from 35d61a6, whose logic is the same; 183a0e8 only connects the LMS engine's operands through arrays that Icarus can elaborate.
+RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reason from a report, a review or a failing test. No RTL, bench or constraint file has changed since.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1 symbol per stream per cycle | 1.0 | bench, workload run |
-| loop latency | at most 14 cycles | 13 | bench, loop run |
-| setup, func, slow corner | met on every clock | -1.04 ns, 72 of 12,121 endpoints (open) | r14, sign-off |
-| output setup, func, slow corner | met | -0.55 ns on 13 of 111 outputs, `ahb_hrdata` (open) | r14, sign-off |
-| hold, every mode and corner | met | -0.075 ns at `scan_in[1]` in the test modes, -0.020 ns in func mode, fast corner (open) | r14, sign-off |
-| removal, test modes | met | met, with the reset pins held released in shift and capture | r14, sign-off |
-| clock slew at typical, port-register skew | 150 ps, 0.5 ns for `clk_dec` | 481 ps on 22 pins, 0.711 ns on 33 of 78 registers (open) | r14, sign-off |
-| slew, capacitance, fanout | the kit's and the SDC's limits | 99 pins over slew, 46 over capacitance, on the BIST buses (open) | r14, sign-off |
-| global-route overflow | none | 0 | r14 |
-| routing check, antennas | clean | both pass | r14, sign-off |
-| static IR drop at workload power | 1.6% per rail | 0.53% on VDD and 0.66% on VSS (0.89% each with the 10 um straps of r13) | r14, sign-off |
-| LVS | clean | passes, the SRAMs as the kit's black boxes | r13, sign-off |
-| DRC | clean | not finished: the kit's front-end and back-end decks found nothing and the extra rules one M2.d marker at a pin, with two of six tiles still running after two hours (open) | r13, sign-off |
-| logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 137,290 (open) | r14, sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | sign-off on the RTL of 35d61a6 |
-| line and branch coverage | 90% each | 98.7% and 97.7% | sign-off on the RTL of 35d61a6 |
+| throughput | 1 symbol per stream per cycle | 1.0 | bench, workload run; r17 sign-off goals |
+| loop latency | at most 14 cycles | 13 | bench, loop run; r17 sign-off goals |
+| setup, func, slow corner | met on every clock | -0.698 ns, 16 of 12,121 endpoints (open) | r17, sign-off of the flow's final database |
+| output setup, func, slow corner | met | met, `ahb_hrdata` included | r17, sign-off |
+| hold, every mode and corner | met | -0.080 ns at the trace SRAMs' `A_ADDR[7]`, every mode (open) | r17, sign-off |
+| removal, test modes | met | met, with the reset pins held released in shift and capture | r17, sign-off |
+| clock slew at typical, port-register skew | 150 ps, 0.5 ns for `clk_dec` | 418 ps on 32 pins, 0.626 ns on 32 of 78 registers (open) | r17, sign-off |
+| slew, capacitance, fanout | the kit's and the SDC's limits | 14 pins over slew, 15 over capacitance, on the BIST buses (open) | r17, sign-off |
+| global-route overflow | none | 0 | r17 |
+| routing check, antennas | clean | both pass, 0 router violations | r17, sign-off |
+| static IR drop at workload power | 1.6% per rail | 0.49% on VDD and 0.68% on VSS | r17, sign-off |
+| DRC | clean | passes, the kit's main rules (590); the extra rules left out for over 10,000 cells, as at a release | r17, sign-off |
+| LVS | clean | passes, 556,649 instances, the SRAMs as the kit's black boxes | r17, sign-off |
+| logic cells, buffers aside | 64,000 (locked), 96,000 allowed at synthesis | 137,289 (open) | r17, sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open), 15 of 20 | r17, sign-off |
+| line and branch coverage | 90% each | 98.7% and 97.7% | r17, sign-off |
+| gate-level runs | every run passes on both netlists | 19 of 20; the idle run fails on the final netlist (open) | r17, sign-off |
+| workload power | none | 76.7 mW at typical, 17.2 mW in the clock network (estimate) | r17, sign-off |
 | idle power / full load | at most 15% | 3.7% (estimate) | r13, clock-tree database |
 | fallback power / full load | at most 60% | 60.4% (estimate, open) | r13, clock-tree database |
 | flops behind clock gates | at least 95% | 98.7% | r13, clock-tree database |
 | idle SRAM power | leakage only | leakage only, 1.63 uW (estimate) | r13, clock-tree database |
 | scan shift through every chain | every chain flushes | 8 of 8 chains on the clock-tree netlist of r12 | `make scan-shift` |
-| BIST on a netlist, with a faulty memory | passes, and `bist_fail` rises | both, on the clock-tree netlist of r12 | `make bist-gates`, `bist-gates-faulty` |
+| BIST on a netlist, with a faulty memory | passes, and `bist_fail` rises | both, on the clock-tree netlist of r12; the bench's bist run passes on the final netlist of r17 | `make bist-gates`, `bist-gates-faulty`; r17 gatesim |
 | control outputs known after each reset | no X or Z | 15 of 15 at every edge | `make reset-x` |
 
 Power figures rest on the SRAMs' typical-only scalar Liberty and are estimates. Of the own checks, only the floorplan check has run on a final database (r13, 156 of 156 items); `make signoff` runs every one there.
@@ -51,12 +53,12 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 |---|---|
 | `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the bad-input runs of the own checks and the early sign-off run |
 | `make function` | `signoff run signoff/bharani.toml --only lock,design,bench,coverage,mutants,faults` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow; `final` runs the ECO stage on the routed database and finishes its copy in the flow variant eco, which sign-off, the views and the own checks read |
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing; `check-floorplan-final` reads the final database) |
-| `make eco` | the ECO stage on a copy of the routed database, in the flow variant eco (not yet through detailed routing, r15) |
+| `make eco` | the same as `make final`: clock-pin slew, slew and capacitance, setup and hold repaired on the extracted routed database, then the design routed again in detail (flow/eco.tcl, runs r16 and r17) |
 | `make views` | the hand-off views from the final database: GDS, abstract LEF, Liberty for each corner, netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together) |
-| `make signoff` | builds the design and its views, runs `signoff run signoff/bharani.toml` and then every own check on the final database and netlist |
+| `make signoff` | builds the design, runs `signoff run signoff/bharani.toml` beside the views and every own check on the final database and netlist, then draws the drop maps; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
 | `make pictures`, `picture-routed`, `ir-map` | the layout, congestion, routed-layout and drop-map pictures |
 | `make cases` | regenerates tests/cases from the reference model |
