@@ -78,6 +78,17 @@ not applicable: frozen, rebuilt, levels.
    * - record
      - error: runs/signoff.csv has no row for this configuration's name
 
+The own checks that read a final database or netlist were run on the same files with
+``make -k check-floorplan-final scan-shift bist-gates bist-gates-faulty FINAL=.../base``:
+
+- check_floorplan: 156 of 156 rules pass;
+- scan shift: all 8 chains trace from ``scan_in`` to ``scan_out`` (743, 743, 743, 743, 743, 742, 647 and 464 flops)
+  and flush from zeros, ones and a random start, ``SCAN SHIFT PASS``;
+- BIST with good memories: the bist run passes with ``bist_fail`` low; with the port-B fault in every two-port
+  model, ``bist_fail`` rises and the run fails, as it must.
+
+The power figures and the views were not made from this database.
+
 Against r14 the setup miss fell from -1.04 ns on 72 endpoints to -0.70 ns on 16, slew misses from 99 pins to 14 and
 capacitance misses from 46 to 15.
 

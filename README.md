@@ -38,11 +38,12 @@ RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reas
 | fallback power / full load | at most 60% | 60.4% (estimate, open) | r13, clock-tree database |
 | flops behind clock gates | at least 95% | 98.7% | r13, clock-tree database |
 | idle SRAM power | leakage only | leakage only, 1.63 uW (estimate) | r13, clock-tree database |
-| scan shift through every chain | every chain flushes | 8 of 8 chains on the clock-tree netlist of r12 | `make scan-shift` |
-| BIST on a netlist, with a faulty memory | passes, and `bist_fail` rises | both, on the clock-tree netlist of r12; the bench's bist run passes on the final netlist of r17 | `make bist-gates`, `bist-gates-faulty`; r17 gatesim |
+| scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist of r17 (flow's own) | `make scan-shift` |
+| BIST on a netlist, with a faulty memory | passes, and `bist_fail` rises | both, on the final netlist of r17 (flow's own); the bench's bist run passes there in sign-off's gate simulation too | `make bist-gates`, `bist-gates-faulty`; r17 sign-off |
 | control outputs known after each reset | no X or Z | 15 of 15 at every edge | `make reset-x` |
+| floorplan and scan rules on the final database | every rule | 156 of 156 on r17 (flow's own) | `make check-floorplan-final` |
 
-Power figures rest on the SRAMs' typical-only scalar Liberty and are estimates. Of the own checks, only the floorplan check has run on a final database (r13, 156 of 156 items); `make signoff` runs every one there.
+Power figures rest on the SRAMs' typical-only scalar Liberty and are estimates. The floorplan check, the scan flush and both BIST runs were run on the flow's own final database and netlist of r17 with `make ... FINAL=build/flow/results/ihp-sg13g2/bharani/base`; the power figures and the views have not been made from a final database of the current flow yet. `make signoff` runs every own check on the ECO stage's final database.
 
 ## Using it
 
