@@ -32,21 +32,28 @@ route: cts
 	$(ORFS) route
 
 # FINISH
-# The routed database goes through the ECO stage, and its copy in the variant eco is finished: fill, final
-# database, netlist, SPEF and GDS. Sign-off, the views and the own checks read the final files of that variant.
-# The ECO runs again only when the routed database or the ECO script has changed.
-FINAL       = $(FLOW_WORK)/results/ihp-sg13g2/bharani/eco
-ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
+# The flow's own finishing steps give the final database, netlist, SPEF and GDS that sign-off, the views and the own
+# checks read.
+FINAL       = $(RESULTS)
 
 final: route
-	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
+	$(ORFS) finish
 
-eco: final
+# ECO
+# The ECO stage repairs clock-pin slew, slew and capacitance, setup and hold on the extracted routed database, routes
+# the design again and finishes it in the flow variant eco. It is not yet the final database: in run r17 the nets of
+# the clock buffers that it adds were left unrouted. It runs again only when the routed database or the script has
+# changed.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bharani/eco
+ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
 
-$(FINAL)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl
-	mkdir -p $(FINAL)
-	cp $(RESULTS)/5_route.odb $(FINAL)/5_route_pre_eco.odb
-	cp $(RESULTS)/5_route.sdc $(FINAL)/5_route_pre_eco.sdc
+eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_pre_eco.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_pre_eco.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_ECO) do-finish do-gds
 

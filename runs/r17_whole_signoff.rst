@@ -100,3 +100,18 @@ hold -0.080 ns and the same 14 slew misses as sign-off. It buffered 44 register 
 corner with 21 buffers, and none was left over; ``repair_design`` resized 24 cells and inserted 57 buffers in 93
 nets; ``repair_timing`` reached setup 0.000 ns (21 cells resized, 28 buffers in, one out) and hold +0.051 ns with
 18 hold buffers. 208 cells were new, resized or moved, and all 151,514 signal nets were routed again.
+
+Detailed routing of all nets reached 0 violations, and two antenna rounds (20 nets, then 1) left none; the whole
+stage took 1 hour 47 minutes beside the sign-off run and the own checks above. Its extraction of the new wiring
+then reported::
+
+    ECO after
+    worst slack max -0.762
+    worst slack min 0.000
+    tns max -49.598
+
+Hold is met, but setup is worse than before the stage (-0.698 ns, TNS -2.32 ns): the repair sized and buffered for
+the old wires, and routing every net again from its guides gave other wires. The five slew misses over 3 ns on the
+output buffers' BIST buses are still there (3.55 ns at ``u_obuf/wire2977/A``): ``repair_design`` did not take the
+net that ``u_mbist/_1393_`` drives. So the stage as it stands trades the hold misses for a wider setup miss. It
+needs a second repair on the new wires, and the BIST bus nets need buffering of their own.

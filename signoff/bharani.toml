@@ -3,11 +3,10 @@ design = "design.json"
 # A flat block of about 150,000 cells: every tool gets four times its default time.
 patience = 4
 
-# The final database and GDS are those that the ECO stage finished (flow variant eco).
 [files]
 synth = "build/flow/results/ihp-sg13g2/bharani/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bharani/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bharani/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/bharani/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bharani/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
