@@ -73,7 +73,7 @@ Architecture
      - Counted in multiplier bit-products, fallback stopped only 28% of the arithmetic and landed at about 72 to 78% of full load.
      - serious
      - Gates per map column, LMS on row 0 only, the TX1 loop, NCO and trace stopped, and stream 1's writer and reader stopped.
-     - placement (per-unit power estimate, run power_early), which led to operand isolation of equalizer row 1 and the LMS engines; 60.4% on the clock-tree database of r13 (open)
+     - placement (per-unit power estimate, run power_early), which led to operand isolation of equalizer row 1 and the LMS engines; 60.1% on the final database of r17 (open; 60.4% on the clock-tree database of r13)
    * - DR-12
      - The kit has no full-adder cell, so the multipliers alone need about 30,000 cells, about 46,000 logic cells and 730,000 um2 in all, against the 560,000 um2 planned.
      - serious

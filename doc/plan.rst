@@ -683,5 +683,5 @@ At the freeze the testbench passes all ten runs on the RTL, with 98.7% of lines 
 The design has been built to GDS three times.
 The build of commit ec384e2 (r13) went through one whole sign-off run whose DRC did not finish, and the build of the frozen RTL with the flow of 35d61a6 (r14) through the checks that read the layout.
 The frozen RTL built with the flow of 4cb4169 (r17) went through a whole sign-off run of the flow's own final database in all three modes at the slow, typical and fast corners, DRC and LVS included.
-The ECO stage, which repairs clock-pin slew, slew and capacitance, setup and hold on the extracted routed database and then routes the design again, is the last step of the flow from commit 60e9b2d on.
+The ECO stage, which repairs clock-pin slew, slew and capacitance, setup and hold on the extracted routed database and then routes the design again, ran on r17 but left 53 nets unrouted, so the final database is still the flow's own.
 Their results and the items still open are in the run table, the records r13, r14, r16 and r17, and the pending list.

@@ -32,7 +32,7 @@ finishing steps.
 Whole sign-off run of the flow's own final database
 ---------------------------------------------------
 
-``make final`` now finishes the ECO stage's copy of the design. While that stage ran, the base variant was
+At that time ``make final`` finished the ECO stage's copy of the design. While that stage ran, the base variant was
 finished with the flow's ``finish`` step, and ``signoff run`` was made on it whole, with a copy of the configuration
 whose ``odb`` and ``gds`` name that variant (``tmp_base``; nothing else differs). It ran every check in the three
 modes at the slow, typical and fast corners in 27 minutes, DRC and LVS included, with the kit's extra DRC rules left
@@ -87,7 +87,12 @@ The own checks that read a final database or netlist were run on the same files 
 - BIST with good memories: the bist run passes with ``bist_fail`` low; with the port-B fault in every two-port
   model, ``bist_fail`` rises and the run fails, as it must.
 
-The power figures and the views were not made from this database.
+Later, with the Makefile of d514cc1, whose final database is this one again:
+
+- ``make power``: idle 3.2% of full load (pass, at most 15%), fallback 60.1% (fail, at most 60%), 5,493 of 5,568
+  flops behind clock gates (98.7%), idle SRAM power 1.628 uW, equal to SRAM leakage; full load 114.6 mW, of it
+  98.4 mW in standard cells, at the typical corner (estimates, from the SRAMs' typical-only Liberty);
+- ``make views`` and ``make views-check``: the views were written, and LEF and Liberty agree, 37 of 37.
 
 Against r14 the setup miss fell from -1.04 ns on 72 endpoints to -0.70 ns on 16, slew misses from 99 pins to 14 and
 capacitance misses from 46 to 15.
@@ -110,8 +115,44 @@ then reported::
     worst slack min 0.000
     tns max -49.598
 
-Hold is met, but setup is worse than before the stage (-0.698 ns, TNS -2.32 ns): the repair sized and buffered for
-the old wires, and routing every net again from its guides gave other wires. The five slew misses over 3 ns on the
-output buffers' BIST buses are still there (3.55 ns at ``u_obuf/wire2977/A``): ``repair_design`` did not take the
-net that ``u_mbist/_1393_`` drives. So the stage as it stands trades the hold misses for a wider setup miss. It
-needs a second repair on the new wires, and the BIST bus nets need buffering of their own.
+By that extraction hold is met and setup is worse than before the stage (-0.698 ns, TNS -2.32 ns), since the
+repair sized and buffered for the old wires and routing every net again gave other wires; sign-off's own
+extraction disagreed (below). The five slew misses over 3 ns on the output buffers' BIST buses are still there
+(3.55 ns at ``u_obuf/wire2977/A``): ``repair_design`` did not take the net that ``u_mbist/_1393_`` drives.
+
+``make signoff SIGNOFF_ARGS=--record`` then ran in the worktree on the stage's finished copy (flow variant eco).
+It was stopped after 14 minutes, before DRC, LVS, routing, IR, power and faults had reported, to make room for the
+recorded run below. What had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the ECO stage's final database
+   * - lock, design, bench, coverage, structure, equiv, antenna, grid, corners, placement, crossings, macros
+     - pass
+   * - parasitics
+     - fail: 53 of 151,682 loaded nets have no or partial parasitics at every corner; the five that the report
+       names are nets ``eco_clknet_*`` of the clock buffers that the stage adds, and the other 48 were not read
+   * - slack
+     - setup -0.175 ns on 22 endpoints (receive rotator to equalizer row 1); hold -0.012 ns on one endpoint in func
+       mode and -0.051 ns from ``scan_in[1]`` in the test modes, all at the fast corner
+   * - electrical
+     - 9 pins over the slew limit (3.14 ns worst, the same BIST bus) and 6 over their capacitance limit
+
+So sign-off timed the stage's result better than its own extraction did (setup -0.175 against -0.762 ns), and the
+hold misses at the trace SRAMs are gone; but nets without wiring, clock-buffer nets among them, are open, which no
+sign-off can accept. Why they stayed unrouted was not read further; the clock buffers are inserted before
+incremental global routing is opened, as the repair's own buffers are. The configuration and ``make final`` went back to the flow's own final database, and ``make eco`` builds the
+stage's copy apart.
+
+Recorded run
+------------
+
+With the configuration back on the flow's own final database (commit d514cc1), ``signoff run
+signoff/bharani.toml --record`` ran whole in the worktree, in 26 minutes. Its figures equal those of the first
+run on the same files: setup -0.698 ns, hold -0.080 ns, 76.67 mW, cell area 1,703,292 um2, the same 24 checks pass,
+and mutants, gatesim, size, slack, clocks and electrical stand open under their pending rows. It wrote the 15
+figures of runs/signoff.csv. The record check failed only because the pending row ``bharani:record`` covered
+nothing that failed any more; that row was then removed. The verdict with the committed pending list has not been
+seen in a run.
