@@ -8,7 +8,7 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 The picture shows the routed design of run r17 (die 2,533 x 1,697 um) without fill cells and TopMetal1 straps, drawn by `make picture-routed` from the flow's own final database. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers with their channels. The static drop maps of r17 are doc/images/ir_vdd.png and ir_vss.png, and the congestion map at global route of r11 is doc/images/congestion.png.
 
-**This design is not signed off.** The frozen RTL was built to GDS with the flow of commit 4cb4169 (r17), and `signoff run` was made whole on the flow's own final database in all three modes at the slow, typical and fast corners, DRC and LVS included: 24 checks pass, and mutants, gatesim, size, slack, clocks and electrical fail, each under its row in signoff/pending. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`, and on that database setup misses by 0.70 ns on 16 endpoints, hold by 0.08 ns at the trace SRAMs' address pins, 14 pins break the slew limit and 15 the capacitance limit on the BIST buses, and the `clk_dec` port skew and clock-pin slew on 32 pins are over their limits. The ECO stage (`make eco`) repaired those on r17 to setup -0.175 ns and hold -0.051 ns in sign-off's timing, but left 53 nets without wiring, so it is not yet the final database (runs/r17_whole_signoff.rst). The recorded run (`make signoff`'s command with `--record`) wrote runs/signoff.csv, the record check's reference, from that database; its one other failure was the pending row that had stood for the missing record, which is now gone.
+**This design is not signed off.** The frozen RTL was built to GDS with the flow of commit 4cb4169 (r17), and `signoff run` was made whole on the flow's own final database in all three modes at the slow, typical and fast corners, DRC and LVS included: 24 checks pass, and mutants, gatesim, size, slack, clocks and electrical fail, each under its row in signoff/pending. The open items stand in signoff/pending and in the table below: the cell count is above the locked ceiling, six mutants of the full draw survive, the gate-level idle run fails on the bench's check that `scan_out` follows `scan_in`, and on that database setup misses by 0.70 ns on 16 endpoints, hold by 0.08 ns at the trace SRAMs' address pins, 14 pins break the slew limit and 15 the capacitance limit on the BIST buses, and the `clk_dec` port skew and clock-pin slew on 32 pins are over their limits; the fallback power estimate is 60.1% of full load against 60%. The ECO stage (`make eco`) repaired those on r17 to setup -0.175 ns and hold -0.051 ns in sign-off's timing, but left 53 nets without wiring, so it is not yet the final database (runs/r17_whole_signoff.rst). The recorded run (`make signoff`'s command with `--record`) wrote runs/signoff.csv, the record check's reference, from that database; its one other failure was the pending row that had stood for the missing record, which is now gone.
 
 RTL freeze: the RTL of commit 183a0e8 is frozen. A later RTL change needs a reason from a report, a review or a failing test. No RTL, bench or constraint file has changed since.
 
