@@ -70,6 +70,18 @@ proc report_eco {label} {
 }
 
 extract_corners before
+
+# SCAN INPUTS IN THE TEST MODES
+# The functional SDC times the scan inputs against clk_fab. The shift and capture modes time scan_in[0] to
+# scan_in[5] against the mean arrival of clk_sym and scan_in[6] against that of clk_dec, and the first register of a
+# chain can be clocked later than that mean: scan_in[3] missed hold by 0.292 ns at the slow corner in both test modes
+# of r18. The minimum input delays of those modes are added here, so that hold repair sees them; their setup is not
+# timed in this stage.
+set sym [at_mean_arrival clk_sym]
+set_input_delay {*}$sym -min 0.0 -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set dec [at_mean_arrival clk_dec]
+set_input_delay {*}$dec -min 0.0 -add_delay [get_ports {scan_in[6]}]
+
 report_eco before
 
 # PINS BEFORE THE EDITS
@@ -118,6 +130,8 @@ source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 # routes of its two nets, and routes read back from the guides of a routed database do not end at the buffer's pins
 # (GRT-0703, r16).
 repair_design_helper
+source $::env(PROJECT_DIR)/flow/macro_pins.tcl
+::bharani_repair_macro_pins
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 

@@ -1,0 +1,120 @@
+# SRAM PIN LIMITS
+# Sourced by eco.tcl after repair_design. The SRAMs' Liberty limits their input slew (0.5952 ns at the slow corner)
+# and the load on their outputs (64 fF). In r18 repair_design left two pins over each: A_ADDR[4] of u_obuf_s0_b0
+# and u_obuf_s0_b1, reached at 1.351 ns through a 350 um branch of a sg13g2_buf_1 that also drives the writer's
+# logic, and B_DOUT[4] and B_DOUT[12], whose only register lies 220 um away (69.0 and 66.1 fF). Each pin that is
+# still over its limit gets a buffer of its own beside it:
+# - an input over its slew limit: the buffer drives it, the other SRAM inputs of that net within 200 um and the
+#   antenna diodes within 60 um of them (legalisation moved those off the pins), and stands at their centre;
+# - an output over its capacitance limit: the buffer stands beside the pin and drives the whole net. Its input is a
+#   gate that only the SRAM drives, so it gets an antenna diode of its own, as the flow gives every such gate before
+#   global routing.
+# The limits are read from the timer's own violator report at every loaded corner; a violator line that cannot be
+# read stops the stage.
+
+proc ::bharani_macro_pin_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits -max_count 1000 -digits 4
+  }
+  set names [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
+      error "macro pins: cannot read the violator line '$line'"
+    }
+    dict set names $pin 1
+  }
+
+  # Pins are taken from the SRAM cells themselves, so that no name goes through pattern matching.
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1} {
+      error "macro pins: SRAM [$inst getName] not found by the timer"
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[dict exists $names [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc ::bharani_pin_centre {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc ::bharani_repair_macro_pins {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  set done [dict create]
+  foreach pin [::bharani_macro_pin_violators] {
+    set name [get_full_name $pin]
+    if {[dict exists $done $name]} {
+      continue
+    }
+    set net   [get_nets -of_objects $pin]
+    set sinks [get_pins -of_objects $net -filter "direction==input"]
+    if {[get_property $pin direction] eq "input"} {
+      # The violating pin, the other SRAM inputs of its net within 200 um, and the diodes beside them.
+      lassign [::bharani_pin_centre $pin] x0 y0
+      set group {}
+      foreach sink $sinks {
+        if {![[[[sta::sta_to_db_pin $sink] getInst] getMaster] isBlock]} {
+          continue
+        }
+        lassign [::bharani_pin_centre $sink] x y
+        if {abs($x - $x0) + abs($y - $y0) <= 200} {
+          lappend group $sink
+        }
+      }
+      set loads {}
+      set sx 0.0
+      set sy 0.0
+      foreach sink $group {
+        lassign [::bharani_pin_centre $sink] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend loads $sink
+        dict set done [get_full_name $sink] 1
+        foreach other $sinks {
+          if {[[[[sta::sta_to_db_pin $other] getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            continue
+          }
+          lassign [::bharani_pin_centre $other] dx dy
+          if {abs($dx - $x) + abs($dy - $y) <= 60 && [lsearch -exact $loads $other] < 0} {
+            lappend loads $other
+          }
+        }
+      }
+      set location [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+        -buffer_name eco_sram_buf_$count -net_name eco_sram_net_$count
+      puts "ECO SRAM input [join [lmap load $loads {get_full_name $load}] { }]: buffer eco_sram_buf_$count at $location"
+    } else {
+      # Every load of the net moves behind the buffer beside the pin.
+      lassign [::bharani_pin_centre $pin] x y
+      dict set done $name 1
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sinks -location [list $x $y] \
+        -buffer_name eco_sram_buf_$count -net_name eco_sram_net_$count
+      set diode [odb::dbInst_create $block $diode_master eco_sram_diode_$count]
+      $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [[sta::sta_to_db_pin $pin] getNet]
+      puts "ECO SRAM output $name: buffer eco_sram_buf_$count with diode eco_sram_diode_$count at $x $y"
+    }
+    incr count
+  }
+  puts "ECO SRAM pins over their limits after repair_design: [dict size $done]; buffers inserted: $count"
+  return $count
+}
