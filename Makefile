@@ -8,7 +8,7 @@ ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
              PLAN_DIR=$(PLAN_DIR) NUM_CORES=6 $(ORFS_ARGS)
 OPENROAD   = openroad -no_init -no_splash -threads 8 -exit -python
 
-.PHONY: synth plan floorplan place cts route final eco function model-test cases ci ci-flow pictures picture-routed check-floorplan check-floorplan-bad early report-place clean-flow
+.PHONY: synth plan floorplan place cts route final base-final eco function model-test cases ci ci-flow pictures picture-routed check-floorplan check-floorplan-bad early report-place clean-flow
 
 # STAGES
 synth:
@@ -32,11 +32,13 @@ route: cts
 	$(ORFS) route
 
 # FINISH
-# The flow's own finishing steps give the final database, netlist, SPEF and GDS that sign-off, the views and the own
-# checks read.
-FINAL       = $(RESULTS)
+# The ECO stage finishes the routed design in the flow variant eco, and its final database, netlist, SPEF and GDS are
+# what sign-off, the views and the own checks read. The flow's own finishing steps stay available as base-final.
+FINAL       = $(ECO_RESULTS)
 
-final: route
+final: eco
+
+base-final: route
 	$(ORFS) finish
 
 # ECO
@@ -50,7 +52,7 @@ ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.tcl flow/macro_pins.tcl
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/5_route_eco_failed.odb $(ECO_RESULTS)/6_*
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_pre_eco.odb

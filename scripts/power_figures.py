@@ -19,8 +19,8 @@ SRAM_MODELS = [KIT / f"sg13g2_sram/verilog/{name}.v" for name in SRAMS] + [
     KIT / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 RESULTS = ROOT / "build/flow/results/ihp-sg13g2/bharani/base"
-# The final database is the flow's own; the ECO stage's copy in the variant eco is not signed off yet.
-FINAL = RESULTS
+# The final database is the ECO stage's, in the flow variant eco.
+FINAL = ROOT / "build/flow/results/ihp-sg13g2/bharani/eco"
 STAGES = {
     "synth": ("1_synth.odb", "1_synth.sdc", "1_2_yosys.v"),
     "place": ("3_place.odb", "3_place.sdc"),

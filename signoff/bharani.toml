@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bharani/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bharani/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bharani/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/bharani/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bharani/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
