@@ -130,7 +130,7 @@ power-bad:
 # Every view comes from the routed database in a session of its own, and each Liberty corner alone. Set VIEWS_ODB,
 # VIEWS_GDS, VIEWS_SDC and VIEWS_OUT to build them from another database, and VIEWS_PARASITICS=placement for one that
 # is not routed yet (no SPEF then).
-.PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad
+.PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad views-ports
 
 VIEWS_ODB        ?= $(FINAL)/6_final.odb
 VIEWS_GDS        ?= $(FINAL)/6_final.gds
@@ -186,6 +186,26 @@ views-check-bad:
 	grep -E '^FAIL  typ Liberty pin directions match the LEF \(not irq input/output\)' build/views/check_bad.txt
 	grep -E '^FAIL  every delay is longer at typ than at fast' build/views/check_bad.txt
 
+# PORT TIMING OF THE MODELS
+# Each corner's flat timing runs in its own session on the views' netlist and SPEF, and the comparison reads every
+# corner that ran. A report is removed before its run, so that a failed session cannot leave an old one behind.
+# PORTS_DERATE=none times the netlist without the derates, which shows how far the rest of a model agrees; such a
+# run never passes.
+PORTS_OUT    ?= $(CURDIR)/build/ports
+PORTS_DERATE ?= func
+
+views-ports:
+	@mkdir -p $(PORTS_OUT)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  echo "ports: $$corner"; rm -f $(PORTS_OUT)/$$corner.txt; \
+	  PORTS_CORNER=$$corner PORTS_VIEWS=$(VIEWS_OUT) PORTS_REPORT=$(PORTS_OUT)/$$corner.txt PORTS_DERATE=$(PORTS_DERATE) \
+	    timeout 1800 openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/port_timing.tcl \
+	    > $(PORTS_OUT)/$$corner.log 2>&1 || { tail -n 20 $(PORTS_OUT)/$$corner.log; status=1; }; \
+	done; \
+	python3 scripts/port_timing.py --flat $(PORTS_OUT) --lib $(VIEWS_OUT)/lib --corners $(VIEWS_CORNERS) || status=1; \
+	exit $$status
+
 # GATE-LEVEL AND RESET SIMULATION
 # The netlists come from the flow's final database unless another is given, e.g. make scan-shift
 # SCAN_NETLIST=/path/to/4_cts.v (tests/gates/write_netlist.tcl writes one from a copy of a database). Each target
@@ -238,7 +258,7 @@ bist-gates-faulty:
 # Every check runs even after a failure, and the target fails if any of them failed.
 .PHONY: signoff signoff-command own-checks check-floorplan-final ir-map ir-map-bad
 
-OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check
+OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check views-ports
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
@@ -252,7 +272,7 @@ signoff: final
 signoff-command:
 	signoff run signoff/bharani.toml --out build/signoff/bharani $(SIGNOFF_ARGS)
 
-# The views come first, since views-check reads them; the checks then run one after another.
+# The views come first, since views-check and views-ports read them; the checks then run one after another.
 own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
