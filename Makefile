@@ -70,7 +70,7 @@ cases:
 	python3 model/gen_cases.py
 
 # CONTINUOUS INTEGRATION
-ci: model-test function ci-flow check-floorplan-bad power-bad reset-x reset-x-bad views-check-bad ir-map-bad early
+ci: model-test function ci-flow check-floorplan-bad power-bad reset-x reset-x-bad views-check-bad views-ports-bad ir-map-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -130,7 +130,8 @@ power-bad:
 # Every view comes from the routed database in a session of its own, and each Liberty corner alone. Set VIEWS_ODB,
 # VIEWS_GDS, VIEWS_SDC and VIEWS_OUT to build them from another database, and VIEWS_PARASITICS=placement for one that
 # is not routed yet (no SPEF then).
-.PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad views-ports
+.PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad views-ports \
+        views-ports-bad
 
 VIEWS_ODB        ?= $(FINAL)/6_final.odb
 VIEWS_GDS        ?= $(FINAL)/6_final.gds
@@ -205,6 +206,18 @@ views-ports:
 	done; \
 	python3 scripts/port_timing.py --flat $(PORTS_OUT) --lib $(VIEWS_OUT)/lib --corners $(VIEWS_CORNERS) || status=1; \
 	exit $$status
+
+# The hand-written typical model has the clock-to-output of irq 0.3 ns later than the flat report beside it, and
+# the fast report stops short of its end line. The check must fail on irq alone and refuse the fast corner.
+views-ports-bad:
+	@mkdir -p build/ports
+	python3 scripts/port_timing.py --flat tests/cases/ports_bad --lib tests/cases/ports_bad --corners typ fast \
+	  > build/ports/bad.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  typ model agrees' build/ports/bad.txt
+	grep -E '^FAIL  typ irq clock-to-output max rise to clk_fab: .* \+0\.300 ns$$' build/ports/bad.txt
+	! grep -E '^FAIL  typ ' build/ports/bad.txt | grep -v -E '^FAIL  typ (model agrees|irq )'
+	grep -E '^FAIL  fast cannot be compared: .*no end line' build/ports/bad.txt
+	grep -E '^PORT TIMING FAIL  0 of 2 corners agree' build/ports/bad.txt
 
 # GATE-LEVEL AND RESET SIMULATION
 # The netlists come from the flow's final database unless another is given, e.g. make scan-shift
