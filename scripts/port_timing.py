@@ -170,7 +170,7 @@ def compare(corner, derate, flat, model):
                         for kind in KINDS)
     verdict = "FAIL" if faults else "PASS"
     print(f"{verdict}  {corner} model agrees with flat timing within {ABSOLUTE * 1000:.0f} ps or {RELATIVE:.0%} "
-          f"({len(ports)} ports; worst {summary})")
+          f"({len(ports)} ports; worst model less flat: {summary})")
     for fault in faults:
         print(f"FAIL  {corner} {fault}")
     return not faults
