@@ -261,9 +261,66 @@ Each corner's model is written in a session with only that corner's Liberty and 
 With several corners in one session, the fast model takes the slow corner's clock-to-output, which would hide hold misses at the chip.
 The models are written from the flow's final SDC with every ``set_driving_cell`` left out, because ``write_timing_model`` counts the clock port's driver into every arc.
 Clocks are propagated and their source latency is 0, so each model carries the block's own insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), which the chip's tree must balance.
-The arcs include the block's 5% derates, so the chip should leave the block instance out of its own cell derate, or the clock-to-output and insertion delays are derated twice.
-``scan_en`` and ``scan_mode`` carry no arcs, since the models are of the func mode, in which both are held at 0.
+The arcs carry none of the block's 5% derates, because ``write_timing_model`` sets the SDC's derates aside while it writes a model, as the comparison below shows.
+A derate on the block instance at the chip can cover the latest clock-to-output, but not the setup and hold figures, which are differences of data and clock delays.
+``scan_en`` and ``scan_mode`` carry no arcs.
+The flow's final SDC holds ``scan_mode`` at 0 and cuts every path from ``scan_en``, and it also cuts the setup of ``scan_in``, so the models have hold arcs but no setup arcs on the scan inputs.
 SRAM timing in the models rests on the kit's SRAM Liberty, so it is an estimate.
+
+``make views-ports`` compares the models with flat timing of the views' netlist and SPEF.
+Each corner is timed in a session of its own with only that corner's Liberty (standard cells and SRAMs) and SPEF.
+The flat run keeps the clocks, case analysis, output loads (0.02 pF), false paths and derates of the func SDC, propagates the clocks from the clock ports with source latency 0, and sets every input and output delay to 0 from the clock port's edge, one clock at a time.
+Uncertainty and the ``set_max_delay`` budgets are left out, since the arcs carry neither.
+Setup and hold are taken at the ideal input edge at which the models' scalar checks were written, and the clock-to-output at 0.02 pF from the models' load tables, with interpolation.
+The earliest flat clock-to-output is compared with the same table as the latest, because a model has one table for both.
+A figure fails when it differs by more than 20 ps or 3% of the flat figure, whichever is larger, and so does an arc on one side only or a report line or table that cannot be read.
+With the derates left out of the flat run (``PORTS_DERATE=none``), setup and hold agree within 11 ps and the latest clock-to-output within 42 ps (1.4%) at every corner, so the tolerance is about twice what the models otherwise reach.
+The 3% lies below the 5% derate, so that a model without derates fails.
+The check takes about 2.5 minutes for the three corners.
+
+The check fails at every corner on the views of r18 (run r18).
+It compares 222 ports, every input and output except ``scan_en`` and ``scan_mode``, which are held by case analysis, and the unconnected ``ahb_htrans[0]``.
+The worst differences, model less flat, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Ports
+     - Input setup
+     - Input hold
+     - Clock-to-output, latest
+     - Clock-to-output, earliest
+   * - slow
+     - 222
+     - -0.345 ns (``ant0_q[6]``)
+     - -0.351 ns (``ant0_q[2]``)
+     - -0.486 ns (``ahb_hrdata[12]``)
+     - +5.481 ns (``ahb_hrdata[12]``)
+   * - typ
+     - 222
+     - -0.216 ns (``ant0_q[6]``)
+     - -0.220 ns (``ant0_q[2]``)
+     - -0.281 ns (``ahb_hrdata[13]``)
+     - +3.119 ns (``ahb_hrdata[7]``)
+   * - fast
+     - 222
+     - -0.147 ns (``ant0_q[6]``)
+     - -0.148 ns (``ant0_q[2]``)
+     - -0.174 ns (``ahb_hrdata[12]``)
+     - +1.893 ns (``ahb_hrdata[12]``)
+
+Every difference in the table lies on the optimistic side for the chip.
+Paths through the SRAMs rest on the kit's typical-only SRAM model, so these figures are estimates.
+Three faults account for every failure:
+
+- The models carry no derates, so every arc of the 222 ports is off by about 5% of the paths behind it.
+- An output has one clock-to-output table, written from its latest path, which the chip also takes as its earliest. The earliest flat path to ``ahb_hrdata`` is up to 5.5 ns shorter at slow, and 35 outputs (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``) fail on it even without the derates.
+- ``scan_in`` has setup paths in the func mode but no setup arcs in the models (8 ports).
+
+The check does not cover the shift and capture modes, the ``set_max_delay`` budgets of the func mode (resets, scan ports and clock crossings), the clock-tree delays on the clock pins, the output transition tables or the pin capacitances.
+Only the ideal input edge and the 0.02 pF load are compared, not the rest of each table.
+The views' netlist leaves out the antenna diodes that the SPEF still names, so the flat run lacks their pin capacitance and has 192 partly annotated drivers, where the models' sessions on the database had 3.
 
 Mode constraints
 ~~~~~~~~~~~~~~~~
@@ -285,6 +342,8 @@ Checks
 - the three models have the same arcs, every clock-to-output and clock-tree delay is longer at slow than at typ and at typ than at fast, and the median table grows by at least 5% from one corner to the next.
 
 ``make views-check-bad`` runs the check on the hand-written views in ``tests/cases/views_bad`` and passes only if the check rejects the signal pin on Metal1, the turned pin direction and the fast model that repeats the typical delays.
+``make views-ports-bad`` runs the port comparison on the hand-written typical model and flat report in ``tests/cases/ports_bad``, in which ``irq`` is 0.3 ns later in the model, and on a fast report that stops short of its end line.
+It passes only if the comparison fails on ``irq`` alone and refuses the fast corner.
 
 The views of r17 were built from the flow's own final database with ``make views``, every step including GDS and SPEF, and ``make views-check`` passed on them (run r17).
 Their abstract has 228 signal pins, 114 on Metal2 and 114 on Metal3, and the five taps of each rail.

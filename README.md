@@ -41,6 +41,7 @@ Figures are from sign-off of r18 unless the run column says otherwise. Power fig
 | control outputs known after each reset | no X or Z | 15 of 15 at every edge | r18, `make reset-x` | met |
 | floorplan and scan rules on the final database | every rule | 158 of 158 | r18, `make check-floorplan-final` | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r18, `make views`, `views-check` | met |
+| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners; no derates in the models, one clock-to-output table for latest and earliest, no setup arcs on `scan_in` (estimate) | r18, `make views-ports` | open |
 | workload power | none | 76.31 mW at typical (estimate) | r18 | - |
 | idle power / full load | at most 15% | 4.0% (estimate) | r18, `make power` | met |
 | fallback power / full load | at most 60% | 60.2% (estimate) | r18, `make power` | open |
@@ -62,7 +63,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing; `check-floorplan-final` reads the final database) |
 | `make eco` | the ECO stage on a copy of the routed database: repairs inside incremental global routing, reroutes only changed nets and finishes in the flow variant eco (flow/eco.tcl); tried on r17 (runs/r20_eco_incremental.rst), not yet run on r18 or signed off |
-| `make views` | the hand-off views from the final database: GDS, abstract LEF, Liberty for each corner, netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together) |
+| `make views` | the hand-off views from the final database: GDS, abstract LEF, Liberty for each corner, netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together, `make views-ports` holds the Liberty arcs to flat timing) |
 | `make signoff` | builds the design, runs `signoff run signoff/bharani.toml` beside the views and every own check on the final database and netlist, then draws the drop maps; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
 | `make pictures`, `picture-routed`, `ir-map` | the layout, congestion, routed-layout and drop-map pictures |
