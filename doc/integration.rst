@@ -315,7 +315,7 @@ Paths through the SRAMs rest on the kit's typical-only SRAM model, so these figu
 Three faults account for every failure:
 
 - The models carry no derates, so every arc of the 222 ports is off by about 5% of the paths behind it.
-- An output has one clock-to-output table, written from its latest path, which the chip also takes as its earliest. The earliest flat path to ``ahb_hrdata`` is up to 5.5 ns shorter at slow, and 35 outputs (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``) fail on it even without the derates.
+- An output has one clock-to-output table, written from its latest path, which the chip also takes as its earliest. For ``ahb_hrdata`` the table is up to 5.5 ns later than the earliest flat path at slow, and 35 outputs (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``) fail on it even without the derates.
 - ``scan_in`` has setup paths in the func mode but no setup arcs in the models (8 ports).
 
 The check does not cover the shift and capture modes, the ``set_max_delay`` budgets of the func mode (resets, scan ports and clock crossings), the clock-tree delays on the clock pins, the output transition tables or the pin capacitances.

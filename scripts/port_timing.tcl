@@ -45,10 +45,10 @@ read_verilog $netlist
 link_design $design
 
 # CONSTRAINTS
-# From the func SDC the clocks, case analysis, output loads, false paths and derates are kept. Port delays, driving
-# cells and uncertainty are left out, because the model arcs count from the clock pins with an ideal input edge and
-# carry no uncertainty. The set_max_delay budgets are left out too, because they replace the clock-relative
-# requirement that a model arc stands for.
+# From the func SDC the clocks, case analysis, output loads, false paths and derates (unless PORTS_DERATE is none)
+# are kept. Port delays, driving cells and uncertainty are left out, because the model arcs count from the clock
+# pins with an ideal input edge and carry no uncertainty. The set_max_delay budgets are left out too, because they
+# replace the clock-relative requirement that a model arc stands for.
 set stream [open [need $views/sdc/func.sdc]]
 set text [string map [list "\\\n" " "] [read $stream]]
 close $stream
