@@ -72,7 +72,7 @@ cases:
 	python3 model/gen_cases.py
 
 # CONTINUOUS INTEGRATION
-ci: model-test function ci-flow check-floorplan-bad power-bad reset-x reset-x-bad views-check-bad ir-map-bad early
+ci: model-test function ci-flow check-floorplan-bad power-bad reset-x reset-x-bad views-check-bad views-ports-bad ir-map-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -132,7 +132,8 @@ power-bad:
 # Every view comes from the routed database in a session of its own, and each Liberty corner alone. Set VIEWS_ODB,
 # VIEWS_GDS, VIEWS_SDC and VIEWS_OUT to build them from another database, and VIEWS_PARASITICS=placement for one that
 # is not routed yet (no SPEF then).
-.PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad
+.PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad views-ports \
+        views-ports-bad
 
 VIEWS_ODB        ?= $(FINAL)/6_final.odb
 VIEWS_GDS        ?= $(FINAL)/6_final.gds
@@ -188,6 +189,38 @@ views-check-bad:
 	grep -E '^FAIL  typ Liberty pin directions match the LEF \(not irq input/output\)' build/views/check_bad.txt
 	grep -E '^FAIL  every delay is longer at typ than at fast' build/views/check_bad.txt
 
+# PORT TIMING OF THE MODELS
+# Each corner's flat timing runs in its own session on the views' netlist and SPEF, and the comparison reads every
+# corner that ran. A report is removed before its run, so that a failed session cannot leave an old one behind.
+# PORTS_DERATE=none times the netlist without the derates, which shows how far the rest of a model agrees; such a
+# run never passes.
+PORTS_OUT    ?= $(CURDIR)/build/ports
+PORTS_DERATE ?= func
+
+views-ports:
+	@mkdir -p $(PORTS_OUT)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  echo "ports: $$corner"; rm -f $(PORTS_OUT)/$$corner.txt; \
+	  PORTS_CORNER=$$corner PORTS_VIEWS=$(VIEWS_OUT) PORTS_REPORT=$(PORTS_OUT)/$$corner.txt PORTS_DERATE=$(PORTS_DERATE) \
+	    timeout 1800 openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/port_timing.tcl \
+	    > $(PORTS_OUT)/$$corner.log 2>&1 || { tail -n 20 $(PORTS_OUT)/$$corner.log; status=1; }; \
+	done; \
+	python3 scripts/port_timing.py --flat $(PORTS_OUT) --lib $(VIEWS_OUT)/lib --corners $(VIEWS_CORNERS) || status=1; \
+	exit $$status
+
+# The hand-written typical model has the clock-to-output of irq 0.3 ns later than the flat report beside it, and
+# the fast report stops short of its end line. The check must fail on irq alone and refuse the fast corner.
+views-ports-bad:
+	@mkdir -p build/ports
+	python3 scripts/port_timing.py --flat tests/cases/ports_bad --lib tests/cases/ports_bad --corners typ fast \
+	  > build/ports/bad.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  typ model agrees' build/ports/bad.txt
+	grep -E '^FAIL  typ irq clock-to-output max rise to clk_fab: .* \+0\.300 ns$$' build/ports/bad.txt
+	! grep -E '^FAIL  typ ' build/ports/bad.txt | grep -v -E '^FAIL  typ (model agrees|irq )'
+	grep -E '^FAIL  fast cannot be compared: .*no end line' build/ports/bad.txt
+	grep -E '^PORT TIMING FAIL  0 of 2 corners agree' build/ports/bad.txt
+
 # GATE-LEVEL AND RESET SIMULATION
 # The netlists come from the flow's final database unless another is given, e.g. make scan-shift
 # SCAN_NETLIST=/path/to/4_cts.v (tests/gates/write_netlist.tcl writes one from a copy of a database). Each target
@@ -240,7 +273,7 @@ bist-gates-faulty:
 # Every check runs even after a failure, and the target fails if any of them failed.
 .PHONY: signoff signoff-command own-checks check-floorplan-final ir-map ir-map-bad
 
-OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check
+OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check views-ports
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
@@ -254,7 +287,7 @@ signoff: final
 signoff-command:
 	signoff run signoff/bharani.toml --out build/signoff/bharani $(SIGNOFF_ARGS)
 
-# The views come first, since views-check reads them; the checks then run one after another.
+# The views come first, since views-check and views-ports read them; the checks then run one after another.
 own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
