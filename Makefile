@@ -137,7 +137,7 @@ power-bad:
 
 VIEWS_ODB        ?= $(FINAL)/6_final.odb
 VIEWS_GDS        ?= $(FINAL)/6_final.gds
-VIEWS_SDC        ?= $(FINAL)/6_final.sdc
+VIEWS_SDC        ?= $(CURDIR)/constraints/func.sdc
 VIEWS_OUT        ?= $(CURDIR)/build/views
 VIEWS_THREADS     = 4
 VIEWS_PARASITICS ?= spef

@@ -259,13 +259,14 @@ Timing models
 
 Each corner's model is written in a session with only that corner's Liberty and SPEF loaded.
 With several corners in one session, the fast model takes the slow corner's clock-to-output, which would hide hold misses at the chip.
-The models are written from the flow's final SDC with every ``set_driving_cell`` left out, because ``write_timing_model`` counts the clock port's driver into every arc.
+The models are written from the func mode's SDC with every ``set_driving_cell`` left out, because ``write_timing_model`` counts the clock port's driver into every arc.
 Clocks are propagated and their source latency is 0, so each model carries the block's own insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), which the chip's tree must balance.
 The arcs carry none of the block's 5% derates, because ``write_timing_model`` sets the SDC's derates aside while it writes a model, as the comparison below shows.
 On the database of r18, a typical model written with derates of 0.5 and 1.5 is identical to one written with 0.95 and 1.05.
 A derate on the block instance at the chip can cover the latest clock-to-output, but not the setup and hold figures, which are differences of data and clock delays.
-``scan_en`` and ``scan_mode`` carry no arcs.
-The flow's final SDC holds ``scan_mode`` at 0 and cuts every path from ``scan_en``, and it also cuts the setup of ``scan_in``, so the models have hold arcs but no setup arcs on the scan inputs.
+``scan_en`` and ``scan_mode`` carry no arcs, since the func SDC holds both at 0.
+The scan inputs keep their setup and hold arcs to the registers at the head of each chain.
+Up to r18 the models were written from the flow's final SDC, which cuts the setup of ``scan_in``, so those models had no setup arcs on the scan inputs.
 SRAM timing in the models rests on the kit's SRAM Liberty, so it is an estimate.
 
 ``make views-ports`` compares the models with flat timing of the views' netlist and SPEF.

@@ -137,8 +137,9 @@ switch $step {
     read_corner $corner
 
     # MODEL CONSTRAINTS
-    # The flow's final SDC less set_driving_cell, because write_timing_model counts the clock port's driving cell into
-    # every arc. Derates stay, so the arcs carry the block's own 5% OCV.
+    # The func mode's SDC less set_driving_cell, because write_timing_model counts the clock port's driving cell into
+    # every arc. The flow's final SDC would cut the setup of the scan inputs. write_timing_model sets the derates
+    # aside, so the arcs carry no OCV.
     set stream [open [need $::env(VIEWS_SDC)]]
     set text [string map [list "\\\n" " "] [read $stream]]
     close $stream
