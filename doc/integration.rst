@@ -203,7 +203,7 @@ These figures are estimates, because the SRAM part of the power rests on their t
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database (``6_final.odb``, ``6_final.gds`` and ``6_final.sdc`` of the flow) into ``build/views``.
+``make views`` builds the views from the final database (``6_final.odb`` and ``6_final.gds`` of the flow variant eco, which the ECO stage finishes) and the func SDC into ``build/views``.
 Each step runs in an OpenROAD session of its own on 4 threads and stops with an error when one of its inputs is missing or empty.
 ``VIEWS_ODB``, ``VIEWS_GDS``, ``VIEWS_SDC`` and ``VIEWS_OUT`` point the steps at another database.
 

@@ -293,4 +293,8 @@ if {![check_routing $drc_report $spef_dir/after_slow.spef]} {
   error "ECO routing check failed"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# The stage changes no constraint, so the routed database's SDC goes on unchanged. Written from this session, it
+# carried the test modes' scan-input delays, and the final report's timer crashed on them (signal 11 in
+# enqueueRefPinInputDelays).
+file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_route.sdc

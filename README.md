@@ -59,7 +59,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 |---|---|
 | `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the bad-input runs of the own checks and the early sign-off run |
 | `make function` | `signoff run signoff/bharani.toml --only lock,design,bench,coverage,mutants,faults` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow; sign-off, the views and the own checks read the final files of `final` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow; `final` runs the ECO stage on the routed database and finishes the design in the flow variant eco, whose final files sign-off, the views and the own checks read |
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing; `check-floorplan-final` reads the final database) |
 | `make eco` | the ECO stage on a copy of the routed database: repairs inside incremental global routing, reroutes only changed nets and finishes in the flow variant eco (flow/eco.tcl); tried on r17 (runs/r20_eco_incremental.rst), not yet run on r18 or signed off |
