@@ -1,10 +1,9 @@
 # CLOCK-PIN SLEW
 # Sourced by eco.tcl. Sign-off holds registers' clock pins to 150 ps at the typical corner, and a few leaf nets of
 # the tree reach registers that placement pulled far from the rest of their cluster: 481 ps at typical on 22 pins in
-# r14. The ECO loads the slow and fast corners only; there the same edges are about 1.25 times slower (0.598 ns
-# against 0.481 ns at u_reset_sync_dec/stage2 in r14), so a register clock pin above 0.17 ns at the slow corner gets
-# a buffer among the far sinks of its net. Sinks within 60 um of each other share one, at most eight to a buffer
-# (the kit's fanout limit).
+# r14. The ECO loads the slow and fast corners only, where the same edges are slower, so the caller gives the
+# threshold at the slow corner, and a register clock pin above it gets a buffer among the far sinks of its net. Sinks
+# within 60 um of each other share one, at most eight to a buffer (the kit's fanout limit).
 
 proc ::bharani_buffer_far_clock_pins {limit_ns radius_um} {
   set block [ord::get_db_block]

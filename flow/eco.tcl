@@ -120,10 +120,13 @@ remove_fillers
 global_route -start_incremental
 
 # Far register clock pins first, so that the repair below times the new clock buffers; a second pass takes the pins
-# that the first one left over.
+# that the first one left over. On r18 the 37 pins over 150 ps at typical were the 37 slowest at the slow corner, all
+# above 0.255 ns there, and the next ones (0.221 ns and below) passed. A threshold of 0.17 ns also took the clk_sym
+# port register in_valid (0.220 ns), whose new buffer put it 0.622 ns after the mean of the port registers, beyond
+# their 0.5 ns. The threshold is therefore 0.23 ns.
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
-::bharani_buffer_far_clock_pins 0.17 60
-::bharani_buffer_far_clock_pins 0.17 60
+::bharani_buffer_far_clock_pins 0.23 60
+::bharani_buffer_far_clock_pins 0.23 60
 
 # Slew and capacitance, then setup, then hold, each on the extracted wires of the nets that it has not touched.
 # Setup repair removes no buffer here: while incremental global routing is open, a removed buffer joins the global

@@ -9,25 +9,20 @@
 # - an output over its capacitance limit: the buffer stands beside the pin and drives the whole net. Its input is a
 #   gate that only the SRAM drives, so it gets an antenna diode of its own, as the flow gives every such gate before
 #   global routing.
-# The limits are read from the timer's own violator report at every loaded corner; a violator line that cannot be
-# read stops the stage.
+# The stage's extraction is not sign-off's: B_DOUT[12] of u_obuf_s1_b1 read under 64 fF here and 64.57 fF at
+# sign-off (r22). Every SRAM of the kit's three kinds limits its inputs to 0.5952 ns of slew at the slow corner and
+# its outputs to 64 fF, so the stage holds them to 93% of that, 0.554 ns and 59.5 fF. A capacitance that the timer's
+# net report does not give stops the stage.
+
+proc ::bharani_net_capacitance {net} {
+  with_output_to_variable report [list report_net -corner slow -digits 5 [get_full_name $net]]
+  if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $report -> low high]} {
+    error "macro pins: no total capacitance for [get_full_name $net]"
+  }
+  return $high
+}
 
 proc ::bharani_macro_pin_violators {} {
-  with_output_to_variable report {
-    report_check_types -max_slew -max_capacitance -violators -no_line_splits -max_count 1000 -digits 4
-  }
-  set names [dict create]
-  foreach line [split $report "\n"] {
-    if {![string match "*VIOLATED*" $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
-      error "macro pins: cannot read the violator line '$line'"
-    }
-    dict set names $pin 1
-  }
-
-  # Pins are taken from the SRAM cells themselves, so that no name goes through pattern matching.
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -38,7 +33,14 @@ proc ::bharani_macro_pin_violators {} {
       error "macro pins: SRAM [$inst getName] not found by the timer"
     }
     foreach pin [get_pins -of_objects $cell] {
-      if {[dict exists $names [get_full_name $pin]]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      if {$direction eq "input" && [get_property $pin slew_max] > 0.554} {
+        lappend pins $pin
+      } elseif {$direction eq "output" && [::bharani_net_capacitance $net] > 0.0595} {
         lappend pins $pin
       }
     }
