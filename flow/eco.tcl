@@ -135,6 +135,9 @@ source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 repair_design_helper
 source $::env(PROJECT_DIR)/flow/macro_pins.tcl
 ::bharani_repair_macro_pins
+# New nets are timed on placement estimates until they are routed. In r23 a fanout buffer of repair_design met setup
+# on them and missed by 0.096 ns once routed, so setup is repaired here with 0.1 ns in hand.
+set ::env(SETUP_SLACK_MARGIN) 0.1
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 
