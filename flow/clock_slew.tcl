@@ -5,16 +5,43 @@
 # threshold at the slow corner, and a register clock pin above it gets a buffer among the far sinks of its net. Sinks
 # within 60 um of each other share one, at most eight to a buffer (the kit's fanout limit).
 
-proc ::bharani_buffer_far_clock_pins {limit_ns radius_um} {
+# PORT REGISTERS
+# Registers that take data from an input port or give it to an output port. Their clock arrival is held to the port
+# skew budget, and a buffer of their own moves it by about 0.2 ns.
+proc ::bharani_port_registers {} {
+  set registers [dict create]
+  foreach path [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint] {
+    set cells [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $cells] == 1} {
+      dict set registers [get_full_name $cells] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100000] {
+    set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $cells] == 1} {
+      dict set registers [get_full_name $cells] 1
+    }
+  }
+  return $registers
+}
+
+proc ::bharani_buffer_far_clock_pins {limit_ns port_limit_ns radius_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set radius [expr {$radius_um * $dbu}]
+  if {![info exists ::bharani_port_register_set]} {
+    set ::bharani_port_register_set [::bharani_port_registers]
+    puts "ECO port registers: [dict size $::bharani_port_register_set]"
+  }
 
   # Far sinks by net, each cluster {x_sum y_sum pins}.
   set clusters [dict create]
   set over 0
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit_ns} {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set limit [expr {[dict exists $::bharani_port_register_set $cell] ? $port_limit_ns : $limit_ns}]
+    if {[get_property $pin slew_max] <= $limit} {
       continue
     }
     incr over
@@ -49,6 +76,7 @@ proc ::bharani_buffer_far_clock_pins {limit_ns radius_um} {
       incr count
     }
   }
-  puts "ECO clock pins over $limit_ns ns at the slow corner: $over; buffers inserted: $count"
+  puts "ECO clock pins over $limit_ns ns ($port_limit_ns ns at port registers) at the slow corner: $over;\
+    buffers inserted: $count"
   return $count
 }

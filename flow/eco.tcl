@@ -120,13 +120,15 @@ remove_fillers
 global_route -start_incremental
 
 # Far register clock pins first, so that the repair below times the new clock buffers; a second pass takes the pins
-# that the first one left over. On r18 the 37 pins over 150 ps at typical were the 37 slowest at the slow corner, all
-# above 0.255 ns there, and the next ones (0.221 ns and below) passed. A threshold of 0.17 ns also took the clk_sym
-# port register in_valid (0.220 ns), whose new buffer put it 0.622 ns after the mean of the port registers, beyond
-# their 0.5 ns. The threshold is therefore 0.23 ns.
+# that the first one left over. The 150 ps limit at typical lies between 0.21 and 0.26 ns at the slow corner,
+# depending on the net: on r18 the 37 failing pins were above 0.255 ns there, and after the ECO of r23 five phase
+# detector registers at 0.215 ns failed at 153 ps. Registers get a buffer from 0.19 ns. Port registers get one only
+# from 0.25 ns, because a buffer moves their clock by about 0.2 ns against the port skew budget: with 0.17 ns for
+# every register, r22 buffered the clk_sym port register in_valid (0.220 ns, passing at typical), which then lay
+# 0.622 ns from the port registers' mean (at most 0.5).
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
-::bharani_buffer_far_clock_pins 0.23 60
-::bharani_buffer_far_clock_pins 0.23 60
+::bharani_buffer_far_clock_pins 0.19 0.25 60
+::bharani_buffer_far_clock_pins 0.19 0.25 60
 
 # Slew and capacitance, then setup, then hold, each on the extracted wires of the nets that it has not touched.
 # Setup repair removes no buffer here: while incremental global routing is open, a removed buffer joins the global

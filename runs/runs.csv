@@ -21,3 +21,6 @@ r17 power,bharani (r17 final database),fallback power taken apart by unit and tr
 r18,bharani (f09745b to acd3df7),GDS and whole sign-off of the flow's final database (make signoff --record),0.002,0.000,-0.292,0,0,1703030,r18_build.rst
 r19 trial,bharani (r18 placement with flow/clock_tree.tcl),clock-structure trial to global route; stopped in hold repair at -1.044 ns,-0.047,,-1.044,,,,r19_clock_trial.rst
 r20,bharani (r17 routed database with the ECO stage of 8337c5a),incremental ECO to GDS (own extraction; sign-off not run),-0.078,-0.228,0.034,,0,,r20_eco_incremental.rst
+r21 trial,bharani (r18 placement; tree builder without latency padding or with smaller padding cells),clock tree stage only; port-register spread doubled without padding and hold repair stalled with smaller cells,0.117,,,,,,r21_padding_trial.rst
+r22,bharani (r18 routed database with the ECO stage of a71892c),ECO to GDS and whole sign-off: FAIL on clk_sym port skew 0.622 ns (in_valid) and one SRAM output at 64.57 fF; slack met everywhere,0.013,0.000,0.067,,0,1705030,r22_eco_on_r18.rst
+r23,bharani (r18 routed database with the ECO stage of bb2a415),ECO to GDS; setup -0.096 ns on one endpoint behind an ECO fanout buffer (flow's final report),-0.096,-0.096,0.084,,0,,r22_eco_on_r18.rst
