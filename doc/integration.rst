@@ -276,11 +276,11 @@ Uncertainty and the ``set_max_delay`` budgets are left out, since the arcs carry
 Setup and hold are taken at the ideal input edge at which the models' scalar checks were written, and the clock-to-output at 0.02 pF from the models' load tables, with interpolation.
 The earliest flat clock-to-output is compared with the same table as the latest, because a model has one table for both.
 A figure fails when it differs by more than 20 ps or 3% of the flat figure, whichever is larger, and so does an arc on one side only or a report line or table that cannot be read.
-With the derates left out of the flat run (``PORTS_DERATE=none``), setup and hold agree within 11 ps and the latest clock-to-output within 42 ps (1.4%) at every corner, so the tolerance is about twice what the models otherwise reach.
+With the derates left out of the flat run (``PORTS_DERATE=none``), setup and hold agreed within 11 ps and the latest clock-to-output within 42 ps (1.4%) at every corner on the views of r18, so the tolerance is about twice what the models otherwise reach.
 The 3% lies below the 5% derate, so that a model without derates fails.
 The check takes about 2.5 minutes for the three corners.
 
-The check fails at every corner on the views of r18 (run r18).
+The check fails at every corner on the views of r24 (run r24).
 It compares 222 ports, every input and output except ``scan_en`` and ``scan_mode``, which are held by case analysis, and the unconnected ``ahb_htrans[0]``.
 The worst differences, model less flat, are these:
 
@@ -295,30 +295,31 @@ The worst differences, model less flat, are these:
      - Clock-to-output, earliest
    * - slow
      - 222
-     - -0.345 ns (``ant0_q[6]``)
-     - -0.351 ns (``ant0_q[2]``)
-     - -0.486 ns (``ahb_hrdata[12]``)
-     - +5.481 ns (``ahb_hrdata[12]``)
+     - -0.350 ns (``scan_in[2]``)
+     - -0.375 ns (``scan_in[2]``)
+     - -0.489 ns (``ahb_hrdata[12]``)
+     - +5.539 ns (``ahb_hrdata[12]``)
    * - typ
      - 222
-     - -0.216 ns (``ant0_q[6]``)
-     - -0.220 ns (``ant0_q[2]``)
-     - -0.281 ns (``ahb_hrdata[13]``)
-     - +3.119 ns (``ahb_hrdata[7]``)
+     - -0.220 ns (``scan_in[2]``)
+     - -0.233 ns (``scan_in[2]``)
+     - -0.282 ns (``ahb_hrdata[12]``)
+     - +3.170 ns (``ahb_hrdata[7]``)
    * - fast
      - 222
-     - -0.147 ns (``ant0_q[6]``)
-     - -0.148 ns (``ant0_q[2]``)
-     - -0.174 ns (``ahb_hrdata[12]``)
-     - +1.893 ns (``ahb_hrdata[12]``)
+     - -0.149 ns (``scan_in[2]``)
+     - -0.156 ns (``scan_in[2]``)
+     - -0.175 ns (``ahb_hrdata[12]``)
+     - +1.918 ns (``ahb_hrdata[12]``)
 
 Every difference in the table lies on the optimistic side for the chip.
 Paths through the SRAMs rest on the kit's typical-only SRAM model, so these figures are estimates.
-Three faults account for every failure:
+Two faults account for every failure:
 
-- The models carry no derates, so every arc of the 222 ports is off by about 5% of the paths behind it.
-- An output has one clock-to-output table, written from its latest path, which the chip also takes as its earliest. For ``ahb_hrdata`` the table is up to 5.5 ns later than the earliest flat path at slow, and 35 outputs (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``) fail on it even without the derates.
-- ``scan_in`` has setup paths in the func mode but no setup arcs in the models (8 ports).
+- The models carry no derates, so every arc is off by about 5% of the paths behind it.
+- An output has one clock-to-output table, written from its latest path, which the chip also takes as its earliest. For ``ahb_hrdata`` the table is over 5 ns later than the earliest flat path at slow, and 35 outputs (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``) fail on it even without the derates (views of r18).
+
+The views of r18 also had no setup arcs on ``scan_in``, because they were written from the flow's final SDC. The models are now written from the func SDC, and the scan inputs have both arcs.
 
 The check does not cover the shift and capture modes, the ``set_max_delay`` budgets of the func mode (resets, scan ports and clock crossings), the clock-tree delays on the clock pins, the output transition tables or the pin capacitances.
 Only the ideal input edge and the 0.02 pF load are compared, not the rest of each table.

@@ -59,4 +59,59 @@ Fixes for r23
 r23
 ---
 
-Filled in below from the second run.
+Commit bb2a415. 39 clock pins over 0.23 ns got 14 buffers, repair_design inserted 51 buffers, 14 SRAM pins over 93%
+of their limits got a buffer each (9 outputs, 5 inputs on the BIST buses), and hold repair 29 buffers; 126 cells and
+218 nets changed. Detailed routing took 24 minutes, one antenna round (11 diodes) 20 more, with 0 violations.
+
+Sign-off ran on this database with ``--only lock,slack,clocks,electrical,parasitics`` while r24 was built, and
+gave SIGNOFF FAIL:
+
+- electrical passed in every mode and corner, so its pending row had nothing left under it;
+- port skew passed (clk_sym 0.425 ns, clk_dec 0.427 ns, clk_fab 0.197 ns at the slow corner);
+- clock-pin slew failed on 5 pins at 152.95 ps (``u_phase_detector/pe[5]`` of stream 0 and four neighbours), which
+  had been at 0.215 ns at the slow corner before the stage, under the new threshold;
+- setup failed by 0.096 ns on one endpoint, ``d_re_booth[4]`` to ``pe[4]`` of stream 0, through
+  ``fanout27282``, a ``sg13g2_buf_1`` that repair_design had added with eight loads (0.823 ns of slew). The stage's
+  setup repair had passed it on placement estimates of the new net.
+
+Fixes for r24
+-------------
+
+- Setup repair in the stage keeps 0.1 ns in hand. With it, repair resized one cell and reached +0.137 ns on the
+  estimates.
+- Registers get a clock buffer from 0.19 ns at the slow corner, port registers only from 0.25 ns. The port
+  registers (528) are the registers that a timing path from an input port reaches or that start a path to an output
+  port.
+
+r24
+---
+
+Commit f09847f. 71 clock pins over the thresholds got 24 buffers, repair_design inserted 51 buffers, 14 SRAM pins
+got a buffer each, setup repair resized one cell and hold repair inserted 33 buffers; 141 cells and 246 nets
+changed. Detailed routing took 24 minutes, one antenna round (10 diodes) 17 more, with 0 violations, and the whole
+stage with its finishing steps 61 minutes. The routing check found 0 nets without wiring and 151,883 nets wired and
+extracted.
+
+::
+
+    ECO before  worst slack max 0.002, min -0.300; slew violators 2, capacitance violators 2
+    ECO after   worst slack max 0.095, min 0.013; slew violators 0, capacitance violators 0
+    6_final_timing.rpt (sign-off's scaling): worst slack max 0.060, min 0.047
+
+The sign-off command (``--record``) and every own check ran on this database, with the pending list of f09847f
+less the electrical and clocks rows, since r23 had passed the first and r24 was meant to pass the second. Verdict:
+SIGNOFF FAIL on one item. slack (51 of 51), electrical (28 of 28), IR, DRC, LVS, routing, antenna and every other
+check passed; clock-pin slew passed too. clocks failed on the port skew of clk_sym: ``in_valid`` lay 0.610 ns from
+the mean of the 42 port registers at the slow corner (at most 0.5 ns). The stage had again given it a clock buffer
+of its own (``eco_clkbuf_1``), although the port register set that the stage computes held it on r18's database with
+sign-off's parasitics, where its clock pin was at 0.220 ns, under the port registers' 0.25 ns. Whether the stage's
+own extraction read it above 0.25 ns or the set computed inside the stage missed it was not found in this session.
+The row ``bharani:clocks`` is back on the pending list with this figure.
+
+The own checks passed except the two that were already open: fallback power 60.3% of full load (estimate, at most
+60%) and the port timing of the Liberty models (0 of 3 corners). Scan shift (8 chains), BIST with good and faulty
+memories, the four-state reset run, the floorplan check and the views check passed.
+
+Not done: ``make signoff`` as one command from a clean checkout. A clean clone of a71892c built with ``make route``
+gave logs equal to r18's line for line, apart from run times, and placement and clock tree databases identical to
+r18's by SHA-1; its routed database was not yet taken through the ECO stage.

@@ -24,3 +24,4 @@ r20,bharani (r17 routed database with the ECO stage of 8337c5a),incremental ECO 
 r21 trial,bharani (r18 placement; tree builder without latency padding or with smaller padding cells),clock tree stage only; port-register spread doubled without padding and hold repair stalled with smaller cells,0.117,,,,,,r21_padding_trial.rst
 r22,bharani (r18 routed database with the ECO stage of a71892c),ECO to GDS and whole sign-off: FAIL on clk_sym port skew 0.622 ns (in_valid) and one SRAM output at 64.57 fF; slack met everywhere,0.013,0.000,0.067,,0,1705030,r22_eco_on_r18.rst
 r23,bharani (r18 routed database with the ECO stage of bb2a415),ECO to GDS; setup -0.096 ns on one endpoint behind an ECO fanout buffer (flow's final report),-0.096,-0.096,0.084,,0,,r22_eco_on_r18.rst
+r24,bharani (r18 routed database with the ECO stage of f09847f),ECO to GDS and whole sign-off (--record): FAIL on clk_sym port skew 0.610 ns at in_valid; slack electrical and clock-pin slew met,0.072,0.000,0.059,,0,,r22_eco_on_r18.rst

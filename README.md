@@ -6,49 +6,48 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run r18 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r18 are doc/images/ir_vdd.png and ir_vss.png.
+The picture is the routed design of run r24 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r24 are doc/images/ir_vdd.png and ir_vss.png.
 
-**This design is not signed off.** The last build, r18 (flow of commit f09745b to 2927815, bench and documents of acd3df7), ran `make signoff SIGNOFF_ARGS=--record` to SIGNOFF OPEN: 27 checks pass, and slack, clocks and electrical stay open on their rows in signoff/pending. What is open is one scan-input hold path in the shift and capture modes, clock-pin slew on 37 pins and two SRAM pins' slew and capacitance. The fallback power estimate is 60.2% of full load against 60%, and is open too. The ECO stage that is meant to close the last misses is not yet run on r18. `make signoff` has not yet been run as one command from a clean checkout.
+**This design is not signed off.** The ECO stage, now the last step of `make final`, ran on the routed database of r18 as r24 (commit f09847f), and `make signoff SIGNOFF_ARGS=--record`'s two parts (the sign-off command and the own checks) ran on its result to SIGNOFF FAIL on one item: the clk_sym port register `in_valid` lies 0.610 ns from the port registers' mean (at most 0.5 ns), because the stage gave it a clock buffer of its own. Setup, hold, slew, capacitance, clock-pin slew, IR, DRC, LVS and routing pass in every mode and corner, and the item is now on the pending list. Of the own checks, the fallback power estimate (60.3% against 60%) and the port timing of the Liberty models fail, both listed below. `make signoff` has not yet run as one command from a clean checkout; a clean checkout repeated r18 through detailed routing exactly (runs/r22_eco_on_r18.rst).
 
 The RTL of commit 183a0e8 is frozen, and no RTL file has changed since.
 
 ## Targets
 
-Figures are from sign-off of r18 unless the run column says otherwise. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
+Figures are from sign-off of r24 unless the run column says otherwise. r24 is the ECO stage of commit f09847f on the routed database of r18, which a clean checkout repeated exactly (runs/r22_eco_on_r18.rst). Power figures rest on the SRAMs' typical-only Liberty and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, every mode and corner | met | +0.002 ns worst | r18 | met |
-| hold, func | met | met | r18 | met |
-| hold, shift and capture | met | -0.292 ns on `scan_in[3]` to a chain's first flop, slow corner | r18 | open |
-| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r18 | met |
-| port-register skew | 0.5 ns (func), 1.2 ns (test) | `clk_dec` 0.416 ns, `clk_sym` 0.426 ns, `clk_fab` 0.193 ns | r18 | met |
-| clock-pin slew at typical | 150 ps | 481 ps on 37 of 5,568 pins | r18 | open |
-| slew, capacitance | the kit's and the SRAMs' limits | 2 SRAM address pins over slew, 2 SRAM outputs over capacitance | r18 | open |
-| loop latency | at most 14 cycles | 13 | r18, bench loop run | met |
-| throughput | 1 symbol per stream per cycle | 1.0 | r18, bench workload run | met |
-| logic cells, buffers aside | 275,000 | 137,289 | r18 | met |
-| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 59% | r18 | met |
-| global-route overflow, routing | none, clean | 0, 0 router violations, 0 opens and shorts | r18 | met |
-| static IR drop at workload power | 1.6% per rail | 0.540% VDD, 0.653% VSS | r18 | met |
-| DRC | clean | 0 markers from the kit's 590 main rules; the extra rules left out over 10,000 cells | r18 | met |
-| LVS | clean | 556,913 instances, 152,006 nets and 230 ports match | r18 | met |
-| line and branch coverage | 90% each | 98.70% and 97.80% | r18 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | r18 | met |
-| gate-level runs | every run passes on both netlists | 20 of 20 | r18 | met |
-| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r18, `make scan-shift` | met |
-| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r18, `make bist-gates`, `bist-gates-faulty` | met |
-| control outputs known after each reset | no X or Z | 15 of 15 at every edge | r18, `make reset-x` | met |
-| floorplan and scan rules on the final database | every rule | 158 of 158 | r18, `make check-floorplan-final` | met |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r18, `make views`, `views-check` | met |
-| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners; no derates in the models, one clock-to-output table for latest and earliest, no setup arcs on `scan_in` (estimate) | r18, `make views-ports` | open |
-| workload power | none | 76.31 mW at typical (estimate) | r18 | - |
-| idle power / full load | at most 15% | 4.0% (estimate) | r18, `make power` | met |
-| fallback power / full load | at most 60% | 60.2% (estimate) | r18, `make power` | open |
-| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r18, `make power` | met |
-| idle SRAM power | leakage only | 1.63 uW, the SRAMs' leakage (estimate) | r18, `make power` | met |
+| setup, every mode and corner | met | +0.072 ns worst (func, slow) | r24 | met |
+| hold, every mode and corner | met | +0.059 ns worst (func, fast) | r24 | met |
+| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r24 | met |
+| port-register skew | 0.5 ns (func), 1.2 ns (test) | `clk_sym` 0.610 ns, `clk_dec` 0.433 ns, `clk_fab` 0.197 ns, at the slow corner | r24 | open |
+| clock-pin slew at typical | 150 ps | 134.14 ps worst; 0 of 5568 pins over | r24 | met |
+| slew, capacitance | the kit's and the SRAMs' limits | met at every SRAM pin; worst SRAM output 57.37 fF | r24 | met |
+| loop latency | at most 14 cycles | 13 | r24, bench loop run | met |
+| throughput | 1 symbol per stream per cycle | 1.0 | r24, bench workload run | met |
+| logic cells, buffers aside | 275,000 | 137,289 | r24 | met |
+| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 59% | r24 | met |
+| routing | clean | 0 router violations, 0 opens and shorts, 0 antenna faults | r24 | met |
+| static IR drop at workload power | 1.6% per rail | 0.533% VDD, 0.653% VSS | r24 | met |
+| DRC | clean | 0 markers from the kit's 590 main rules | r24 | met |
+| LVS | clean | 556,473 instances, 152,137 nets and 230 ports match | r24 | met |
+| line and branch coverage | 90% each | 98.70% and 97.80% | r24 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | r24 | met |
+| gate-level runs | every run passes on both netlists | 20 of 20 | r24 | met |
+| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r24, `make scan-shift` | met |
+| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r24, `make bist-gates`, `bist-gates-faulty` | met |
+| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r24, `make reset-x` | met |
+| floorplan and scan rules on the final database | every rule | 158 of 158 | r24, `make check-floorplan-final` | met |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r24, `make views`, `views-check` | met |
+| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners; no derates in the models, one clock-to-output table for latest and earliest (estimate) | r24, `make views-ports` | open |
+| workload power | none | 76.48 mW at typical (estimate) | r24 | - |
+| idle power / full load | at most 15% | 4.1% (estimate) | r24, `make power` | met |
+| fallback power / full load | at most 60% | 60.3% (estimate) | r24, `make power` | open |
+| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r24, `make power` | met |
+| idle SRAM power | leakage only | 1.63 uW, the SRAMs' leakage (estimate) | r24, `make power` | met |
 
-The timer correlation behind the r18 build is in runs/r18_correlation.rst, and the fallback breakdown in runs/r17_fallback_power.rst.
+The timer correlation behind the r18 build is in runs/r18_correlation.rst, the fallback breakdown in runs/r17_fallback_power.rst and the latency padding trial in runs/r21_padding_trial.rst.
 
 ## Using it
 
@@ -62,7 +61,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow; `final` runs the ECO stage on the routed database and finishes the design in the flow variant eco, whose final files sign-off, the views and the own checks read |
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing; `check-floorplan-final` reads the final database) |
-| `make eco` | the ECO stage on a copy of the routed database: repairs inside incremental global routing, reroutes only changed nets and finishes in the flow variant eco (flow/eco.tcl); tried on r17 (runs/r20_eco_incremental.rst), not yet run on r18 or signed off |
+| `make eco` | the ECO stage on a copy of the routed database (flow/eco.tcl), which `make final` runs: repairs inside incremental global routing, reroutes only changed nets and finishes in the flow variant eco |
 | `make views` | the hand-off views from the final database: GDS, abstract LEF, Liberty for each corner, netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together, `make views-ports` holds the Liberty arcs to flat timing) |
 | `make signoff` | builds the design, runs `signoff run signoff/bharani.toml` beside the views and every own check on the final database and netlist, then draws the drop maps; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
