@@ -46,6 +46,8 @@ proc ::bharani_buffer_far_clock_pins {limit_ns port_limit_ns radius_um} {
     }
     incr over
     set net [get_full_name [get_nets -of_objects $pin]]
+    puts [format "ECO clock pin %s on %s: %.3f ns at the slow corner (limit %.2f)" [get_full_name $pin] $net \
+      [get_property $pin slew_max] $limit]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     set list [expr {[dict exists $clusters $net] ? [dict get $clusters $net] : {}}]
@@ -71,6 +73,7 @@ proc ::bharani_buffer_far_clock_pins {limit_ns port_limit_ns radius_um} {
       lassign $cluster sx sy pins
       set n [llength $pins]
       set location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]]
+      puts "ECO clock buffer eco_clkbuf_$count on $net: [llength $pins] pins"
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -location $location \
         -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
       incr count
