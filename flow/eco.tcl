@@ -119,8 +119,8 @@ set_global_routing_layer_adjustment Metal5 0.15
 remove_fillers
 global_route -start_incremental
 
-# Far register clock pins first, so that the repair below times the new clock buffers. The 150 ps limit at typical lies between 0.21 and 0.26 ns at the slow corner,
-# depending on the net: on r18 the 37 failing pins were above 0.255 ns there, and after the ECO of r23 five phase
+# Far register clock pins first, so that the repair below times the new clock buffers. The 150 ps limit at typical
+# lies between 0.21 and 0.26 ns at the slow corner, depending on the net: on r18 the 37 failing pins were above 0.255 ns there, and after the ECO of r23 five phase
 # detector registers at 0.215 ns failed at 153 ps. Registers get a buffer from 0.19 ns. Port registers get one only
 # from 0.25 ns, because a buffer moves their clock by about 0.2 ns against the port skew budget: with 0.17 ns for
 # every register, r22 buffered the clk_sym port register in_valid (0.220 ns, passing at typical), which then lay
