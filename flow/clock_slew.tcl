@@ -26,6 +26,21 @@ proc ::bharani_port_registers {} {
   return $registers
 }
 
+# BUFFER SIZE
+# The buffer's input takes the place of the pins that it drives on the net it leaves, and the pins that stay there
+# must not get slower. In r25 two sg13g2_buf_8 (8.2 fF each) took three register clock pins (2.8 fF each) off a
+# net whose other three pins lay 800 to 960 um from its driver, and those went from 147 to 173 ps at typical. The
+# cell is therefore the one whose input is no heavier than its pins: buf_2 (2.5 fF) for one or two, buf_4 (3.6 fF)
+# for three or four, buf_8 (8.2 fF) for five to eight.
+proc ::bharani_clock_buffer_cell {pins} {
+  if {$pins <= 2} {
+    return sg13g2_buf_2
+  } elseif {$pins <= 4} {
+    return sg13g2_buf_4
+  }
+  return sg13g2_buf_8
+}
+
 proc ::bharani_buffer_far_clock_pins {limit_ns port_limit_ns radius_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -73,8 +88,9 @@ proc ::bharani_buffer_far_clock_pins {limit_ns port_limit_ns radius_um} {
       lassign $cluster sx sy pins
       set n [llength $pins]
       set location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]]
-      puts "ECO clock buffer eco_clkbuf_$count on $net: [llength $pins] pins"
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -location $location \
+      set cell [::bharani_clock_buffer_cell $n]
+      puts "ECO clock buffer eco_clkbuf_$count ($cell) on $net: $n pins"
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
         -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
       incr count
     }
