@@ -26,21 +26,6 @@ proc ::bharani_port_registers {} {
   return $registers
 }
 
-# BUFFER SIZE
-# The buffer's input takes the place of the pins that it drives on the net it leaves, and the pins that stay there
-# must not get slower. In r25 two sg13g2_buf_8 (8.2 fF each) took three register clock pins (2.8 fF each) off a
-# net whose other three pins lay 800 to 960 um from its driver, and those went from 147 to 173 ps at typical. The
-# cell is therefore the one whose input is no heavier than its pins: buf_2 (2.5 fF) for one or two, buf_4 (3.6 fF)
-# for three or four, buf_8 (8.2 fF) for five to eight.
-proc ::bharani_clock_buffer_cell {pins} {
-  if {$pins <= 2} {
-    return sg13g2_buf_2
-  } elseif {$pins <= 4} {
-    return sg13g2_buf_4
-  }
-  return sg13g2_buf_8
-}
-
 proc ::bharani_buffer_far_clock_pins {limit_ns port_limit_ns radius_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -82,15 +67,32 @@ proc ::bharani_buffer_far_clock_pins {limit_ns port_limit_ns radius_um} {
     dict set clusters $net $list
   }
 
+  # A net that keeps a port register under its limit is left alone. Once its pins change, the net is routed again,
+  # and its new wire has been slower. The three far registers of clknet_2_0_0_clk_sym_regs, two of them port
+  # registers, read 147 to 149 ps at typical in r18. They read 173 ps in r25, after the stage took three near
+  # registers off the net with two buf_8, and 186 ps in r26, where two buf_2 took off more capacitance than they
+  # added. A buffer of its own moves a port register's clock against the port skew budget (r22, r24).
   set count 0
   dict for {net list} $clusters {
+    set taken {}
+    foreach cluster $list { lappend taken {*}[lindex $cluster 2] }
+    set keep 0
+    foreach pin [get_pins -of_objects [get_nets $net]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $::bharani_port_register_set $cell] && [get_full_name $pin] ni $taken} {
+        puts "ECO clock net $net left alone: it keeps the port register $cell"
+        set keep 1
+        break
+      }
+    }
+    if {$keep} continue
     foreach cluster $list {
       lassign $cluster sx sy pins
       set n [llength $pins]
       set location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]]
-      set cell [::bharani_clock_buffer_cell $n]
-      puts "ECO clock buffer eco_clkbuf_$count ($cell) on $net: $n pins"
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
+      puts "ECO clock buffer eco_clkbuf_$count on $net: $n pins"
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -location $location \
         -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
       incr count
     }

@@ -115,3 +115,43 @@ memories, the four-state reset run, the floorplan check and the views check pass
 Not done: ``make signoff`` as one command from a clean checkout. A clean clone of a71892c built with ``make route``
 gave logs equal to r18's line for line, apart from run times, and placement and clock tree databases identical to
 r18's by SHA-1; its routed database was not yet taken through the ECO stage.
+
+Cause of the buffer at ``in_valid``
+-----------------------------------
+
+The names in r24's final database show it. The stage's second pass of clock-pin buffering gave the last two
+buffers, one to ``in_valid`` and one to the two registers of ``u_reset_sync_sym``, all three on
+``clknet_2_0_0_clk_sym_regs``. The first pass had already taken three other registers off that net. A net whose pins
+change is timed on placement estimates from then on, and these read its remaining pins slower than its routed wire.
+The second pass was therefore dropped.
+
+r25
+---
+
+Commit b6d84e7, built by ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of main. That clone had run
+``make route`` from a71892c in the session before. Its inputs up to routing are unchanged since then, and make found
+nothing to do up to the ECO stage. The stage buffered 68 clock pins in one pass with 22 ``sg13g2_buf_8`` and changed
+138 cells and 242 nets. Detailed routing ran one antenna round and ended with 0 violations.
+
+::
+
+    ECO before  worst slack max 0.002, min -0.300; slew violators 2, capacitance violators 2
+    ECO after   worst slack max 0.108, min 0.016; slew violators 0, capacitance violators 0
+    ECO routing check: 0 nets without wiring, 0 router violations, 151880 nets wired and 151880 extracted
+
+Verdict: SIGNOFF FAIL on one item. Port skew passed at every corner (clk_sym 0.424 ns, clk_dec 0.433 ns, clk_fab
+0.197 ns at the slow corner). Setup (+0.089 ns), hold (+0.059 ns), electrical, IR (0.533% VDD, 0.653% VSS), DRC,
+LVS, routing and antenna passed. Clock-pin slew failed at typical on three pins at up to 173.83 ps (at most 150):
+``in_valid`` and the two ``u_reset_sync_sym`` registers. They are the same three pins on
+``clknet_2_0_0_clk_sym_regs``.
+
+That net runs from its driver at (972, 1187) um to six registers. Three of them lie 800 to 960 um away in the west,
+and these read 147.4 to 148.8 ps at typical in r18, just under the limit. The stage took the other three off the net
+(0.196 and 0.197 ns at the slow corner, 118 to 119 ps at typical in r18) with two ``sg13g2_buf_8``. Each buffer's input
+is 8.2 fF, while a register's clock pin is 2.8 fF, so the net gained 8.4 fF. Its far pins went up by 22 to 24 ps,
+about 2.7 ps per fF. The figures at typical come from OpenSTA on each run's final netlist with sign-off's typical
+SPEF and the func SDC.
+
+Fix for r26: each clock buffer is now the cell whose input is no heavier than the pins it takes. That is
+``sg13g2_buf_2`` for one or two pins, ``buf_4`` for three or four and ``buf_8`` for five to eight. On the net above,
+the two buffers then take 3.4 fF off it instead of adding 8.4 fF.
