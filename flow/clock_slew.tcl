@@ -68,7 +68,7 @@ proc ::bharani_buffer_far_clock_pins {limit_ns port_limit_ns radius_um} {
   }
 
   # A net that keeps a port register under its limit is left alone. Once its pins change, the net is routed again,
-  # and its new wire has been slower. The three far registers of clknet_2_0_0_clk_sym_regs, two of them port
+  # and its new wire has been slower. The three far registers of clknet_2_0_0_clk_sym_regs, all of them port
   # registers, read 147 to 149 ps at typical in r18. They read 173 ps in r25, after the stage took three near
   # registers off the net with two buf_8, and 186 ps in r26, where two buf_2 took off more capacitance than they
   # added. A buffer of its own moves a port register's clock against the port skew budget (r22, r24).
