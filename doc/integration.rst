@@ -280,7 +280,7 @@ With the derates left out of the flat run (``PORTS_DERATE=none``), setup and hol
 The 3% lies below the 5% derate, so that a model without derates fails.
 The check takes about 2.5 minutes for the three corners.
 
-The check fails at every corner on the views of r24 (run r24).
+The check fails at every corner on the views of r28, release 1.0 (run r28).
 It compares 222 ports, every input and output except ``scan_en`` and ``scan_mode``, which are held by case analysis, and the unconnected ``ahb_htrans[0]``.
 The worst differences, model less flat, are these:
 
@@ -295,13 +295,13 @@ The worst differences, model less flat, are these:
      - Clock-to-output, earliest
    * - slow
      - 222
-     - -0.350 ns (``scan_in[2]``)
-     - -0.375 ns (``scan_in[2]``)
+     - -0.349 ns (``scan_in[2]``)
+     - -0.374 ns (``scan_in[2]``)
      - -0.489 ns (``ahb_hrdata[12]``)
      - +5.539 ns (``ahb_hrdata[12]``)
    * - typ
      - 222
-     - -0.220 ns (``scan_in[2]``)
+     - -0.219 ns (``scan_in[2]``)
      - -0.233 ns (``scan_in[2]``)
      - -0.282 ns (``ahb_hrdata[12]``)
      - +3.170 ns (``ahb_hrdata[7]``)
@@ -316,7 +316,7 @@ Every difference in the table lies on the optimistic side for the chip.
 Paths through the SRAMs rest on the kit's typical-only SRAM model, so these figures are estimates.
 Two faults account for every failure:
 
-- The models carry no derates, so every arc is off by about 5% of the paths behind it.
+- The models carry no derates, so every arc is off by about 5% of the paths behind it. OpenROAD's write_timing_model leaves derates out on purpose (the OpenROAD change "write_timing_model ignore derating").
 - An output has one clock-to-output table, written from its latest path, which the chip also takes as its earliest. For ``ahb_hrdata`` the table is over 5 ns later than the earliest flat path at slow, and 35 outputs (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``) fail on it even without the derates (views of r18).
 
 The views of r18 also had no setup arcs on ``scan_in``, because they were written from the flow's final SDC. The models are now written from the func SDC, and the scan inputs have both arcs.

@@ -610,7 +610,7 @@ At the typical corner that model gives a leakage of 0.40 uW for each 1024x32, 0.
      - 1.628 uW, equal to the leakage
      - 1.628 uW, equal to the leakage
 
-The ECO stage's final database of r24 gives idle 4.1%, fallback 60.3%, flops behind clock gates 98.7% (5,493 of 5,568) and idle SRAM power 1.628 uW, equal to the leakage (estimate).
+The ECO stage's final database of r28, release 1.0, gives idle 4.1%, fallback 60.2%, flops behind clock gates 98.7% (5,493 of 5,568) and idle SRAM power 1.628 uW, equal to the leakage (estimate). On r24 fallback was 60.3%.
 
 On the final database of r17 full load takes 114.6 mW, 98.4 mW of it in standard cells.
 The clock tree raises the fallback share from the placed figure, because the tree keeps 68% of its full-load power in fallback, and its levels above the unit gates (6.1 mW) run in every active mode.
@@ -771,11 +771,12 @@ A later RTL change needs a reason from a report, a review or a failing test, and
 The build of r14 was made from 35d61a6, whose logic is the same: 183a0e8 only connects the LMS engine's operands through arrays that Icarus can elaborate.
 At the freeze the testbench passes all ten runs on the RTL, with 98.7% of lines and 97.7% of branches covered, and coverage runs in CI.
 
-The design has been built to GDS four times, and the routed database of the last build was finished by the ECO stage three more times.
+The design has been built to GDS four times, and the routed database of the last build, which a clean checkout built again bit for bit, was finished by the ECO stage six more times.
 The build of commit ec384e2 (r13) went through one whole sign-off run whose DRC did not finish, and the build of the frozen RTL with the flow of 35d61a6 (r14) through the checks that read the layout.
 The frozen RTL built with the flow of 4cb4169 (r17) went through a whole sign-off run of the flow's own final database in all three modes at the slow, typical and fast corners, DRC and LVS included.
 The build of r18 adds wire values fitted to the kit's extraction and timing-driven placement. Its recorded sign-off run, the first with the corrected size, the fixed outline and the committed pending list, passes 27 checks and leaves slack (one scan-input hold path in the test modes), clocks (clock-pin slew on 37 pins) and electrical (two SRAM pins) open.
 The ECO stage is now the last step of the flow. ``make final`` runs it on the routed database, where it repairs clock-pin slew, the SRAM pins' limits, setup and hold, routes again only the nets whose pins changed, and finishes the design in the flow variant eco, which sign-off reads.
-It ran on r18's routed database as r22, r23 and r24, each followed by sign-off, and each run's misses were fixed in the stage before the next.
+It ran on r18's routed database as r22 to r28, each followed by sign-off, and each run's misses were fixed in the stage before the next.
+r28 is release 1.0 (commit 2a15529). Its ``make signoff SIGNOFF_ARGS=--record`` and ``signoff run --release`` on clean checkouts both gave SIGNOFF PASS, and two own checks stay open: fallback power and the port timing of the models.
 A clean checkout repeated r18's placement, clock tree, global route and detailed route exactly.
 Their results and the items still open are in the run table, the records r13, r14, r16, r17, r18 and r22, and the pending list.

@@ -1,9 +1,10 @@
 ECO stage on the routed database of r18
 =======================================
 
-The ECO stage (``flow/eco.tcl``) ran twice on a copy of r18's routed database (``5_route.odb`` of the build recorded
-in runs/r18_build.rst), through the Makefile's ECO rule at six threads, and the sign-off command and every own check
-ran on each result with the eco variant as the final design. The stage and its inputs before routing are unchanged
+The ECO stage (``flow/eco.tcl``) ran on a copy of r18's routed database (``5_route.odb`` of the build recorded in
+runs/r18_build.rst) in runs r22 to r28, through the Makefile's ECO rule at six threads. The sign-off command and the
+own checks ran on the results, with the eco variant as the final design. From r25 on, the database came from a clean
+clone of main that built it again with ``make route``, with the same SHA-1 as r18's. The stage and its inputs before routing are unchanged
 from r18, so the database that it starts from is r18's own.
 
 Changes to the stage
@@ -155,3 +156,80 @@ SPEF and the func SDC.
 Fix for r26: each clock buffer is now the cell whose input is no heavier than the pins it takes. That is
 ``sg13g2_buf_2`` for one or two pins, ``buf_4`` for three or four and ``buf_8`` for five to eight. On the net above,
 the two buffers then take 3.4 fF off it instead of adding 8.4 fF.
+
+r26
+---
+
+Commit 1512055 tried a fix that failed. Each clock buffer was sized so that its input was no heavier than the pins it
+took: ``sg13g2_buf_2`` for one or two pins, ``buf_4`` for three or four. The stage and finishing steps ran in the
+clean clone. Its sign-off was stopped once the typical SPEF was written. OpenSTA on its final netlist with that SPEF
+read the same three pins at 186 ps: 182 ps at ``in_valid`` and 186 ps at the two reset synchroniser registers. With
+less capacitance on the net than in r18, the rerouted wire alone made them slower. So the capacitance was not the
+cause.
+
+r27 trial
+---------
+
+A second copy of r18's routed database tried a different rule: a net that keeps a port register under its limit is
+left alone, with ``buf_8`` throughout as before. This was the work tree's build of r24, whose ``5_route.odb`` has
+the same SHA-1 as the clean clone's. Its stage left ``clknet_2_0_0_clk_sym_regs`` and one phase-detector net
+unchanged. The sign-off command run with ``--only lock,clocks,slack,electrical,parasitics`` passed all five. That
+rule is now the stage's.
+
+r28
+---
+
+Commit 2a15529, built by ``make signoff SIGNOFF_ARGS=--record`` in the clean clone. The stage's logic is the rule
+tried above, so the database it starts from and its logic are both the same as the trial's.
+
+- **Clock pins.** 68 pins were over the thresholds at the slow corner. Two nets were left alone, each for a port
+  register that stays on it: ``clknet_2_0_0_clk_sym_regs`` (``u_reset_sync_sym``, ``in_valid``) and
+  ``clknet_3_4_0`` of stream 0's phase detector (``pe[3]``). 19 buffers were inserted.
+- **Repairs.** repair_design inserted 51 buffers and resized 2 cells. 14 SRAM pins got a buffer each. Setup repair
+  resized one cell, and hold repair inserted 31 buffers for 39 endpoints.
+- **Routing.** 133 cells and 233 nets changed, and 110 wires were destroyed. Detailed routing with one antenna round
+  ended with 0 violations, and the routing check found every net wired and extracted.
+- **Run time.** The stage took 44 minutes and the finishing steps 13.
+
+::
+
+    ECO before  worst slack max 0.002, min -0.300; slew violators 2, capacitance violators 2
+    ECO after   worst slack max 0.111, min -0.006; slew violators 0, capacitance violators 0
+    ECO routing check: 0 nets without wiring, 0 router violations; every net wired and extracted
+
+The stage's own extraction read hold at -0.006 ns on one endpoint after routing. Sign-off read +0.047 ns as the
+worst hold slack, so the stage's reading lies on the safe side here, as in r22 to r25.
+
+The first ``make signoff`` ran the stage and every own check. Its sign-off command was stopped by the out-of-memory
+killer after 1,003 s, because the release run below had been started beside it in a second clean clone that used the
+same build. ``make signoff-command SIGNOFF_ARGS=--record`` and ``make ir-map`` were then run alone on the same final
+database. That run renewed runs/signoff.csv. Verdict: **SIGNOFF PASS**.
+
+- **Slack.** Setup +0.089 ns (func, slow, ``dec1_ready`` to ``fifo_count[2]`` of stream 1's reader). Hold +0.047 ns
+  (func, fast, ``dec0_ready`` to ``valid`` of stream 0's reader).
+- **Clocks.** Clock-pin slew is 148.69 ps at typical, at ``u_reset_sync_sym/stage1`` on the net that was left alone,
+  with 0 of 5,568 pins over. Port skew at the slow corner is clk_sym 0.425 ns, clk_dec 0.433 ns and clk_fab 0.197 ns.
+- **Electrical.** 0 pins over in every mode and corner. The worst SRAM output is 57.35 fF against 64.
+- **Layout.** IR drop is 0.529% on VDD and 0.653% on VSS. DRC gives 0 markers from 590 rules. LVS compared 556,510
+  instances, 152,129 nets and 230 ports. Routing and antenna are clean.
+- **Function.** gatesim passes 20 of 20. Mutants: 26 of 30 and 15 of 20 caught. Coverage is 98.70% of lines and
+  97.80% of branches.
+
+The clock-pin slew passes by 1.3 ps on the three far pins of ``clknet_2_0_0_clk_sym_regs``, which hold r18's wire.
+The margin is small, and it rests on the net not being routed again.
+
+The own checks of the first ``make signoff`` gave these results:
+
+- pass: floorplan 158 of 158, scan shift 8 of 8 chains, the four-state reset run, BIST with good and faulty
+  memories, and the views check 37 of 37;
+- fail: fallback power 60.2% of full load (estimate, at most 60%) and the port timing of the Liberty models (0 of 3
+  corners). Both are listed as open.
+
+r28 release
+-----------
+
+``signoff run signoff/bharani.toml --release`` ran on a second clean clone of 2a15529, with the build of r28
+linked in, while the first ``make signoff`` was running. Verdict: **SIGNOFF PASS**. 31 checks passed, and frozen,
+rebuilt and levels were not applicable. Its record check compared the run with runs/signoff.csv as committed in
+2a15529, which held r24's figures: 17 of 17 figures lay within 2%. The release bars read the same figures as r28:
+setup +0.089 ns, hold +0.047 ns, clock-pin slew 148.69 ps, IR 0.529% and 0.653%, and power 76.43 mW.

@@ -7,7 +7,7 @@ r05,bharani,detailed placement,-7.26,-1250.66,-0.15,0,,1583425,r05_first_placeme
 r06,bharani,clock tree,-0.22,-1.88,0.05,,,1705616,r06_clock_tree.rst
 r07,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r07_global_route.rst
 r08,bharani,global route,-0.16,-2.71,0.04,0,,1724898,r08_grid_estimate.rst
-r09,bharani (Booth, default ABC script),clock tree (stopped),-3.45,-878.9,,,,1235964,r09_size_trial.rst
+r09,"bharani (Booth, default ABC script)",clock tree (stopped),-3.45,-878.9,,,,1235964,r09_size_trial.rst
 r10,bharani,clock tree,-0.21,-1.24,0.05,,,,r10_operand_isolation.rst
 r11,bharani,global route,-0.58,-18.90,0.03,0,,,r11_global_route.rst
 r12,bharani (f8dbaca with the flow changes of ec384e2),global route (stopped in repair),-0.26,,,0,,,r12_tree_and_diodes.rst
@@ -25,3 +25,8 @@ r21 trial,bharani (r18 placement; tree builder without latency padding or with s
 r22,bharani (r18 routed database with the ECO stage of a71892c),ECO to GDS and whole sign-off: FAIL on clk_sym port skew 0.622 ns (in_valid) and one SRAM output at 64.57 fF; slack met everywhere,0.013,0.000,0.067,,0,1705030,r22_eco_on_r18.rst
 r23,bharani (r18 routed database with the ECO stage of bb2a415),ECO to GDS; setup -0.096 ns on one endpoint behind an ECO fanout buffer (flow's final report),-0.096,-0.096,0.084,,0,,r22_eco_on_r18.rst
 r24,bharani (r18 routed database with the ECO stage of f09847f),ECO to GDS and whole sign-off (--record): FAIL on clk_sym port skew 0.610 ns at in_valid; slack electrical and clock-pin slew met,0.072,0.000,0.059,,0,,r22_eco_on_r18.rst
+r25,bharani (clean clone's routed database identical to r18 with the ECO stage of b6d84e7),ECO to GDS and whole sign-off (--record): FAIL on clock-pin slew 173.83 ps at typical on three far pins of clknet_2_0_0_clk_sym_regs; port skew met,0.089,0.000,0.059,,0,1705146,r22_eco_on_r18.rst
+r26,bharani (clean clone's routed database with the ECO stage of 1512055),ECO to GDS; sign-off stopped after extraction; the same three pins at 186 ps at typical (OpenSTA on sign-off's SPEF),,,,,,,r22_eco_on_r18.rst
+r27 trial,bharani (work tree's copy of r18's routed database with the rule of 2a15529),ECO to GDS and sign-off of lock clocks slack electrical parasitics: all five pass,0.111,,-0.006,,,,r22_eco_on_r18.rst
+r28,bharani (clean checkout of 2a15529; routed database identical to r18),make signoff with --record: SIGNOFF PASS; own checks fail on fallback power 60.2% (estimate) and model port timing,0.089,0.000,0.047,,0,1705032,r22_eco_on_r18.rst
+r28 release,bharani (second clean checkout of 2a15529 on the build of r28),signoff run --release: SIGNOFF PASS,0.089,0.000,0.047,,0,1705032,r22_eco_on_r18.rst

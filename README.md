@@ -6,46 +6,60 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run r24 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r24 are doc/images/ir_vdd.png and ir_vss.png.
+The picture is the routed design of run r28 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r28 are doc/images/ir_vdd.png and ir_vss.png.
 
-**This design is not signed off.** The ECO stage, now the last step of `make final`, ran on the routed database of r18 as r24 (commit f09847f), and `make signoff SIGNOFF_ARGS=--record`'s two parts (the sign-off command and the own checks) ran on its result to SIGNOFF FAIL on one item: the clk_sym port register `in_valid` lies 0.610 ns from the port registers' mean (at most 0.5 ns), because the stage gave it a clock buffer of its own. Setup, hold, slew, capacitance, clock-pin slew, IR, DRC, LVS and routing pass in every mode and corner, and the item is now on the pending list. Of the own checks, the fallback power estimate (60.3% against 60%) and the port timing of the Liberty models fail, both listed below. `make signoff` has not yet run as one command from a clean checkout; a clean checkout repeated r18 through detailed routing exactly (runs/r22_eco_on_r18.rst).
+## Release 1.0
+
+Release 1.0 is commit 2a15529, tagged v1.0. Two runs were made on a clean checkout of that commit, and both give **SIGNOFF PASS**:
+
+| run | command | verdict |
+|---|---|---|
+| r28 | `make signoff SIGNOFF_ARGS=--record`, which renewed runs/signoff.csv | SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and record not applicable |
+| r28 release | `signoff run signoff/bharani.toml --release` | SIGNOFF PASS, 31 checks passed, frozen, rebuilt and levels not applicable |
+
+The first `make signoff` built the ECO stage and ran every own check, but the out-of-memory killer stopped its sign-off command, because the release run had been started beside it. The sign-off command (`make signoff-command SIGNOFF_ARGS=--record`) and the drop maps were then run again alone on the same database. runs/r22_eco_on_r18.rst records both runs.
+
+Two of the project's own checks still fail, so `make signoff` exits nonzero. Neither is a check of the sign-off command.
+
+- **Fallback power.** It is 60.2% of full load, against at most 60% (an estimate, from the SRAMs' typical-only Liberty). Three attempts are recorded, and the item stays on the pending list.
+- **Port timing of the Liberty models.** The models disagree with flat timing at every corner (`make views-ports`). The models carry no derates, and each output has one clock-to-output table for latest and earliest. doc/integration.rst gives the figures.
 
 The RTL of commit 183a0e8 is frozen, and no RTL file has changed since.
 
 ## Targets
 
-Figures are from sign-off of r24 unless the run column says otherwise. r24 is the ECO stage of commit f09847f on the routed database of r18, which a clean checkout repeated exactly (runs/r22_eco_on_r18.rst). Power figures rest on the SRAMs' typical-only Liberty and are estimates.
+Figures are from r28 unless the run column says otherwise. r28 is the ECO stage of commit 2a15529 on the routed database that a clean checkout built. That database has the same SHA-1 as r18's. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, every mode and corner | met | +0.072 ns worst (func, slow) | r24 | met |
-| hold, every mode and corner | met | +0.059 ns worst (func, fast) | r24 | met |
-| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r24 | met |
-| port-register skew | 0.5 ns (func), 1.2 ns (test) | `clk_sym` 0.610 ns, `clk_dec` 0.433 ns, `clk_fab` 0.197 ns, at the slow corner | r24 | open |
-| clock-pin slew at typical | 150 ps | 134.14 ps worst; 0 of 5568 pins over | r24 | met |
-| slew, capacitance | the kit's and the SRAMs' limits | met at every SRAM pin; worst SRAM output 57.37 fF | r24 | met |
-| loop latency | at most 14 cycles | 13 | r24, bench loop run | met |
-| throughput | 1 symbol per stream per cycle | 1.0 | r24, bench workload run | met |
-| logic cells, buffers aside | 275,000 | 137,289 | r24 | met |
-| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 59% | r24 | met |
-| routing | clean | 0 router violations, 0 opens and shorts, 0 antenna faults | r24 | met |
-| static IR drop at workload power | 1.6% per rail | 0.533% VDD, 0.653% VSS | r24 | met |
-| DRC | clean | 0 markers from the kit's 590 main rules | r24 | met |
-| LVS | clean | 556,473 instances, 152,137 nets and 230 ports match | r24 | met |
-| line and branch coverage | 90% each | 98.70% and 97.80% | r24 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | r24 | met |
-| gate-level runs | every run passes on both netlists | 20 of 20 | r24 | met |
-| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r24, `make scan-shift` | met |
-| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r24, `make bist-gates`, `bist-gates-faulty` | met |
-| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r24, `make reset-x` | met |
-| floorplan and scan rules on the final database | every rule | 158 of 158 | r24, `make check-floorplan-final` | met |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r24, `make views`, `views-check` | met |
-| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners; no derates in the models, one clock-to-output table for latest and earliest (estimate) | r24, `make views-ports` | open |
-| workload power | none | 76.48 mW at typical (estimate) | r24 | - |
-| idle power / full load | at most 15% | 4.1% (estimate) | r24, `make power` | met |
-| fallback power / full load | at most 60% | 60.3% (estimate) | r24, `make power` | open |
-| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r24, `make power` | met |
-| idle SRAM power | leakage only | 1.63 uW, the SRAMs' leakage (estimate) | r24, `make power` | met |
+| setup, every mode and corner | met | +0.089 ns worst (func, slow) | r28 | met |
+| hold, every mode and corner | met | +0.047 ns worst (func, fast) | r28 | met |
+| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r28 | met |
+| port-register skew | 0.5 ns (func), 1.2 ns (test) | `clk_sym` 0.425 ns, `clk_dec` 0.433 ns, `clk_fab` 0.197 ns, at the slow corner | r28 | met |
+| clock-pin slew at typical | 150 ps | 148.69 ps worst; 0 of 5568 pins over | r28 | met |
+| slew, capacitance | the kit's and the SRAMs' limits | met at every SRAM pin; worst SRAM output 57.35 fF | r28 | met |
+| loop latency | at most 14 cycles | 13 | r28, bench loop run | met |
+| throughput | 1 symbol per stream per cycle | 1.0 | r28, bench workload run | met |
+| logic cells, buffers aside | 275,000 | 137,289 | r28 | met |
+| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 59% | r28 | met |
+| routing | clean | 0 router violations, 0 opens and shorts, 0 antenna faults | r28 | met |
+| static IR drop at workload power | 1.6% per rail | 0.529% VDD, 0.653% VSS | r28 | met |
+| DRC | clean | 0 markers from the kit's 590 main rules | r28 | met |
+| LVS | clean | 556,510 instances, 152,129 nets and 230 ports match | r28 | met |
+| line and branch coverage | 90% each | 98.70% and 97.80% | r28 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | r28 | met |
+| gate-level runs | every run passes on both netlists | 20 of 20 | r28 | met |
+| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r28, `make scan-shift` | met |
+| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r28, `make bist-gates`, `bist-gates-faulty` | met |
+| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r28, `make reset-x` | met |
+| floorplan and scan rules on the final database | every rule | 158 of 158 | r28, `make check-floorplan-final` | met |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r28, `make views`, `views-check` | met |
+| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners; no derates in the models, one clock-to-output table for latest and earliest (estimate) | r28, `make views-ports` | open |
+| workload power | none | 76.43 mW at typical (estimate) | r28 | - |
+| idle power / full load | at most 15% | 4.1% (estimate) | r28, `make power` | met |
+| fallback power / full load | at most 60% | 60.2% (estimate) | r28, `make power` | open |
+| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r28, `make power` | met |
+| idle SRAM power | leakage only | 1.63 uW, the SRAMs' leakage (estimate) | r28, `make power` | met |
 
 The timer correlation behind the r18 build is in runs/r18_correlation.rst, the fallback breakdown in runs/r17_fallback_power.rst and the latency padding trial in runs/r21_padding_trial.rst.
 
