@@ -19,6 +19,8 @@ Release 1.0 is commit 2a15529, tagged v1.0. Two runs were made on a clean checko
 
 The first `make signoff` built the ECO stage and ran every own check, but the out-of-memory killer stopped its sign-off command, because the release run had been started beside it. The sign-off command (`make signoff-command SIGNOFF_ARGS=--record`) and the drop maps were then run again alone on the same database. runs/r22_eco_on_r18.rst records both runs.
 
+Clock-pin slew passes by only 1.3 ps, on three registers at the far end of one long clock net that the ECO stage leaves alone (148.69 ps against 150).
+
 Two of the project's own checks still fail, so `make signoff` exits nonzero. Neither is a check of the sign-off command.
 
 - **Fallback power.** It is 60.2% of full load, against at most 60% (an estimate, from the SRAMs' typical-only Liberty). Three attempts are recorded, and the item stays on the pending list.
