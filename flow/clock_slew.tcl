@@ -1,5 +1,5 @@
 # CLOCK-PIN SLEW
-# Sourced by eco.tcl. Sign-off holds registers' clock pins to 150 ps at the typical corner, and a few leaf nets of
+# Sourced by eco.tcl. Sign-off holds registers' clock pins to 150 ps at the typical corner (140 ps is the target), and a few leaf nets of
 # the tree reach registers that placement pulled far from the rest of their cluster: 481 ps at typical on 22 pins in
 # r14. The ECO loads the slow and fast corners only, where the same edges are slower, so the caller gives the
 # threshold at the slow corner, and a register clock pin above it gets a buffer among the far sinks of its net. Sinks

@@ -1,145 +1,193 @@
-# BEFORE THE CLOCK TREE
-# Sourced inside a procedure by the flow, so shared names are global. ::clock_balance_port_branch runs once the tree
-# is built.
+# CLOCK TREE STRUCTURE
+# ::clock_tree_prepare runs before the tree builder and ::clock_tree_finish after it. The flow sources its hooks
+# inside a procedure, so shared names are global.
 
 set ::clock_block [ord::get_db_block]
 set ::clock_dbu [$::clock_block getDbUnitsPerMicron]
-set ::clock_group_gap [expr {2 * $::env(CTS_BUF_DISTANCE)}]
 
-# The tree builder skips every net that already holds a cell of its buffer list (CTS-0105), so the buffers placed
-# here are of a size that the list leaves out.
-set ::clock_buffer_cell sg13g2_buf_2
-if {$::clock_buffer_cell in $::env(CTS_BUF_LIST)} {
-  error "$::clock_buffer_cell is in CTS_BUF_LIST, so the tree builder would skip the nets that hold it"
+# The tree builder skips every net that already holds a cell of its buffer list (CTS-0105), so the branch buffers
+# placed before the tree are of a size that the list leaves out.
+set ::clock_branch_cell sg13g2_buf_2
+if {$::clock_branch_cell in $::env(CTS_BUF_LIST)} {
+  error "$::clock_branch_cell is in CTS_BUF_LIST, so the tree builder would skip the nets that hold it"
 }
 
+# Leaves that span more than this are split after the tree, into groups of at most this span and eight pins.
+set ::clock_leaf_span 250.0
+set ::clock_group_span 150.0
+
 # GEOMETRY
-proc ::clock_location {pin} {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+proc ::clock_point {inst} {
+  set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::clock_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::clock_dbu}]
 }
 
-proc ::clock_centroid {pins} {
+proc ::clock_centroid {insts} {
   set x 0.0
   set y 0.0
-  foreach pin $pins {
-    lassign [::clock_location $pin] px py
+  foreach inst $insts {
+    lassign [::clock_point $inst] px py
     set x [expr {$x + $px}]
     set y [expr {$y + $py}]
   }
-  list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-set ::clock_macros {}
-foreach inst [$::clock_block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend ::clock_macros [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$v / double($::clock_dbu)} }]
+proc ::clock_span {points} {
+  set xs [lmap p $points { lindex $p 0 }]
+  set ys [lmap p $points { lindex $p 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc ::clock_place {inst point} {
+  lassign $point x y
+  $inst setLocation [expr {round($x * $::clock_dbu)}] [expr {round($y * $::clock_dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# NETLIST
+proc ::clock_is_gate {inst} {
+  string match sg13g2_*lgcp_* [[$inst getMaster] getName]
+}
+
+proc ::clock_is_buffer {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc ::clock_input {inst} {
+  if {[::clock_is_gate $inst]} {
+    return [$inst findITerm CLK]
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
-# Line across an SRAM
-proc ::clock_crosses_macro {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  foreach box $::clock_macros {
-    lassign $box left bottom right top
-    set low 0.0
-    set high 1.0
-    set hit 1
-    foreach {p q} [list [expr {$x0 - $x1}] [expr {$x0 - $left}] [expr {$x1 - $x0}] [expr {$right - $x0}] \
-                        [expr {$y0 - $y1}] [expr {$y0 - $bottom}] [expr {$y1 - $y0}] [expr {$top - $y0}]] {
-      if {$p == 0} {
-        if {$q < 0} {
-          set hit 0
-          break
-        }
+proc ::clock_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Clock pins on a net: register and SRAM pins, and the inputs of gates and buffers, which lead further
+proc ::clock_loads {net} {
+  set loads {}
+  if {$net eq "NULL"} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {[::clock_is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
-      set ratio [expr {double($q) / $p}]
-      if {$p < 0} {
-        set low [expr {max($low, $ratio)}]
-      } else {
-        set high [expr {min($high, $ratio)}]
-      }
-      if {$low > $high} {
-        set hit 0
-        break
-      }
+      lappend loads $iterm
     }
-    if {$hit} {
+  }
+  return $loads
+}
+
+proc ::clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [::clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[::clock_is_gate $inst] || [::clock_is_buffer $inst]} {
+      set out [::clock_output_net $inst]
+      if {$out ne "NULL"} {
+        lappend sinks {*}[::clock_sinks_below $out]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Gates between the clock port and a clock pin, the port side first
+proc ::clock_gate_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    if {[::clock_is_gate $driver]} {
+      set chain [linsert $chain 0 $driver]
+    } elseif {![::clock_is_buffer $driver]} {
+      error "clock net [$net getName] is driven by [$driver getName], which is neither a gate nor a buffer"
+    }
+    set net [[::clock_input $driver] getNet]
+  }
+  return $chain
+}
+
+proc ::clock_new_buffer {name input point} {
+  set master [[ord::get_db] findMaster $::clock_branch_cell]
+  set inst [odb::dbInst_create $::clock_block $master $name]
+  if {$inst eq "NULL"} {
+    error "could not create $name"
+  }
+  set net [odb::dbNet_create $::clock_block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  ::clock_place $inst $point
+  return $inst
+}
+
+# Copy of a gate, clocked from another net, with the same enable and test enable
+proc ::clock_copy_gate {gate clock_net} {
+  set name [$gate getName]_port
+  set copy [odb::dbInst_create $::clock_block [$gate getMaster] $name]
+  if {$copy eq "NULL"} {
+    error "could not copy clock gate [$gate getName] as $name"
+  }
+  foreach iterm [$gate getITerms] {
+    set terminal [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        set net [odb::dbNet_create $::clock_block ${name}_net]
+        $net setSigType CLOCK
+        $terminal connect $net
+      }
+    } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      $terminal connect [expr {[[$iterm getMTerm] getName] eq "CLK" ? $clock_net : [$iterm getNet]}]
+    }
+  }
+  ::clock_place $copy [::clock_point $gate]
+  return $copy
+}
+
+proc ::clock_move {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc ::clock_on_branch {iterm clock} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[$driver getName] eq "clock_port_$clock"} {
       return 1
     }
+    set net [[::clock_input $driver] getNet]
   }
   return 0
 }
 
-# Groups within the gap, largest first
-proc ::clock_groups {pins} {
-  set points [lmap pin $pins { ::clock_location $pin }]
-  set free [lsearch -all $pins *]
-  set groups {}
-  while {[llength $free]} {
-    set members [list [lindex $free 0]]
-    set free [lrange $free 1 end]
-    for {set k 0} {$k < [llength $members]} {incr k} {
-      lassign [lindex $points [lindex $members $k]] ax ay
-      set rest {}
-      foreach j $free {
-        lassign [lindex $points $j] bx by
-        if {abs($ax - $bx) + abs($ay - $by) <= $::clock_group_gap} {
-          lappend members $j
-        } else {
-          lappend rest $j
-        }
-      }
-      set free $rest
-    }
-    lappend groups [lmap m $members { lindex $pins $m }]
-  }
-  lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups
-}
-
-# Buffer at the pins' centroid
-proc ::clock_buffer {pins name} {
-  insert_buffer -buffer_cell $::clock_buffer_cell -load_pins $pins -location [::clock_centroid $pins] \
-    -buffer_name $name -net_name ${name}_net
-  return [get_nets -of_objects [lindex $pins 0]]
-}
-
-# Gate copy for some of its pins
-proc ::clock_copy_gate {gate pins} {
-  set inst [sta::sta_to_db_inst $gate]
-  set index 0
-  while {[$::clock_block findInst [$inst getName]_region$index] ne "NULL"} {
-    incr index
-  }
-  set name [$inst getName]_region$index
-  set copy [odb::dbInst_create $::clock_block [$inst getMaster] $name]
-  if {$copy eq "NULL"} {
-    error "could not copy clock gate [$inst getName] as $name"
-  }
-  foreach iterm [$inst getITerms] {
-    set terminal [$copy findITerm [[$iterm getMTerm] getName]]
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      $terminal connect [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      set net [odb::dbNet_create $::clock_block ${name}_net]
-      $terminal connect $net
-    }
-  }
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lassign [::clock_centroid $pins] x y
-  $copy setLocation [expr {round($x * $::clock_dbu)}] [expr {round($y * $::clock_dbu)}]
-  $copy setPlacementStatus PLACED
-}
-
 # PORT REGISTERS
-# Counted as sign-off counts them, so a clock gate whose latch captures an input is one too.
+# Flops, counted as sign-off counts them: a clock gate whose latch captures an input is left out, its registers not.
+# Names are the database's.
 proc ::clock_port_registers {clock} {
   set registers {}
   set inputs {}
@@ -150,8 +198,9 @@ proc ::clock_port_registers {clock} {
   }
   foreach end [sta::find_timing_paths -from $inputs -to $clock -path_delay max -group_path_count 100000 \
                  -endpoint_path_count 1] {
-    if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
-      dict set registers [get_full_name [get_cells -of_objects [[$end target_clk_path] pin]]] 1
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [[$end target_clk_path] pin]]]
+    if {![$end is_path_delay] && [$end is_check] && ![::clock_is_gate $inst]} {
+      dict set registers [$inst getName] 1
     }
   }
   set outputs {}
@@ -163,217 +212,675 @@ proc ::clock_port_registers {clock} {
   }
   if {[llength $outputs]} {
     foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
-      if {[get_full_name $clock] in [lmap source [get_property $pin clocks] { get_full_name $source }]} {
-        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[get_full_name $clock] in [lmap source [get_property $pin clocks] { get_full_name $source }]
+          && ![::clock_is_gate $inst]} {
+        dict set registers [$inst getName] 1
       }
     }
   }
   return $registers
 }
 
-set interface {}
-foreach clock [all_clocks] {
-  dict set interface [get_full_name $clock] [::clock_port_registers $clock]
-}
-
-set clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [get_full_name $pin] 1
-}
-
-# DECODER PORT BRANCH
-# One buffer on clk_dec feeds a buffer beside each stream's port registers. It takes the port registers on the ungated
-# clock and the gates that synthesis put on the data port registers. The port registers behind the reader gates keep
-# the gated tree that they share with the reader.
-set ::clock_port_clock clk_dec
-set port_registers [dict get $interface $::clock_port_clock]
-set port_term [$::clock_block findBTerm [get_full_name [get_property [get_clocks $::clock_port_clock] sources]]]
-set port_net [get_nets [[$port_term getNet] getName]]
-if {![dict size $port_registers]} {
-  error "no port registers found on $::clock_port_clock"
-}
-
-set branch_pins {}
-set ::clock_branch_registers {}
-foreach pin [get_pins -of_objects $port_net -filter "direction==input"] {
-  set cell [get_cells -of_objects $pin]
-  if {![dict exists $port_registers [get_full_name $cell]]} {
-    continue
-  }
-  set output [get_pins -of_objects $cell -filter "direction==output"]
-  set gated {}
-  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
-    if {[dict exists $clock_pins [get_full_name $load]]} {
-      if {![dict exists $port_registers [get_full_name [get_cells -of_objects $load]]]} {
-        error "[get_full_name $cell] also clocks [get_full_name $load], which is no port register"
-      }
-      lappend gated [get_full_name $load]
+# PORT BRANCHES
+# Each clock gets one branch from its port that carries only the port registers, so that they can be balanced to each
+# other without padding anywhere else. A gate whose registers are all port registers moves onto the branch whole.
+# Port registers behind a gate that also clocks other registers get a copy of every gate on their way from the port,
+# with the same enables, so that they stop exactly when the original registers would.
+# SCAN CHAIN ENDS
+# In the shift and capture modes each chain's first and last flop are port registers of their clock too, held to
+# 1.2 ns from the mean. The chains are reordered after the tree, and each takes as its ends the two flops whose clock
+# arrives nearest the mean of its clock's port registers at both corners. A synchronizer first stage is never last.
+proc ::clock_through_repeaters {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-  }
-  lappend ::clock_branch_registers {*}[expr {[llength $gated] ? $gated : [get_full_name $pin]}]
-  lappend branch_pins $pin
-}
-
-set branch_net [::clock_buffer $branch_pins clock_port_branch]
-set ::clock_port_branch [get_full_name [get_cells -of_objects [get_pins -of_objects $branch_net -filter "direction==output"]]]
-set legs [::clock_groups $branch_pins]
-foreach leg $legs {
-  ::clock_buffer $leg clock_port_leg
-}
-puts "Clock tree: [dict size $port_registers] port registers on $::clock_port_clock, [llength $::clock_branch_registers]\
-  of them on one branch with [llength $legs] legs"
-
-# REGISTERS ON BOTH SIDES OF AN SRAM
-# The tree builder roots a net's tree at the middle of its registers, and clusters no sinks on nets of fewer than 200.
-# Where the registers lie on both sides of an SRAM, that middle falls on the SRAM, the branch points are legalized to
-# one side, and the far registers hang on leaf wires of 500 um and more (418 ps of clock-pin slew at the typical corner
-# in r17). Each group of registers but the largest therefore gets a copy of the net's clock gate, or a buffer on a
-# clock port. Nets with port registers stay whole, since those belong on one branch.
-set at_ports [dict merge {*}[dict values $interface]]
-set nets {}
-foreach pin [all_registers -clock_pins] {
-  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-
-set copies 0
-set buffers 0
-dict for {name pins} $nets {
-  set groups [::clock_groups $pins]
-  if {[llength $groups] < 2} {
-    continue
-  }
-  if {[lsearch [lmap pin $pins { dict exists $at_ports [get_full_name [get_cells -of_objects $pin]] }] 1] >= 0} {
-    continue
-  }
-  set centroids [lmap group $groups { ::clock_centroid $group }]
-  set apart 0
-  foreach from $centroids {
-    foreach to $centroids {
-      if {$from ne $to && [::clock_crosses_macro $from $to]} {
-        set apart 1
-      }
-    }
-  }
-  if {!$apart} {
-    continue
-  }
-
-  # gate, or a clock port
-  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
-  set gate ""
-  if {[llength $driver]} {
-    set gate [get_cells -of_objects $driver]
-    set library_cell [get_lib_cells -of_objects $gate]
-    if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
-      set gate ""
-    }
-  }
-  foreach group [lrange $groups 1 end] {
-    if {$gate ne ""} {
-      ::clock_copy_gate $gate $group
-      incr copies
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dly)} [[$inst getMaster] getName]]} {
+      lappend pins {*}[::clock_through_repeaters [[$inst getFirstOutput] getNet]]
     } else {
-      ::clock_buffer $group clock_region
-      incr buffers
+      lappend pins $iterm
     }
   }
+  return $pins
 }
-puts "Clock tree: $copies clock gates copied and $buffers buffers placed for registers on both sides of an SRAM"
 
-# PORT BRANCH LATENCY
-# The tree builder aligns every leaf to its slowest estimate, which left the decoder port branch 0.30 ns after the mean
-# arrival of clk_dec at the slow corner on the placement of r17. The branch therefore moves to the clock port, behind a
-# chain of buffers that brings its registers to the mean of all registers of the clock. The session holds the slow and
-# fast corners, so the late arrivals are the slow corner's and the early ones the fast corner's.
-proc ::clock_port_offsets {} {
-  set all {}
-  foreach pin [all_registers -clock [get_clocks $::clock_port_clock] -clock_pins] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-      lappend all $pin
+proc ::clock_chain_ends {} {
+  set ends {}
+  for {set index 0} {[set port [$::clock_block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+    foreach iterm [::clock_through_repeaters [$port getNet]] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend ends [[$iterm getInst] getName]
+      }
     }
+    set driver [[[$::clock_block findBTerm "scan_out\[$index\]"] getNet] getFirstDriverInst]
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dly)} [[$driver getMaster] getName]]} {
+      set driver [[[::clock_input $driver] getNet] getFirstDriverInst]
+    }
+    if {$driver eq "NULL"} {
+      error "scan_out\[$index\] is driven by no flop"
+    }
+    lappend ends [$driver getName]
   }
-  set branch [get_pins $::clock_branch_registers]
-  set offsets {}
-  foreach property {arrival_max_rise arrival_min_rise} {
-    set mean [expr {[tcl::mathop::+ {*}[lmap pin $all { get_property $pin $property }]] / [llength $all]}]
-    set late [expr {[tcl::mathop::+ {*}[lmap pin $branch { get_property $pin $property }]] / [llength $branch]}]
-    lappend offsets [expr {$late - $mean}]
+  if {[llength $ends] != 2 * $index || $index == 0} {
+    error "found [llength $ends] scan chain ends on $index chains"
   }
-  return $offsets
+  return $ends
 }
 
-proc ::clock_balance_port_branch {} {
+# Clock port above a clock pin
+proc ::clock_source_port {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set net [[::clock_input [$net getFirstDriverInst]] getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
+proc ::clock_chain_end_choice {chains} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set before [::clock_port_offsets]
-
-  # branch onto the port
-  set root [sta::sta_to_db_inst [get_cells $::clock_port_branch]]
-  set input [lindex [lmap iterm [$root getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
-  set root_pin [get_pins "$::clock_port_branch/[[$input getMTerm] getName]"]
-  set port [$::clock_block findBTerm [get_full_name [get_property [get_clocks $::clock_port_clock] sources]]]
-  set old [$input getNet]
-  $input disconnect
-  $input connect [$port getNet]
-  set removed 0
-
-  # dead tree buffers and their dummy loads
-  while {[$old getFirstOutput] ne "NULL"} {
-    set driver [[$old getFirstOutput] getInst]
-    if {![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
-      break
+  set means {}
+  dict for {clock names} $::clock_ports {
+    set pins [::clock_sta_pins [lmap name $names { ::clock_register_iterm $name }]]
+    dict set means $clock [list [::clock_mean $pins arrival_max_rise] [::clock_mean $pins arrival_min_rise]]
+  }
+  set ends {}
+  dict for {index chain} $chains {
+    set flops [dict get $chain flops]
+    set clock [::clock_source_port [::clock_register_iterm [[lindex $flops 0] getName]]]
+    lassign [dict get $means $clock] late early
+    set ranked {}
+    foreach inst $flops {
+      set pin [::clock_sta_pins [list [::clock_register_iterm [$inst getName]]]]
+      set off [expr {max(abs([get_property $pin arrival_max_rise] - $late), abs([get_property $pin arrival_min_rise] - $early))}]
+      lappend ranked [list $off [$inst getName]]
     }
-    set loads [lmap iterm [$old getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
-    set dummies {}
-    foreach inst $loads {
-      set output [$inst getFirstOutput]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        lappend dummies $inst
+    set ranked [lsort -real -index 0 $ranked]
+    set first [lindex $ranked 0 1]
+    set last ""
+    foreach entry [lrange $ranked 1 end] {
+      if {![regexp {(^|/)u_[a-z0-9_]*sync[a-z0-9_]*/stage1} [lindex $entry 1]]} {
+        set last [lindex $entry 1]
+        break
       }
     }
-    if {[llength $dummies] < [llength $loads]} {
-      break
-    }
-    foreach dummy $dummies {
-      odb::dbInst_destroy $dummy
-    }
-    set upstream [lindex [lmap iterm [$driver getITerms] { if {![$iterm isInputSignal]} continue; $iterm getNet }] 0]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-    incr removed
-    set old $upstream
+    dict set ends $index [list $first $last]
+    puts [format "Clock tree: chain %d ends on %s and %s, %.3f and %.3f ns from the port mean of %s" $index $first \
+      $last [lindex $ranked 0 0] [lindex [lsearch -inline -index 1 $ranked $last] 0] $clock]
   }
-  estimate_parasitics -placement
-  set offsets [::clock_port_offsets]
-  if {[tcl::mathfunc::max {*}$offsets] >= 0} {
-    error "the port branch of $::clock_port_clock arrives after the mean even at the clock port:\
-      [lmap offset $offsets { format %.3f $offset }] ns"
-  }
+  return $ends
+}
 
-  # delay chain, step from its first buffer
-  set location [lmap v [$root getLocation] { expr {$v / double($::clock_dbu)} }]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $root_pin -location $location \
-    -buffer_name clock_port_delay -net_name clock_port_delay_net
+proc ::clock_add_chain_ends {ports} {
+  foreach name [::clock_chain_ends] {
+    set clock [::clock_source_port [::clock_register_iterm $name]]
+    if {$name ni [dict get $ports $clock]} {
+      dict lappend ports $clock $name
+    }
+  }
+  return $ports
+}
+
+proc ::clock_tree_prepare {} {
+  set ::clock_register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set ::clock_register_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_property $pin lib_pin_name]
+  }
+  set ::clock_ports {}
+  set ::clock_heads {}
+  set ::clock_copies {}
+  set ::clock_padding {}
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set registers [::clock_port_registers $clock]
+    if {![dict size $registers]} {
+      error "no port registers found on $name"
+    }
+
+    set port [$::clock_block findBTerm [get_full_name [get_property $clock sources]]]
+    set port_net [$port getNet]
+    set port_box [$port getBBox]
+    set port_point [list [expr {[$port_box xCenter] / double($::clock_dbu)}] [expr {[$port_box yCenter] / double($::clock_dbu)}]]
+
+    set branch [::clock_new_buffer clock_port_$name $port_net $port_point]
+    set branch_net [$branch findITerm X]
+    set branch_net [$branch_net getNet]
+    set direct [::clock_new_buffer clock_port_${name}_direct $branch_net $port_point]
+    set direct_net [[$direct findITerm X] getNet]
+
+    set moved {}
+    set copied {}
+    set direct_loads {}
+    set placed 0
+    dict for {register _} $registers {
+      set inst [$::clock_block findInst $register]
+      if {[::clock_is_gate $inst]} {
+        set pin [$inst findITerm CLK]
+      } elseif {[dict exists $::clock_register_pins $register]} {
+        set pin [$inst findITerm [dict get $::clock_register_pins $register]]
+      } else {
+        error "port register $register has no clock pin"
+      }
+      if {[::clock_on_branch $pin $name]} {
+        continue
+      }
+      set chain [::clock_gate_chain $pin]
+      set parent $branch_net
+      set done 0
+      foreach gate $chain {
+        set gate_name [$gate getName]
+        if {[dict exists $moved $gate_name]} {
+          set done 1
+          break
+        }
+        if {[dict exists $copied $gate_name]} {
+          set parent [::clock_output_net [dict get $copied $gate_name]]
+          continue
+        }
+        set others 0
+        foreach sink [::clock_sinks_below [::clock_output_net $gate]] {
+          if {![dict exists $registers [[$sink getInst] getName]]} {
+            incr others
+          }
+        }
+        if {$others == 0} {
+          ::clock_move [$gate findITerm CLK] $parent
+          dict set moved $gate_name 1
+          set done 1
+          break
+        }
+        set copy [::clock_copy_gate $gate $parent]
+        dict set copied $gate_name $copy
+        set parent [::clock_output_net $copy]
+      }
+      if {$done} {
+        continue
+      }
+      if {$parent eq $branch_net && ![::clock_is_gate $inst]} {
+        set parent $direct_net
+        lappend direct_loads $inst
+      }
+      ::clock_move $pin $parent
+      incr placed
+    }
+
+    # copies and the direct buffer sit at their loads
+    if {[llength $direct_loads]} {
+      ::clock_place $direct [::clock_centroid $direct_loads]
+    } else {
+      odb::dbInst_destroy $direct
+      odb::dbNet_destroy $direct_net
+    }
+    # A copy that clocks both registers and gates gives its registers a buffer of their own, so that the two can be
+    # padded apart.
+    foreach copy [dict values $copied] {
+      set out [::clock_output_net $copy]
+      set loads [lmap iterm [::clock_loads $out] { $iterm getInst }]
+      if {![llength $loads]} {
+        error "the copy [$copy getName] clocks nothing"
+      }
+      set registers_here [lmap iterm [::clock_leaf_pins $out] { $iterm getInst }]
+      if {[llength $registers_here] && [llength $registers_here] < [llength $loads]} {
+        set buffer [::clock_new_buffer [$copy getName]_direct $out [::clock_centroid $registers_here]]
+        foreach iterm [::clock_leaf_pins $out] {
+          ::clock_move $iterm [::clock_output_net $buffer]
+        }
+      }
+      ::clock_place $copy [::clock_centroid $loads]
+    }
+
+    set heads [lmap iterm [::clock_loads $branch_net] { $iterm getInst }]
+    dict set ::clock_ports $name [dict keys $registers]
+    dict set ::clock_heads $name [lmap head $heads { $head getName }]
+    dict set ::clock_copies $name [lmap copy [dict values $copied] { $copy getName }]
+    puts "Clock tree: $name has [dict size $registers] port registers on its branch, [llength $direct_loads] of them\
+      ungated, [dict size $moved] gates moved whole and [dict size $copied] copied: [dict keys $copied]"
+  }
+}
+
+# AFTER THE CLOCK TREE
+proc ::clock_sta_pins {iterms} {
+  set wanted {}
+  foreach iterm $iterms {
+    dict set wanted [$iterm getId] 1
+  }
+  set pins {}
+  foreach net [lsort -unique [lmap iterm $iterms { $iterm getNet }]] {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set db [sta::sta_to_db_pin $pin]
+      if {$db ne "NULL" && [dict exists $wanted [$db getId]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] != [llength $iterms]} {
+    error "found [llength $pins] of [llength $iterms] clock pins in the timer"
+  }
+  return $pins
+}
+
+proc ::clock_register_iterm {name} {
+  set inst [$::clock_block findInst $name]
+  if {[::clock_is_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm [dict get $::clock_register_pins $name]]
+}
+
+# LEAF SPAN
+# The tree builder clusters sinks by distance only on nets of more than 200 sinks, and the clock gates split the clocks
+# into about 170 smaller nets, whose leaves have no distance limit. A leaf that spans more than the limit keeps the
+# group of pins nearest its driver, and every other group gets a buffer of its own.
+proc ::clock_groups {iterms} {
+  set rest [lsort -real -index 1 [lmap iterm $iterms { list $iterm {*}[::clock_point [$iterm getInst]] }]]
+  set groups {}
+  while {[llength $rest]} {
+    set group [list [lindex $rest 0]]
+    lassign [lindex $rest 0] _ sx sy
+    set rest [lsort -real -index 3 [lmap entry [lrange $rest 1 end] {
+      list {*}$entry [expr {abs([lindex $entry 1] - $sx) + abs([lindex $entry 2] - $sy)}]
+    }]]
+    set left {}
+    foreach entry $rest {
+      set trial [concat $group [list [lrange $entry 0 2]]]
+      if {[llength $group] < 8 && [::clock_span [lmap e $trial { lrange $e 1 2 }]] <= $::clock_group_span} {
+        set group $trial
+      } else {
+        lappend left [lrange $entry 0 2]
+      }
+    }
+    set rest $left
+    lappend groups [lmap entry $group { lindex $entry 0 }]
+  }
+  return $groups
+}
+
+proc ::clock_leaf_pins {net} {
+  set pins {}
+  foreach iterm [::clock_loads $net] {
+    set inst [$iterm getInst]
+    if {![::clock_is_gate $inst] && ![::clock_is_buffer $inst]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc ::clock_leaf_span_of {net} {
+  set driver [$net getFirstDriverInst]
+  set points [lmap iterm [::clock_leaf_pins $net] { ::clock_point [$iterm getInst] }]
+  if {$driver ne "NULL"} {
+    lappend points [::clock_point $driver]
+  }
+  if {[llength $points] < 2} {
+    return 0.0
+  }
+  ::clock_span $points
+}
+
+proc ::clock_tree_nets {} {
+  set nets {}
+  foreach net [$::clock_block getNets] {
+    set driver [$net getFirstDriverInst]
+    if {$driver ne "NULL" && ([::clock_is_buffer $driver] || [::clock_is_gate $driver]) && [$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc ::clock_split_leaves {} {
+  set nets {}
+  foreach net [::clock_tree_nets] {
+    if {[llength [::clock_leaf_pins $net]] && [::clock_leaf_span_of $net] > $::clock_leaf_span} {
+      lappend nets $net
+    }
+  }
+  set count 0
+  foreach net $nets {
+    set driver_point [::clock_point [$net getFirstDriverInst]]
+    set groups [::clock_groups [::clock_leaf_pins $net]]
+    set kept -1
+    set best inf
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set points [lmap iterm [lindex $groups $index] { ::clock_point [$iterm getInst] }]
+      set span [::clock_span [concat $points [list $driver_point]]]
+      if {$span <= $::clock_leaf_span && $span < $best} {
+        set kept $index
+        set best $span
+      }
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $kept} {
+        continue
+      }
+      set group [lindex $groups $index]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [::clock_sta_pins $group] \
+        -location [::clock_centroid [lmap iterm $group { $iterm getInst }]] -buffer_name clock_leaf -net_name clock_leaf_net
+      incr count
+    }
+  }
+  puts "Clock tree: [llength $nets] leaves spanned more than $::clock_leaf_span um and got $count group buffers"
+}
+
+# PORT BRANCH BALANCE
+# Each head of a branch (the buffer of the ungated port registers, a copied or moved gate) gets buffers
+# in front of its clock pin until the range of its port registers' arrivals is centred on the latest head's, at
+# both corners. The session holds the slow and fast corners, so late arrivals are the slow corner's and early ones the
+# fast corner's. The whole branch then moves to the mean of all registers of its clock where it arrives before it.
+proc ::clock_mean {pins property} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin $property }]] / double([llength $pins])}
+}
+
+proc ::clock_centre {pins property} {
+  set values [lmap pin $pins { get_property $pin $property }]
+  expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}
+}
+
+proc ::clock_offsets {pins reference} {
+  list [expr {[::clock_mean $pins arrival_max_rise] - [::clock_mean $reference arrival_max_rise]}] \
+       [expr {[::clock_mean $pins arrival_min_rise] - [::clock_mean $reference arrival_min_rise]}]
+}
+
+proc ::clock_centre_offsets {pins reference} {
+  list [expr {[::clock_centre $pins arrival_max_rise] - [::clock_centre $reference arrival_max_rise]}] \
+       [expr {[::clock_centre $pins arrival_min_rise] - [::clock_centre $reference arrival_min_rise]}]
+}
+
+proc ::clock_port_iterms {clock} {
+  lmap name [dict get $::clock_ports $clock] { ::clock_register_iterm $name }
+}
+
+proc ::clock_head_iterms {clock head} {
+  set ports [dict get $::clock_ports $clock]
+  set inst [$::clock_block findInst $head]
+  set iterms {}
+  if {$head in $ports} {
+    lappend iterms [$inst findITerm CLK]
+  }
+  set queue [list [::clock_output_net $inst]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [::clock_loads $net] {
+      set load [$iterm getInst]
+      if {[$load getName] in $ports} {
+        lappend iterms $iterm
+      }
+      if {[::clock_is_gate $load] || [::clock_is_buffer $load]} {
+        lappend queue [::clock_output_net $load]
+      }
+    }
+  }
+  return $iterms
+}
+
+proc ::clock_unbuffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      ::clock_move $iterm $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Buffers in front of a clock pin until the offsets that the measure returns are closest to zero at both corners
+proc ::clock_pad {iterm measure name} {
+  set offsets [{*}$measure]
+  set location [::clock_point [$iterm getInst]]
+  set pin [::clock_sta_pins [list $iterm]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name $name -net_name ${name}_net
   estimate_parasitics -placement
-  set steps [lmap a $offsets b [::clock_port_offsets] { expr {$b - $a} }]
-  set count 1
+  set steps [lmap a $offsets b [{*}$measure] { expr {$b - $a} }]
+  set count 0
   set worst inf
-  for {set n 1} {$n <= 40} {incr n} {
+  for {set n 0} {$n <= 40} {incr n} {
     set off [tcl::mathfunc::max {*}[lmap a $offsets step $steps { expr {abs($a + $n * $step)} }]]
     if {$off < $worst} {
       set count $n
       set worst $off
     }
   }
+  if {$count == 0} {
+    ::clock_unbuffer [[$iterm getNet] getFirstDriverInst]
+  }
   for {set n 1} {$n < $count} {incr n} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $root_pin -location $location \
-      -buffer_name clock_port_delay -net_name clock_port_delay_net
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name $name -net_name ${name}_net
   }
   estimate_parasitics -placement
-  set after [::clock_port_offsets]
-  puts [format "Clock tree: port branch of %s %+.3f/%+.3f ns from the mean at the slow/fast corner, then\
-    %+.3f/%+.3f ns behind %d buffers from the port, %d tree buffers removed" $::clock_port_clock {*}$before {*}$after \
-    $count $removed]
+  list $count [lmap a $offsets step $steps { expr {$a + $count * $step} }]
+}
+
+# Points where a branch can be padded: its heads, and below the copies every gate and register buffer
+proc ::clock_pad_points {clock} {
+  set points {}
+  set queue [dict get $::clock_heads $clock]
+  while {[llength $queue]} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend points $name
+    if {$name in [dict get $::clock_copies $clock]} {
+      set nets [list [::clock_output_net [$::clock_block findInst $name]]]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [::clock_loads $net] {
+          set load [$iterm getInst]
+          if {[::clock_is_gate $load] || [string match *_direct [$load getName]]} {
+            lappend queue [$load getName]
+          } elseif {[::clock_is_buffer $load]} {
+            lappend nets [::clock_output_net $load]
+          }
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# Largest distance of a port register from the mean of all, at either corner, with the padding counts given, and
+# the sum of squared distances, which lets the search move one group while another sets the largest
+proc ::clock_spread {arrivals below counts steps} {
+  set worst 0.0
+  set squares 0.0
+  foreach corner {0 1} {
+    set values {}
+    dict for {pin pair} $arrivals {
+      set value [lindex $pair $corner]
+      foreach point [dict get $below $pin] {
+        set value [expr {$value + [dict get $counts $point] * [lindex $steps $corner]}]
+      }
+      lappend values $value
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    foreach value $values {
+      set distance [expr {abs($value - $mean)}]
+      set worst [expr {max($worst, $distance)}]
+      set squares [expr {$squares + $distance * $distance}]
+    }
+  }
+  list $worst $squares
+}
+
+proc ::clock_balance_branches {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # step of one padding buffer in front of a register buffer
+  set probe [$::clock_block findInst clock_port_clk_sym_direct]
+  set pins [::clock_sta_pins [::clock_leaf_pins [::clock_output_net $probe]]]
+  set before [list [::clock_mean $pins arrival_max_rise] [::clock_mean $pins arrival_min_rise]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [::clock_sta_pins [list [$probe findITerm A]]] \
+    -location [::clock_point $probe] -buffer_name clock_pad_probe -net_name clock_pad_probe_net
+  estimate_parasitics -placement
+  set steps [lmap a $before b [list [::clock_mean $pins arrival_max_rise] [::clock_mean $pins arrival_min_rise]] { expr {$b - $a} }]
+  ::clock_unbuffer [[[$probe findITerm A] getNet] getFirstDriverInst]
+  estimate_parasitics -placement
+  puts [format "Clock tree: one padding buffer adds %.3f/%.3f ns at the slow/fast corner" {*}$steps]
+
+  dict for {clock names} $::clock_ports {
+    set points [::clock_pad_points $clock]
+    set arrivals {}
+    set below {}
+    foreach point $points {
+      foreach iterm [::clock_head_iterms $clock $point] {
+        dict lappend below [$iterm getId] $point
+      }
+    }
+    foreach iterm [::clock_port_iterms $clock] {
+      set pin [::clock_sta_pins [list $iterm]]
+      dict set arrivals [$iterm getId] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      if {![dict exists $below [$iterm getId]]} {
+        error "port register [[$iterm getInst] getName] lies below no padding point of $clock"
+      }
+    }
+
+    if {[info exists ::env(CLOCK_TREE_DUMP)]} {
+      set dump [open $::env(CLOCK_TREE_DUMP)_$clock w]
+      dict for {id pair} $arrivals { puts $dump "$id $pair [dict get $below $id]" }
+      close $dump
+    }
+    # counts by coordinate descent
+    set counts {}
+    foreach point $points {
+      dict set counts $point 0
+    }
+    set start [lindex [::clock_spread $arrivals $below $counts $steps] 0]
+    for {set pass 0} {$pass < 6} {incr pass} {
+      foreach point $points {
+        set best [dict get $counts $point]
+        set least {inf inf}
+        for {set n 0} {$n <= 30} {incr n} {
+          dict set counts $point $n
+          lassign [::clock_spread $arrivals $below $counts $steps] spread squares
+          if {$spread < [lindex $least 0] - 1e-4 || ($spread < [lindex $least 0] + 1e-4 && $squares < [lindex $least 1])} {
+            set least [list $spread $squares]
+            set best $n
+          }
+        }
+        dict set counts $point $best
+      }
+    }
+
+    # padding
+    foreach point $points {
+      set count [dict get $counts $point]
+      for {set n 1} {$n <= $count} {incr n} {
+        set inst [$::clock_block findInst $point]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [::clock_sta_pins [list [::clock_input $inst]]] \
+          -location [::clock_point $inst] -buffer_name clock_pad_$clock -net_name clock_pad_${clock}_net
+      }
+      if {$count} {
+        dict lappend ::clock_padding $clock [list $point $count]
+        puts "Clock tree: $clock padding $count at $point"
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "Clock tree: %s port registers within %.3f ns of their mean, then %.3f expected behind %d padding\
+      buffers at %d points" $clock $start [lindex [::clock_spread $arrivals $below $counts $steps] 0] \
+      [tcl::mathop::+ {*}[dict values $counts]] [llength [lsearch -all -not [dict values $counts] 0]]]
+
+    # the whole branch to the mean of every register of its clock
+    set all {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend all $pin
+      }
+    }
+    set measure [list apply {{clock all} {
+      ::clock_offsets [::clock_sta_pins [::clock_port_iterms $clock]] $all
+    }} $clock $all]
+    set before [{*}$measure]
+    set branch [$::clock_block findInst clock_port_$clock]
+    if {[tcl::mathfunc::max {*}$before] < 0} {
+      lassign [::clock_pad [$branch findITerm A] $measure clock_port_delay_$clock] count after
+    } else {
+      set count 0
+      set after $before
+    }
+    dict lappend ::clock_padding $clock [list clock_port_$clock $count]
+    puts [format "Clock tree: %s port registers %+.3f/%+.3f ns from the mean of all its registers at the slow/fast\
+      corner, then %+.3f/%+.3f behind %d buffers at the port" $clock {*}$before {*}$after $count]
+  }
+}
+
+# CHECKS
+# The branch holds every port register, the copies hold nothing else, no leaf spans more than its limit, the tree
+# builder added no latency padding, and port registers stay within the sign-off bound of their mean at both corners.
+# Port registers and copies are found again from the database, so the check also runs on a database alone.
+proc ::clock_tree_check {limits} {
+  set faults {}
+  set ::clock_register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set ::clock_register_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_property $pin lib_pin_name]
+  }
+  set ::clock_ports {}
+  foreach clock [all_clocks] {
+    dict set ::clock_ports [get_full_name $clock] [dict keys [::clock_port_registers $clock]]
+  }
+  set test_ports [::clock_add_chain_ends $::clock_ports]
+  set all_ports [concat {*}[dict values $::clock_ports]]
+  dict for {clock names} $::clock_ports {
+    foreach name $names {
+      if {![::clock_on_branch [::clock_register_iterm $name] $clock]} {
+        lappend faults "port register $name is not on the branch of $clock"
+      }
+    }
+  }
+  foreach inst [$::clock_block getInsts] {
+    if {[::clock_is_gate $inst] && [string match *_port [$inst getName]]} {
+      foreach iterm [::clock_sinks_below [::clock_output_net $inst]] {
+        if {[[$iterm getInst] getName] ni $all_ports} {
+          lappend faults "copy [$inst getName] clocks [[$iterm getInst] getName], which is no port register"
+        }
+      }
+    }
+  }
+  foreach net [::clock_tree_nets] {
+    set span [::clock_leaf_span_of $net]
+    if {$span > $::clock_leaf_span} {
+      lappend faults [format "leaf %s spans %.0f um" [$net getName] $span]
+    }
+  }
+  foreach inst [$::clock_block getInsts] {
+    if {[string match delaybuf* [$inst getName]]} {
+      lappend faults "latency padding [$inst getName] from the tree builder"
+    }
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach {mode ports bounds} [list functional $::clock_ports $limits test $test_ports {clk_sym 1.2 clk_dec 1.2 clk_fab 1.2}] {
+    dict for {clock limit} $bounds {
+      set pins [::clock_sta_pins [lmap name [dict get $ports $clock] { ::clock_register_iterm $name }]]
+      foreach property {arrival_max_rise arrival_min_rise} {
+        set mean [::clock_mean $pins $property]
+        set far [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin $property] - $mean)} }]]
+        puts [format "Clock tree: %s port registers of the %s mode within %.3f ns of their mean (%s), bound %.3f" \
+          $clock $mode $far $property $limit]
+        if {$far > $limit} {
+          lappend faults [format "%s port registers lie %.3f ns from their mean in the %s mode (%s), over %.3f" $clock \
+            $far $mode $property $limit]
+        }
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "clock tree check: [llength $faults] faults: [join [lrange $faults 0 9] {; }]"
+  }
+  puts "Clock tree check passed"
+}
+
+# The padding goes in twice, the second time after legalization, since buffers stacked at one pin move when placed.
+proc ::clock_tree_finish {} {
+  ::clock_split_leaves
+  ::clock_balance_branches
+  detailed_placement
+  ::clock_balance_branches
+  detailed_placement
 }

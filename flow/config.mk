@@ -75,6 +75,13 @@ export CTS_BUF_DISTANCE       = 100
 # Without a list the tree is built of sg13g2_buf_16 alone, which took 30% of the power at full load after r10.
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder's latency balancing puts padding above gates that stop in fallback and idle, so it is off, and
+# only the port branches are balanced, by flow/clock_tree.tcl. CTS_ARGS replaces the settings above, so they are
+# repeated here.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 # The estimates still saw the trace SRAMs' address hold 0.06 ns better than sign-off after calibration (r17).
 export HOLD_SLACK_MARGIN      = 0.1

@@ -121,16 +121,16 @@ global_route -start_incremental
 
 # Far register clock pins first, so that the repair below times the new clock buffers. The 150 ps limit at typical
 # lies between 0.21 and 0.26 ns at the slow corner, depending on the net: on r18 the 37 failing pins were above 0.255 ns there, and after the ECO of r23 five phase
-# detector registers at 0.215 ns failed at 153 ps. Registers get a buffer from 0.19 ns. Port registers get one only
-# from 0.25 ns, because a buffer moves their clock by about 0.2 ns against the port skew budget: with 0.17 ns for
-# every register, r22 buffered the clk_sym port register in_valid (0.220 ns, passing at typical), which then lay
-# 0.622 ns from the port registers' mean (at most 0.5).
+# detector registers at 0.215 ns failed at 153 ps. The target is 140 ps, so registers get a buffer from 0.18 ns.
+# Port registers get one only from 0.23 ns, because a buffer moves their clock by about 0.2 ns against the port skew
+# budget: with 0.17 ns for every register, r22 buffered the clk_sym port register in_valid (0.220 ns, passing at
+# typical), which then lay 0.622 ns from the port registers' mean (at most 0.5).
 # One pass only. A leaf net that loses sinks to a new buffer is timed on placement estimates from then on, and these
 # read its remaining pins slower than its routed wire does: in r24 a second pass read in_valid, on such a net, above
 # 0.25 ns and gave it a buffer of its own, and sign-off then read the clk_sym port skew at 0.610 ns. No pin over
 # the limit is left out of the first pass: each one is taken into a cluster there.
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
-::bharani_buffer_far_clock_pins 0.19 0.25 60
+::bharani_buffer_far_clock_pins 0.18 0.23 60
 
 # Slew and capacitance, then setup, then hold, each on the extracted wires of the nets that it has not touched.
 # Setup repair removes no buffer here: while incremental global routing is open, a removed buffer joins the global

@@ -1,10 +1,21 @@
+# CLOCK TREE STRUCTURE
+::clock_tree_finish
+
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the registers' mean clock arrival, which exists only now, so the constraints are read
 # again before timing repair. SDC_FILE is unset in this stage, hence FLOW_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PROJECT_DIR)/flow/scan_free.tcl
+
+# SCAN CHAINS ALONG THE TREE
+# Chains were stitched by location before the tree. Reordered now, a hop stays on one leaf or behind one gate where it
+# can, since hops between distant branches need hold repair of up to 1 ns. Hops that moved lose their repair buffers,
+# so design repair runs again before timing repair.
+source $::env(PROJECT_DIR)/flow/scan_follow_tree.tcl
+::scan_follow_tree [::clock_chain_end_choice [::scan_follow_trace]]
 estimate_parasitics -placement
+repair_design
 
 # REPAIR
 repair_timing_helper
@@ -79,3 +90,6 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# CLOCK TREE CHECK
+::clock_tree_check {clk_sym 0.5 clk_dec 0.5 clk_fab 0.6}
