@@ -309,7 +309,7 @@ proc ::clock_chain_end_choice {chains} {
     }
     dict set ends $index [list $first $last]
     puts [format "Clock tree: chain %d ends on %s and %s, %.3f and %.3f ns from the port mean of %s" $index $first \
-      $last [lindex $ranked 0 0] [lindex [lsearch -inline -index 1 $ranked $last] 0] $clock]
+      $last [lindex $ranked 0 0] [lindex [lsearch -exact -inline -index 1 $ranked $last] 0] $clock]
   }
   return $ends
 }
@@ -784,7 +784,7 @@ proc ::clock_balance_branches {} {
     estimate_parasitics -placement
     puts [format "Clock tree: %s port registers within %.3f ns of their mean, then %.3f expected behind %d padding\
       buffers at %d points" $clock $start [lindex [::clock_spread $arrivals $below $counts $steps] 0] \
-      [tcl::mathop::+ {*}[dict values $counts]] [llength [lsearch -all -not [dict values $counts] 0]]]
+      [tcl::mathop::+ {*}[dict values $counts]] [llength [lsearch -exact -all -not [dict values $counts] 0]]]
 
     # the whole branch to the mean of every register of its clock
     set all {}
