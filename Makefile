@@ -72,7 +72,8 @@ cases:
 	python3 model/gen_cases.py
 
 # CONTINUOUS INTEGRATION
-ci: model-test function ci-flow check-floorplan-bad power-bad reset-x reset-x-bad views-check-bad views-ports-bad ir-map-bad early
+ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
+    review-cases review-cases-bad views-check-bad views-ports-bad ir-map-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -127,6 +128,47 @@ power-bad:
 	  --activity fallback=tests/cases/power_busy_idle.vcd > build/power/bad.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL  idle standard-cell power 100.0% of full load' build/power/bad.txt
 	grep -E '^FAIL  fallback standard-cell power 100.0% of full load' build/power/bad.txt
+
+# OpenSTA's read_vcd stops on a real variable whose identifier code starts with '#'. The hand-made dump has one, beside
+# wires and a vector with such codes: read as simulated it must fail, and after the rename of power_figures.py, which
+# renames the real variable's code alone, it must annotate.
+.PHONY: power-vcd-ids
+power-vcd-ids:
+	@mkdir -p build/vcd
+	VCD_CASE_DUMP=tests/cases/vcd_hash_id.vcd PROJECT_DIR=$(CURDIR) openroad -no_init -no_splash -exit \
+	  tests/vcd/read_case.tcl > build/vcd/raw.txt 2>&1; test $$? -ne 0
+	grep -E 'read_case.tcl, [0-9]+ stoll' build/vcd/raw.txt
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); from power_figures import plain_vcd_ids; \
+	  assert plain_vcd_ids("tests/cases/vcd_hash_id.vcd", "build/vcd/renamed.vcd") == 1'
+	VCD_CASE_DUMP=build/vcd/renamed.vcd PROJECT_DIR=$(CURDIR) openroad -no_init -no_splash -exit \
+	  tests/vcd/read_case.tcl > build/vcd/renamed.txt 2>&1
+	grep -E '^vcd +3$$' build/vcd/renamed.txt
+
+# CLOCK NETWORK POWER
+# The clock network's power by part of the tree, read as make power reads it, from a database after the clock tree
+# and the dumps that make power simulated from that same database. CLOCK_POWER_ARGS takes further padding patterns
+# (--padding 'pattern') and fallback groups of stopped gates (--group 'label=regex').
+.PHONY: clock-power clock-power-bad
+
+CLOCK_POWER_DB       ?= $(CURDIR)/build/power/final/6_final.odb
+CLOCK_POWER_SDC      ?= $(CURDIR)/build/power/final/6_final.sdc
+CLOCK_POWER_ACTIVITY ?= $(CURDIR)/build/power/final
+CLOCK_POWER_ARGS     ?=
+
+clock-power:
+	python3 scripts/clock_power.py --db $(CLOCK_POWER_DB) --sdc $(CLOCK_POWER_SDC) --activity $(CLOCK_POWER_ACTIVITY) \
+	  --work $(CURDIR)/build/clock_power $(CLOCK_POWER_ARGS)
+
+# The globally placed database has no clock tree, and the hand-made activity names only the ports, so the breakdown
+# must refuse both.
+clock-power-bad:
+	@mkdir -p build/clock_power
+	python3 scripts/clock_power.py --db $(RESULTS)/3_3_place_gp.odb --sdc $(RESULTS)/2_floorplan.sdc \
+	  --dump workload=tests/cases/power_busy_idle.vcd --dump fallback=tests/cases/power_busy_idle.vcd \
+	  --dump idle=tests/cases/power_busy_idle.vcd --work $(CURDIR)/build/clock_power/bad \
+	  > build/clock_power/bad.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  .*/3_3_place_gp.odb has a clock tree \(0 clock buffers' build/clock_power/bad.txt
+	grep -E '^FAIL  workload activity annotates [0-9]+ of [0-9]+ pins' build/clock_power/bad.txt
 
 # HAND-OFF VIEWS
 # Every view comes from the routed database in a session of its own, and each Liberty corner alone. Set VIEWS_ODB,
@@ -267,13 +309,143 @@ bist-gates-faulty:
 	python3 tests/gates/bist_gates.py --netlist $(SCAN_NETLIST) --work $(SIM_WORK)/bist_faulty \
 	  --model faulty --threads $(SIM_THREADS)
 
+# SINGLE-STREAM FALLBACK
+# BIST by register and by pin, a decoder reset in traffic and stream 1 switched on again, all in fallback. The
+# faulty model has one read bit of u_obuf_s1_b1 stuck at 0, once on port A and once on port B, and each run must
+# find it in that buffer alone.
+STREAM_OFF_WORK = $(SIM_WORK)/stream_off
+
+.PHONY: stream-off stream-off-gates stream-off-bad
+
+stream-off:
+	python3 tests/stream_off/run_stream_off.py --work $(STREAM_OFF_WORK)/rtl_good --model good --threads $(SIM_THREADS)
+	python3 tests/stream_off/run_stream_off.py --work $(STREAM_OFF_WORK)/rtl_faulty --model faulty \
+	  --threads $(SIM_THREADS)
+
+stream-off-gates:
+	python3 tests/stream_off/run_stream_off.py --netlist $(SCAN_NETLIST) --work $(STREAM_OFF_WORK)/gates_good \
+	  --model good --threads $(SIM_THREADS)
+	python3 tests/stream_off/run_stream_off.py --netlist $(SCAN_NETLIST) --work $(STREAM_OFF_WORK)/gates_faulty \
+	  --model faulty --threads $(SIM_THREADS)
+
+# The first patch takes the BIST term off the port-B clock gate of u_obuf_s1_b0, so both BIST runs must fail that
+# buffer. The second takes the decoder reset term off the writer clock gates, so stream 1's writer, gated while the
+# stream is off, misses the restart, and stream 1 must deliver nothing when it is switched on again.
+stream-off-bad:
+	@mkdir -p $(STREAM_OFF_WORK)
+	python3 tests/stream_off/run_stream_off.py --work $(STREAM_OFF_WORK)/bad_bist \
+	  --patch tests/cases/stream_off_bist_clock.patch --threads $(SIM_THREADS) \
+	  > $(STREAM_OFF_WORK)/bad_bist.txt 2>&1; test $$? -eq 1
+	grep -E '^ +FAIL  BIST by register: BIST_RESULT is 0x010, expected 0x000' $(STREAM_OFF_WORK)/bad_bist.txt
+	grep -E '^ +FAIL  BIST by pin during traffic: BIST_RESULT is 0x010, expected 0x000' $(STREAM_OFF_WORK)/bad_bist.txt
+	grep -E '^STREAM OFF FAIL' $(STREAM_OFF_WORK)/bad_bist.txt
+	python3 tests/stream_off/run_stream_off.py --work $(STREAM_OFF_WORK)/bad_restart \
+	  --patch tests/cases/stream_off_restart_clock.patch --threads $(SIM_THREADS) \
+	  > $(STREAM_OFF_WORK)/bad_restart.txt 2>&1; test $$? -eq 1
+	grep -E '^ +FAIL  stream 1 on again: stream 1 gave 0 words' $(STREAM_OFF_WORK)/bad_restart.txt
+	! grep -E '^ +FAIL  (BIST|after BIST|decoder reset)' $(STREAM_OFF_WORK)/bad_restart.txt
+	grep -E '^STREAM OFF FAIL' $(STREAM_OFF_WORK)/bad_restart.txt
+
+# SCAN CHAINS ALONG THE CLOCK TREE
+# These targets run the chain reorder of the CTS stage (flow/scan_follow_tree.tcl) on a clock-tree database in a
+# session with both corners, e.g. make scan-follow-check SCAN_FOLLOW_ODB=/path/to/4_cts.odb
+# SCAN_FOLLOW_SDC=/path/to/4_cts.sdc. The database itself is only read. The check writes the reordered database and
+# netlist, holds the database to the floorplan and scan targets and shifts every chain in the netlist.
+SCAN_FOLLOW_ODB  ?= $(RESULTS)/4_cts.odb
+SCAN_FOLLOW_SDC  ?= $(RESULTS)/4_cts.sdc
+SCAN_FOLLOW_WORK ?= $(CURDIR)/build/scan_follow
+orfs_value        = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+SCAN_FOLLOW_RUN   = SCAN_FOLLOW_ODB=$(SCAN_FOLLOW_ODB) SCAN_FOLLOW_SDC=$(SCAN_FOLLOW_SDC) PROJECT_DIR=$(CURDIR) \
+                    SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
+                    openroad -no_init -no_splash -threads 4 -exit $(CURDIR)/tests/gates/scan_follow.tcl
+
+.PHONY: scan-follow-check scan-follow-bad
+
+scan-follow-check:
+	@mkdir -p $(SCAN_FOLLOW_WORK)
+	SCAN_FOLLOW_OUT=$(SCAN_FOLLOW_WORK) $(SCAN_FOLLOW_RUN) > $(SCAN_FOLLOW_WORK)/reorder.txt 2>&1 \
+	  || { tail -n 20 $(SCAN_FOLLOW_WORK)/reorder.txt; exit 1; }
+	sed -n '/^Scan chains along the clock tree, before/,/Q nets above/p' $(SCAN_FOLLOW_WORK)/reorder.txt
+	openroad -no_init -no_splash -threads 4 -exit -python scripts/check_floorplan.py -- \
+	  --odb $(SCAN_FOLLOW_WORK)/scan_follow.odb --config flow/config.mk
+	python3 tests/gates/scan_shift.py --netlist $(SCAN_FOLLOW_WORK)/scan_follow.v --work $(SCAN_FOLLOW_WORK)/scan \
+	  --threads $(SIM_THREADS)
+
+# Each session breaks the chains in one way after the reorder (tests/cases/scan_follow_break.tcl), and the check of
+# the result must stop on it with its own message.
+scan-follow-bad:
+	@mkdir -p $(SCAN_FOLLOW_WORK) && rm -rf $(SCAN_FOLLOW_WORK)/bad
+	SCAN_FOLLOW_BREAK=scd SCAN_FOLLOW_OUT=$(SCAN_FOLLOW_WORK)/bad $(SCAN_FOLLOW_RUN) \
+	  > $(SCAN_FOLLOW_WORK)/bad_scd.txt 2>&1; test $$? -eq 1
+	grep -E 'scan_follow_tree: SCD of .* is unconnected' $(SCAN_FOLLOW_WORK)/bad_scd.txt
+	SCAN_FOLLOW_BREAK=reach SCAN_FOLLOW_OUT=$(SCAN_FOLLOW_WORK)/bad $(SCAN_FOLLOW_RUN) \
+	  > $(SCAN_FOLLOW_WORK)/bad_reach.txt 2>&1; test $$? -eq 1
+	grep -E 'scan_follow_tree: chain 4 does not reach scan_out\[4\]' $(SCAN_FOLLOW_WORK)/bad_reach.txt
+	SCAN_FOLLOW_BREAK=set SCAN_FOLLOW_OUT=$(SCAN_FOLLOW_WORK)/bad $(SCAN_FOLLOW_RUN) \
+	  > $(SCAN_FOLLOW_WORK)/bad_set.txt 2>&1; test $$? -eq 1
+	grep -E 'scan_follow_tree: chain 0 flop set changed \(0 lost, 1 gained\)' $(SCAN_FOLLOW_WORK)/bad_set.txt
+	SCAN_FOLLOW_BREAK=stage SCAN_FOLLOW_OUT=$(SCAN_FOLLOW_WORK)/bad $(SCAN_FOLLOW_RUN) \
+	  > $(SCAN_FOLLOW_WORK)/bad_stage.txt 2>&1; test $$? -eq 1
+	grep -E 'scan_follow_tree: chain [0-7] ends on the synchronizer first stage .*/stage1' $(SCAN_FOLLOW_WORK)/bad_stage.txt
+	! test -e $(SCAN_FOLLOW_WORK)/bad/scan_follow.odb
+
+# CLOCK TREE
+# The tree script's own check (flow/clock_tree.tcl) on the flow's clock-tree database, and on copies broken in five
+# ways, each of which must stop it with its own fault: a port register off its branch, another register on a gate
+# copy, a register 600 um from its leaf, a buffer named as the tree builder names its padding, and ten buffers in
+# front of one port register.
+CLOCK_TREE_WORK = $(CURDIR)/build/clock_tree
+CLOCK_TREE_RUN  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_tree_break.tcl
+
+.PHONY: clock-tree-check clock-tree-bad
+
+clock-tree-check:
+	@mkdir -p $(CLOCK_TREE_WORK)
+	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=none RUN_LOG_NAME_STEM=clock_tree_check > $(CLOCK_TREE_WORK)/check.txt 2>&1 \
+	  || { tail -n 20 $(CLOCK_TREE_WORK)/check.txt; exit 1; }
+	grep -E '^Clock tree' $(CLOCK_TREE_WORK)/check.txt
+
+clock-tree-bad:
+	@mkdir -p $(CLOCK_TREE_WORK)
+	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=branch RUN_LOG_NAME_STEM=clock_tree_branch > $(CLOCK_TREE_WORK)/branch.txt 2>&1; test $$? -ne 0
+	grep -E 'clock tree check: .*port register .* is not on the branch of clk_' $(CLOCK_TREE_WORK)/branch.txt
+	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=copy RUN_LOG_NAME_STEM=clock_tree_copy > $(CLOCK_TREE_WORK)/copy.txt 2>&1; test $$? -ne 0
+	grep -E 'clock tree check: .*copy .*_port clocks .*, which is no port register' $(CLOCK_TREE_WORK)/copy.txt
+	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=leaf RUN_LOG_NAME_STEM=clock_tree_leaf > $(CLOCK_TREE_WORK)/leaf.txt 2>&1; test $$? -ne 0
+	grep -E 'clock tree check: .*leaf .* spans [0-9]+ um' $(CLOCK_TREE_WORK)/leaf.txt
+	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=padding RUN_LOG_NAME_STEM=clock_tree_padding > $(CLOCK_TREE_WORK)/padding.txt 2>&1; test $$? -ne 0
+	grep -E 'clock tree check: .*latency padding delaybuf_break' $(CLOCK_TREE_WORK)/padding.txt
+	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=skew RUN_LOG_NAME_STEM=clock_tree_skew > $(CLOCK_TREE_WORK)/skew.txt 2>&1; test $$? -ne 0
+	grep -E 'clock tree check: .*clk_[a-z]+ port registers lie [0-9.]+ ns from their mean' $(CLOCK_TREE_WORK)/skew.txt
+
+# REVIEW CASES
+# Two faults that the clock structure review raised from the specification's text, driven through the ports on the
+# RTL: the LMS engine's copy of the slot counter, and the clears of a switch-on without a sample. Each patch builds
+# one of them into a copy of the RTL, and the run must report it present.
+REVIEW_WORK = $(SIM_WORK)/review
+
+.PHONY: review-cases review-cases-bad
+
+review-cases:
+	python3 tests/review/run_review.py --work $(REVIEW_WORK)/good
+
+review-cases-bad:
+	@mkdir -p $(REVIEW_WORK)
+	python3 tests/review/run_review.py --work $(REVIEW_WORK)/slot --patch tests/cases/review_slot_copy_gated.patch \
+	  > $(REVIEW_WORK)/slot.txt 2>&1; test $$? -eq 1
+	grep -E '^PRESENT +LMS slot copy behind the engine gate' $(REVIEW_WORK)/slot.txt
+	python3 tests/review/run_review.py --work $(REVIEW_WORK)/switch_on --patch tests/cases/review_switch_on_gated.patch \
+	  > $(REVIEW_WORK)/switch_on.txt 2>&1; test $$? -eq 1
+	grep -E '^PRESENT +switch-on clears missed without a sample' $(REVIEW_WORK)/switch_on.txt
+
 # SIGN-OFF
 # The whole sign-off rebuilds the design, then runs the command in every mode and corner beside the views and the
 # project's own checks on the final netlist and database, and draws the drop maps from the command's voltage files.
 # Every check runs even after a failure, and the target fails if any of them failed.
 .PHONY: signoff signoff-command own-checks check-floorplan-final ir-map ir-map-bad
 
-OWN_CHECKS = check-floorplan-final scan-shift reset-x power bist-gates bist-gates-faulty views-check views-ports
+OWN_CHECKS = check-floorplan-final clock-tree-check clock-tree-bad scan-follow-bad scan-shift reset-x power bist-gates \
+             bist-gates-faulty stream-off-gates views-check views-ports
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
