@@ -239,7 +239,73 @@ def simulate(binary, name, folder):
     match = re.search(r"^POWER window \S+ ([\d.]+) ([\d.]+) ns", text, re.M)
     if not match:
         raise Failure(f"{name}: the run never reached its window, see {log}")
+    plain_vcd_ids(dump)
     return dump, (float(match.group(1)), float(match.group(2)))
+
+
+# DUMP IDENTIFIERS
+# OpenSTA's read_vcd stops with "stoll" on the value change of a real variable whose identifier code starts with '#'
+# (known tool fault, OpenSTA issue 360); codes with '#' on wires and vectors read correctly. VCD allows such codes,
+# and Verilator hands them out by signal count, so a netlist with a few more nets can give one to a real variable of
+# the SRAM models. Those codes are renamed to unused ones, in the header and in every value change; a dump without
+# them is left as it is.
+VCD_CODE_CHARACTERS = "".join(chr(code) for code in range(33, 127) if chr(code) != "#")
+
+
+def plain_vcd_ids(dump, out=None):
+    out = Path(out or dump)
+    codes, reals, header = set(), set(), []
+    with open(dump) as handle:
+        for line in handle:
+            header.append(line)
+            words = line.split()
+            if words[:1] == ["$var"]:
+                if len(words) < 6:
+                    raise Failure(f"{dump}: unreadable variable line {line.strip()}")
+                codes.add(words[3])
+                if words[1] == "real" and words[3].startswith("#"):
+                    reals.add(words[3])
+            elif words[:1] == ["$enddefinitions"]:
+                break
+        else:
+            raise Failure(f"{dump} has no $enddefinitions")
+        bad = sorted(reals)
+        if not bad:
+            if out != Path(dump):
+                shutil.copy2(dump, out)
+            return 0
+        renamed, serial = {}, 0
+        for code in bad:
+            while True:
+                serial += 1
+                number, fresh = serial, "~"
+                while number:
+                    number, digit = divmod(number, len(VCD_CODE_CHARACTERS))
+                    fresh += VCD_CODE_CHARACTERS[digit]
+                if fresh not in codes:
+                    break
+            codes.add(fresh)
+            renamed[code] = fresh
+        temporary = out.with_name(out.name + ".part")
+        with open(temporary, "w") as target:
+            for line in header:
+                words = line.split()
+                if words[:1] == ["$var"] and words[3] in renamed:
+                    line = line.replace(f" {words[3]} ", f" {renamed[words[3]]} ", 1)
+                target.write(line)
+            for line in handle:
+                first = line[:1]
+                if first in "bBrR":
+                    value, _, code = line.rstrip("\n").rpartition(" ")
+                    if code in renamed:
+                        line = f"{value} {renamed[code]}\n"
+                elif first in "01xXzZ":
+                    code = line[1:].rstrip("\n")
+                    if code in renamed:
+                        line = f"{first}{renamed[code]}\n"
+                target.write(line)
+    os.replace(temporary, out)
+    return len(renamed)
 
 
 # POWER
@@ -323,7 +389,11 @@ def main():
         name, _, path = item.partition("=")
         if name not in RUNS or not Path(path).is_file():
             raise Failure(f"bad activity {item}")
-        activities[name] = Path(path)
+        if path.endswith(".saif"):
+            activities[name] = Path(path)
+        else:
+            activities[name] = folder / f"{name}.given.vcd"
+            plain_vcd_ids(path, activities[name])
     windows = {}
     to_simulate = [name for name in RUNS if name not in activities]
     if to_simulate:
