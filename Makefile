@@ -414,7 +414,7 @@ clock-tree-bad:
 	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=leaf RUN_LOG_NAME_STEM=clock_tree_leaf > $(CLOCK_TREE_WORK)/leaf.txt 2>&1; test $$? -ne 0
 	grep -E 'clock tree check: .*leaf .* spans [0-9]+ um' $(CLOCK_TREE_WORK)/leaf.txt
 	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=padding RUN_LOG_NAME_STEM=clock_tree_padding > $(CLOCK_TREE_WORK)/padding.txt 2>&1; test $$? -ne 0
-	grep -E 'clock tree check: .*latency padding delaybuf_break' $(CLOCK_TREE_WORK)/padding.txt
+	grep -E 'clock tree check: .*latency padding (\S*/)?delaybuf_break' $(CLOCK_TREE_WORK)/padding.txt
 	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=skew RUN_LOG_NAME_STEM=clock_tree_skew > $(CLOCK_TREE_WORK)/skew.txt 2>&1; test $$? -ne 0
 	grep -E 'clock tree check: .*clk_[a-z]+ port registers lie [0-9.]+ ns from their mean' $(CLOCK_TREE_WORK)/skew.txt
 

@@ -849,7 +849,7 @@ proc ::clock_tree_check {limits} {
     }
   }
   foreach inst [$::clock_block getInsts] {
-    if {[string match delaybuf* [$inst getName]]} {
+    if {[regexp {(^|/)delaybuf[^/]*$} [$inst getName]]} {
       lappend faults "latency padding [$inst getName] from the tree builder"
     }
   }

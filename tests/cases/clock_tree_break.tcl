@@ -20,7 +20,7 @@ foreach clock [all_clocks] {
   foreach name [dict keys [::clock_port_registers $clock]] {
     lappend ports $name
     set inst [$block findInst $name]
-    if {![::clock_is_gate $inst] && $port_register eq ""} {
+    if {[get_full_name $clock] eq "clk_dec" && ![::clock_is_gate $inst] && $port_register eq ""} {
       set port_register $inst
     }
   }
@@ -30,7 +30,7 @@ switch $::env(CLOCK_TREE_BREAK) {
   none {
   }
   branch {
-    # a port register onto the root gate of its clock
+    # a port register of clk_dec onto the root gate of clk_dec
     set root [$block findInst u_clock_control/u_root_gate_dec/u_icg]
     ::clock_move [$port_register findITerm CLK] [::clock_output_net $root]
   }
