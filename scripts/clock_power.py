@@ -14,6 +14,7 @@ from power_figures import ANNOTATED_LIMIT, ROOT, Failure, standard_cell_power, v
 
 RUNS = {"workload": "full load", "fallback": "fallback", "idle": "idle"}
 ROOT_GATES = "u_clock_control/u_root_gate_*"
+PORT_BRANCHES = "clock_port_*"    # the flow's port branch buffer of each clock; copies of gates on it are no roots
 GATE_CELLS = "sg13g2_slgcp_*"
 SRAM_CELLS = "RM_IHPSG13_*"
 REGISTER_CELLS = re.compile(r"^sg13g2_s?df|^sg13g2_dl(?!ygate)")
@@ -116,7 +117,7 @@ class Network:
 def part_names(clocks):
     names = []
     for clock in clocks:
-        names += [f"{clock} port to the root gate", f"{clock} beside the root gate"]
+        names += [f"{clock} port to the root gate", f"{clock} port branch", f"{clock} beside the root gate"]
     return names + ["root gates", "root gates to the gates below", "clock gates below the root gates",
                     "buffers below those gates", "cells without outputs"]
 
@@ -126,7 +127,10 @@ LOAD_PARTS = ["register clock pins below the root gates", "register clock pins b
 
 
 def classify(network):
-    roots = {name for name in network.cells if network.is_gate(name) and fnmatch.fnmatchcase(name, ROOT_GATES)}
+    branch = {name for name in network.cells if fnmatch.fnmatchcase(name, PORT_BRANCHES)
+              or any(fnmatch.fnmatchcase(cell, PORT_BRANCHES) for cell in network.ancestors(name))}
+    roots = {name for name in network.cells if network.is_gate(name) and fnmatch.fnmatchcase(name, ROOT_GATES)
+             and name not in branch}
     above_root = set()
     for root in roots:
         above_root.update(network.ancestors(root))
@@ -146,6 +150,8 @@ def classify(network):
                 part[name] = "buffers below those gates"
         elif name in above_root:
             part[name] = f"{network.clock[name]} port to the root gate"
+        elif name in branch:
+            part[name] = f"{network.clock[name]} port branch"
         else:
             part[name] = f"{network.clock[name]} beside the root gate"
 
