@@ -154,3 +154,75 @@ The other RTL changes of closure (the Booth-digit decisions at edge 7, the local
      - serious
      - The planned size is corrected to about 137,000 logic cells and the ceiling to 275,000, synthesis may hold 1.5 times the planned size, and the outline is fixed at RTL freeze at 2,532.96 x 1,697.22 um (specification, sections Size and Floorplan). The logic is unchanged, because the size is set by the products that the function needs.
      - r17: 137,289 logic cells by sign-off's count and a die of 4,298,990 um2. No sign-off run recorded here has used the corrected limits yet
+
+Clock structure
+---------------
+
+The clock structure of the Clock tree section was reviewed in two steps, against the requirements and the plan only.
+The first review covered the plan of the work (DR-19 to DR-23), and the second the specification's Clock tree section.
+r30 is the first build with the structure (runs/r30_clock_structure.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-19
+     - Taking all 3.7 mW of latency padding out was expected to bring fallback to about 58.5%. With the port-side padding of release 1.0 kept (1.3 mW in every mode), the rest saves 2.4 mW in both states and stream 1's stopped gates 0.05 mW more in fallback, so 97.87 mW at 60.2% lands at about 59.15%, not 58.5%.
+     - serious
+     - The target is at most 59.5%, and a budget of the saving in every mode, the saving in fallback only and the added cost is written before any tree is routed, with the stream-1 split shown on a placed copy.
+     - budget in the trial record of the clock structure (r29); r30 at the clock-tree stage: 58.9% (estimate); the release build's power figures
+   * - DR-20
+     - Stream 1's reader registers ``fifo_count``, ``read_pointer`` and ``transfer_seen`` load from ``dec1_ready`` and are clocked through the reader gate, so they are port registers inside a subtree that stops in fallback. Release 1.0's worst setup path ends there (+0.089 ns) and its ``clk_dec`` port skew lies 17 ps inside 0.45 ns.
+     - serious
+     - Such registers take copies of their gates on the port branch, counted as running in fallback (specification, section Clock tree).
+     - the tree script's branch check on every build (passed in r30, with copies of the ``clk_dec`` root gate and both reader gates); sign-off's clocks and slack checks on the build that carries the structure (r30)
+   * - DR-21
+     - With stream 1 off and BIST started, a stream-level gate enabled by the stream enable alone would stop the clocks that March C- and the port-B pass need on stream 1's buffers, and every BIST run of the testbench starts with both streams on.
+     - serious
+     - The RTL has no such gate: stream 1's writer, reader and banks keep their own gates, whose enables hold the BIST and restart terms (interface notes, BIST and restarts with stream 1 off). A project test covers both cases.
+     - ``make stream-off`` on the RTL and ``make stream-off-gates`` on the final netlist, good and faulty memories; ``make stream-off-bad`` fails on two patched copies of the RTL
+   * - DR-22
+     - The mutants stand at 26 of 30, the bar, and a new RTL gate would change the draw, while the locked bench could not answer a new survivor.
+     - serious
+     - The structure is built in the flow from copies of existing gates, branches and padding, and the RTL is unchanged.
+     - the mutants check of the build that carries the structure (r30); the RTL is unchanged since release 1.0
+   * - DR-23
+     - Global-route estimates read clock-pin slew and ``clk_dec`` skew 90 to 120 ps away from sign-off (536 ps against 418 ps, 0.713 ns against 0.626 ns in r19), more than the new 10 ps slew and 50 ps skew margins, and the ECO stage's clock thresholds were set for 150 ps.
+     - minor
+     - The margins are confirmed on a routed trial with sign-off's extraction at the typical corner, and the ECO stage's clock thresholds are set for 140 ps.
+     - sign-off's clocks and slack checks, with its own extraction, on r30's routed database
+   * - DR-24
+     - The Clock tree section counted a clock gate whose latch captures an input as a port register. Every gate's test enable is on ``scan_en``, and ``scan_mode`` bypasses the reset synchronizers, so read that way every gate and every resettable flop would be a port register, and the root gate could not stay on the trunk.
+     - serious
+     - A port register is a flop on a functional port path with ``scan_en`` and ``scan_mode`` held at 0 and the resets bounded by their maximum delay, and a gate is not counted, as sign-off counts (42, 78 and 412 in release 1.0's sign-off run). The tree script counts the same way.
+     - the tree script's counts (42, 78 and 412 in r30), sign-off's clocks check on r30
+   * - DR-25
+     - In the shift and capture modes each chain's first and last flop are port registers, held to 1.2 ns from the mean. With chains reordered after the tree, ends could land anywhere: in the first trial tree chain 6's ends read 1.85 and 2.47 ns and chain 7's 0.71 ns against port means of about 3.2 and 3.1 ns at the slow corner (estimates).
+     - serious
+     - After the tree, the reorder starts and ends each chain on the flops whose arrival lies nearest the port mean of their clock at both corners, never ending on a synchronizer's first stage. Adding the stitcher's ends to the port branch instead (third trial tree) drew branch wires across the die, and one end still read 0.66 ns off the mean. The flow's constraints give ``scan_in`` and ``scan_out`` port delays, so a chain end is a port register in the functional mode as well: a trial that chose ends by distance to the scan ports ended chain 7 on ``u_clock_control/fab_export_count[0]``, off the branch at 2.8 ns from the mean, and the tree check stopped it.
+     - the tree script's test-mode port check with the chain ends, on every build; sign-off's clocks check in the shift and capture modes on the build that carries the structure
+   * - DR-26
+     - The specification listed stream 1's writer and reader among the units stopped in fallback. Read that way, a BIST run in fallback would wait for a writer restart that cannot happen, a decoder reset in fallback would leave writer 1's bank pointer stale, and a bank handed over at switch-off would never be read.
+     - serious
+     - No RTL change: the writer, reader and bank gates hold the BIST and restart terms and no stream enable term, so they close in fallback only because no word arrives. The specification now says so (Second-level gates), and the interface notes describe both runs.
+     - ``make stream-off`` (RTL) and ``make stream-off-gates`` (release 1.0's final netlist), good and faulty memories
+   * - DR-27
+     - With one LMS engine in fallback, the engine's copy of the slot counter was thought to sit behind the engine gate, so it would stop at 2 while the counter ran on, and row 0 would use row 1's operand selects.
+     - none
+     - No fault: the copy runs on the same root clock, step and clear as the counter, and the engine gate covers only the gradient registers. The RTL's own simulation check compares them on every edge.
+     - ``make review-cases`` (copy equals the counter on every edge in fallback, row 0 adapts, row 1 holds); ``make review-cases-bad`` shows the case failing with the copy moved behind the gate
+   * - DR-28
+     - A switch-on committed while ``ant_valid`` is low was thought to miss its clears, because stream 1's detector, LMS and TX1 loop gates would open only on a stage valid bit, so the first ``dec1`` word could carry lock 1.
+     - none
+     - No fault: every register that switch-on clears has the clear in its own gate enable, and the commit holds the ``clk_sym`` root open at the activation edge.
+     - ``make review-cases`` (C, lock and the TX1 loop cleared, first ``dec1`` word with lock 0); ``make review-cases-bad`` shows the case failing with the clear terms removed
+   * - DR-29
+     - The tree script checks port skew on placement estimates against the sign-off bound itself, so a register that reads just inside the bound there could fail at sign-off.
+     - minor
+     - The bound stays. The records show the estimates reading above sign-off for the tree's clocks (0.713 against 0.626 ns of ``clk_dec`` skew and 536 against 418 ps of slew in r19), and sign-off's clocks check runs on every release build and on the routed trial.
+     - sign-off's clocks check on r30

@@ -643,3 +643,60 @@ Output buffers
 
 Outside BIST the two streams are independent, and nothing at one decoder port depends on the other.
 A BIST start waits for both readers, so ``decN_ready`` held low at one port delays the test and the samples of both streams.
+
+BIST and restarts with stream 1 off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In single-stream fallback (``stream_en`` = 1, ``loop_en`` = 0x7) the stream enable stops only stream 1's datapath units.
+Stream 1's writer, reader and two banks sit behind clock gates of their own, and no enable of these gates holds the stream enable.
+The writer's gate takes only the one-cycle pulse of a switch-off.
+These gates rest in fallback because no stream 1 word arrives, and BIST and the restart handshake open them as with both streams on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Clock gate
+     - Opened for BIST by
+     - Opened for a restart by
+   * - ``clk_sym`` root
+     - the start request and the run, until the result crossing is at rest
+     - a writer restarting, the decoder reset export
+   * - ``clk_dec`` root
+     - the port-B request, the port-B pass and its result crossing
+     - a writer's restart request, a reader's acknowledge
+   * - writer, each stream
+     - a change of the BIST hold that the writer has not yet followed
+     - the decoder reset export, the writer's own restart
+   * - reader, each stream
+     - the writer's restart requests at the start and the end of the hold
+     - the restart request and the acknowledge
+   * - bank port A (``clk_sym``) and port B (``clk_dec``), each bank
+     - BIST_EN of that port
+     - none
+   * - BIST sequencer (``clk_sym``) and port-B pass (``clk_dec``)
+     - the start, the run and the port-B request
+     - none
+
+A BIST run in fallback is therefore the same run as with both streams on.
+Both writers are held and restarted, March C- and the port-B pass test all ten memories, and ``BIST_RESULT`` bits 4 and 5 report stream 1's banks.
+A decoder reset in fallback restarts both writers, stream 1's included, although its gate was closed when the reset came.
+The host sees the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event in fallback
+     - Outcome
+   * - Fallback committed during traffic
+     - Stream 1's last word is for sample ``CFG_STAMP`` - 9, with samples numbered from 0 in the order that ``SAMPLES`` counts them. Every stream 1 word up to it is delivered, and then ``dec1_valid`` stays low.
+   * - BIST by register or by pin
+     - ``STATUS[8]``, then ``bist_done``, ``STATUS[9]``, ``bist_fail`` and ``BIST_RESULT`` as with both streams on, so a fault in ``u_obuf_s1_b0`` or ``u_obuf_s1_b1`` sets ``bist_fail``. Stream 0 behaves as in BIST start during traffic. No stream 1 word appears and ``DROP1`` keeps its value.
+   * - Decoder reset
+     - Stream 0 behaves as in Decoder domain in reset, and the first stream 0 word written after the restart has drop = 1. Stream 1 has no word to drop, so ``DROP1`` keeps its value and ``dec1_valid`` stays low.
+   * - Stream 1 switched on after a BIST run or a decoder reset
+     - Stream 1's writer starts at bank 0. With ``ant_valid`` high around the activation edge, the first stream 1 word is for sample ``CFG_STAMP`` - 3, the sample whose edge 3 is E+1. From it on every stream 1 word is delivered in order with drop = 0, and stream 0 goes on without a gap.
+
+We checked these outcomes by simulation with good memories and with one read bit of ``u_obuf_s1_b1`` stuck at 0 on port A or port B, on the RTL and on the final netlist of release 1.0 (``make stream-off``, ``make stream-off-gates``).
+On both, a BIST start with the readers empty took 107.2 us to ``bist_done``, as long as the testbench's BIST run from idle with both streams on takes on the release 1.0 netlist (run r28).

@@ -546,7 +546,7 @@ The drain count of 32 covers the eight edges to the output word and the writer's
 
 Only this logic runs on ungated clocks:
 
-- the port registers of each interface (samples and ``ant_valid``, the AHB address phase, and the decoder output registers that ``dec0_ready`` and ``dec1_ready`` enable), on one always-on branch per clock balanced to the latency of the gated leaves,
+- the ungated port registers of each interface (``ant_valid`` and the gates of the sample registers, the AHB address phase, and the gates of the decoder output registers that ``dec0_ready`` and ``dec1_ready`` enable), on the port branch of their clock (see Clock tree),
 - the wake logic and ``wake_q``,
 - both stages of every synchronizer that feeds a root enable,
 - the reset synchronizers and the reset export counters.
@@ -566,13 +566,83 @@ Below the roots, a gate covers each of these units:
 
 Synthesis adds register-level gates for the remaining enables.
 Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
-In fallback, stream 1's TX rotator, slicer, detector, map column, writer and reader, row 1 of the equalizer and the LMS, and the TX1 loop, NCO and trace are stopped.
+In fallback, stream 1's TX rotator, slicer, detector, map column, row 1 of the equalizer and the LMS, and the TX1 loop, NCO and trace are stopped by the stream enable.
+Stream 1's writer, reader and two banks keep gates of their own whose enables hold the BIST and restart terms but no stream enable term, so they close in fallback only because no word arrives.
+A BIST run in fallback therefore holds and restarts both writers and tests all ten memories, and a decoder reset restarts stream 1's writer as well.
 The receive rotators and the LMS x delay line keep running in fallback, so the x operands of each equalizer row and of each LMS engine are forced to zero while the stream of that row is disabled.
 In each equalizer row the forcing term is the same stream enable that gates the product registers, so no loaded product changes.
 In the LMS unit the term is that enable registered beside the engines, which keeps the configuration register off the multiplier paths.
 It is 1 in every cycle in which an engine loads, because the edge-9 valid bits are registered only while their stream is enabled, and a simulation check in the engine reports any load with the operands forced.
 The same register cannot serve the equalizer rows, whose products load from edge 2, where the valid bit is not yet qualified.
 A per-unit power estimate on the first placed netlist shows whether fallback reaches 60%, while RTL changes are still cheap.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock has two parts below its pin: a port branch that carries exactly the port registers, and the rest of the tree, which carries the root gate and the ungated logic listed above.
+A port register is a flop on a path from an input or to an output with a port delay, in the functional mode with ``scan_en`` and ``scan_mode`` held at 0 and the reset inputs bounded by their maximum delay.
+A clock gate whose latch captures an input is not counted, but its registers are (42 on ``clk_sym``, 78 on ``clk_dec`` and 412 on ``clk_fab`` in release 1.0).
+The tree is built in the flow from the gates of the netlist, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level
+     - Contents
+   * - port branch
+     - one buffer beside the clock pin, then the heads: a buffer for the ungated port registers, the gates whose registers are all port registers (moved whole), and copies of the gates in front of port registers that share a gate with other registers
+   * - trunk
+     - the root gate, the wake logic, the synchronizers and the reset logic, unbalanced
+   * - root gate to unit gates
+     - the tree that the tree builder makes for the root gate's loads, without latency padding
+   * - unit and register gates
+     - a tree for each gate's registers, without latency padding
+   * - leaves
+     - at most eight clock pins within 250 um (half-perimeter with the driver)
+
+A copy of a gate has the same enable and test enable as the gate and is clocked from the copy of the gate above it, so that its registers stop exactly when they would have behind the original.
+Stream 1's reader registers ``fifo_count``, ``read_pointer`` and ``transfer_seen`` load from ``dec1_ready`` and sit behind the ``clk_dec`` root gate and the reader gate, so they get copies of both.
+In fallback the reader gate's copy stops with the reader gate, but its clock input runs, which the power budget counts.
+On ``clk_fab`` most port registers are register-file bits written from ``ahb_hwdata``, so the copy of the ``clk_fab`` root gate carries most of that clock's registers.
+
+Latency padding stands only on the port branches.
+The tree builder's own balancing is off, because it pads the levels above the root and unit gates with buffers that run whenever their clock runs, including above gates that stop in fallback and idle.
+On a port branch, buffers go in front of a head, or in front of a gate or register buffer below a copy, until every port register of the clock lies as close as it can to their mean arrival at both the slow and the fast corner.
+A chain at the branch buffer then brings the port registers to the mean arrival of all registers of the clock where they arrive earlier, so that paths between port registers and the rest of the domain see little skew.
+The flow reports each padding buffer with the point it serves.
+
+Registers in different gated subtrees are not balanced to each other.
+Hold repair after the tree covers the paths between them, and the scan chains are reordered after the tree so that a hop stays on one leaf or behind one gate where it can, with each chain keeping its flops and its ports.
+In the shift and capture modes the first and last flop of each chain are port registers too, held to 1.2 ns from the mean (3% of the 40 ns test clock).
+The reorder therefore starts and ends each chain on the flops whose arrival lies nearest the port mean of their clock at both corners, and no chain ends on a synchronizer's first stage.
+The tree is not changed for the chain ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Budget
+     - Target at sign-off
+     - Met by
+   * - port skew
+     - 0.45 ns (``clk_sym``, ``clk_dec``) and 0.55 ns (``clk_fab``) from the mean, 50 ps inside the limits
+     - port branch padding
+   * - clock-pin slew at typical
+     - 140 ps
+     - leaf span of 250 um, leaf buffers of drive 4 and 8
+   * - hold
+     - 0 ns, every mode and corner
+     - repair after the tree and in the ECO stage
+   * - setup
+     - 0.05 ns, every mode and corner
+     - repair after the tree, at global route and in the ECO stage
+   * - scan shift
+     - every chain shifts
+     - chains along the tree, scan enable left free in the flow so that shift hold is repaired
+
+The tree script checks its own result before repair: every port register on its branch, no copy clocking another register, no leaf over its span, no padding from the tree builder, and every port register within the sign-off bound of its mean at the slow and fast corners on placement estimates.
+Global-route estimates read clock-pin slew and ``clk_dec`` skew 90 to 120 ps away from sign-off, more than the margins above, so the margins are confirmed on a routed trial with sign-off's extraction.
 
 Power figures
 ~~~~~~~~~~~~~
