@@ -6,8 +6,10 @@ set ::clock_block [ord::get_db_block]
 set ::clock_dbu [$::clock_block getDbUnitsPerMicron]
 
 # The tree builder skips every net that already holds a cell of its buffer list (CTS-0105), so the branch buffers
-# placed before the tree are of a size that the list leaves out.
-set ::clock_branch_cell sg13g2_buf_2
+# placed before the tree are of a size that the list leaves out. The branch buffer drives the wire from the clock pin
+# to the branch's own tree: as sg13g2_buf_2 it took 0.98 ns at sign-off's slow corner in r30 and left the clk_dec
+# port registers 1.69 ns after the mean of the clock's registers.
+set ::clock_branch_cell sg13g2_buf_16
 if {$::clock_branch_cell in $::env(CTS_BUF_LIST)} {
   error "$::clock_branch_cell is in CTS_BUF_LIST, so the tree builder would skip the nets that hold it"
 }
@@ -708,6 +710,17 @@ proc ::clock_spread {arrivals below counts steps} {
   list $worst $squares
 }
 
+# Clock pins of every register of a clock, SRAMs left out. Sign-off measures port skew from their mean arrival.
+proc ::clock_all_pins {clock} {
+  set all {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend all $pin
+    }
+  }
+  return $all
+}
+
 proc ::clock_balance_branches {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -786,13 +799,8 @@ proc ::clock_balance_branches {} {
       buffers at %d points" $clock $start [lindex [::clock_spread $arrivals $below $counts $steps] 0] \
       [tcl::mathop::+ {*}[dict values $counts]] [llength [lsearch -exact -all -not [dict values $counts] 0]]]
 
-    # the whole branch to the mean of every register of its clock
-    set all {}
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        lappend all $pin
-      }
-    }
+    # the whole branch to the mean of every register of its clock, which is where sign-off measures port skew from
+    set all [::clock_all_pins $clock]
     set measure [list apply {{clock all} {
       ::clock_offsets [::clock_sta_pins [::clock_port_iterms $clock]] $all
     }} $clock $all]
@@ -855,17 +863,19 @@ proc ::clock_tree_check {limits} {
   }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  # Sign-off measures each port register's arrival from the mean arrival of every register of its clock.
   foreach {mode ports bounds} [list functional $::clock_ports $limits test $test_ports {clk_sym 1.2 clk_dec 1.2 clk_fab 1.2}] {
     dict for {clock limit} $bounds {
       set pins [::clock_sta_pins [lmap name [dict get $ports $clock] { ::clock_register_iterm $name }]]
+      set all [::clock_all_pins $clock]
       foreach property {arrival_max_rise arrival_min_rise} {
-        set mean [::clock_mean $pins $property]
+        set mean [::clock_mean $all $property]
         set far [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin $property] - $mean)} }]]
-        puts [format "Clock tree: %s port registers of the %s mode within %.3f ns of their mean (%s), bound %.3f" \
-          $clock $mode $far $property $limit]
+        puts [format "Clock tree: %s port registers of the %s mode within %.3f ns of the mean of all its registers\
+          (%s), bound %.3f" $clock $mode $far $property $limit]
         if {$far > $limit} {
-          lappend faults [format "%s port registers lie %.3f ns from their mean in the %s mode (%s), over %.3f" $clock \
-            $far $mode $property $limit]
+          lappend faults [format "%s port registers lie %.3f ns from the mean of all its registers in the %s mode (%s),\
+            over %.3f" $clock $far $mode $property $limit]
         }
       }
     }
