@@ -609,7 +609,8 @@ On ``clk_fab`` most port registers are register-file bits written from ``ahb_hwd
 Latency padding stands only on the port branches.
 The tree builder's own balancing is off, because it pads the levels above the root and unit gates with buffers that run whenever their clock runs, including above gates that stop in fallback and idle.
 On a port branch, buffers go in front of a head, or in front of a gate or register buffer below a copy, until every port register of the clock lies as close as it can to their mean arrival at both the slow and the fast corner.
-A chain at the branch buffer then brings the port registers to the mean arrival of all registers of the clock where they arrive earlier, so that paths between port registers and the rest of the domain see little skew.
+A chain at the branch buffer then brings the port registers to the mean arrival of all registers of the clock where they arrive earlier, since that mean is where the port skew budget is measured from, and paths between port registers and the rest of the domain then see little skew.
+The branch buffer at the clock pin is ``sg13g2_buf_16``, so that the branch can reach that mean without a slow first stage: with ``sg13g2_buf_2`` the ``clk_dec`` port registers arrived 0.9 to 1.7 ns after it at sign-off (r30).
 The flow reports each padding buffer with the point it serves.
 
 Registers in different gated subtrees are not balanced to each other.
@@ -641,7 +642,7 @@ The tree is not changed for the chain ends.
      - every chain shifts
      - chains along the tree, scan enable left free in the flow so that shift hold is repaired
 
-The tree script checks its own result before repair: every port register on its branch, no copy clocking another register, no leaf over its span, no padding from the tree builder, and every port register within the sign-off bound of its mean at the slow and fast corners on placement estimates.
+The tree script checks its own result before repair: every port register on its branch, no copy clocking another register, no leaf over its span, no padding from the tree builder, and every port register within the sign-off bound of the mean arrival of all registers of its clock at the slow and fast corners on placement estimates.
 Global-route estimates read clock-pin slew and ``clk_dec`` skew 90 to 120 ps away from sign-off, more than the margins above, so the margins are confirmed on a routed trial with sign-off's extraction.
 
 Power figures

@@ -82,7 +82,77 @@ Global route
 No overflow. Setup read -0.927 ns on 230 endpoints before repair (stream 1's LMS products) and +0.005 ns after it
 (26 buffers, 28 cells resized); hold read -0.648 ns on 117 endpoints and +0.100 ns after 134 more hold buffers.
 
-Not yet in this record
-----------------------
+Routing, ECO stage and sign-off
+-------------------------------
 
-The routed database, the ECO stage, the sign-off run and the own checks of r30 are recorded below when they end.
+Detailed routing ended with no violations. Before the ECO stage, on sign-off's extraction, setup read -0.047 ns and
+hold +0.022 ns in the flow's timer. The ECO stage buffered 4 clock pins (3 buffers; two are the ``u_bridge_sym``
+synchronizer flops on ``clknet_2_0_0_clk_sym``, 0.227 ns at the slow corner), 13 SRAM pins (11 buffers), repaired
+setup and added 47 hold buffers (795 + 134 + 47 = 976 hold buffers in the build, against r18's 498 and its ECO's),
+and read +0.052 ns setup and +0.067 ns hold after it. Its timer found no parasitics for one gate that repair had
+cloned (``clone_1_u_obuf/g_stream[0].u_stream/u_writer/u_gate/u_icg``): the names in the SPEF and the database
+escape the brackets differently.
+
+``signoff run`` (with ``--record``, after the pull described below): **SIGNOFF FAIL**, 27 checks passed, slack and
+clocks failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r28)
+     - r30
+     - target of release 1.1
+   * - setup, every mode and corner
+     - +0.089 ns
+     - -0.1445 ns (func, slow; ``dec1_ready`` to stream 1's reader ``fifo_count[0]``, 2 endpoints)
+     - at least +0.05 ns
+   * - hold, every mode and corner
+     - +0.047 ns
+     - +0.067 ns (func, fast)
+     - at least +0.03 ns
+   * - clock-pin slew at typical
+     - 148.69 ps
+     - 101.67 ps
+     - at most 140 ps
+   * - port-register skew, ``clk_sym`` / ``clk_dec`` / ``clk_fab`` (func, slow)
+     - 0.425 / 0.433 / 0.197 ns
+     - 0.210 / **1.688** / 0.439 ns
+     - 0.45 / 0.45 / 0.55 ns
+   * - standard cells, full load (``make power``, typical, estimate)
+     - 98.007 mW
+     - 92.404 mW
+     - not above release 1.0's
+   * - fallback / full load
+     - 60.2%
+     - 58.9% (54.463 mW)
+     - at most 59.5%
+   * - idle / full load
+     - 4.1%
+     - 2.1% (1.925 mW)
+     - at most 15%
+   * - flops behind clock gates
+     - 98.7%
+     - 98.7% (5,493 of 5,568)
+     - at least 95%
+   * - idle SRAM power
+     - leakage only
+     - 1.628 uW, the leakage
+     - leakage only
+
+Both failures have one cause. Sign-off measures each port register's clock arrival from the mean arrival of every
+register of its clock (2.843 ns for the 647 ``clk_dec`` registers at the slow corner), while the tree script
+balanced the port registers to their own mean and checked them there (0.145 ns). All 78 ``clk_dec`` port registers
+arrive 0.9 to 1.7 ns late: the branch's ``sg13g2_buf_2`` at the clock pin drives 0.26 pF to the branch's tree and
+takes 0.98 ns, the next buffer 0.51 ns on the slow edge it gets, and the padding in front of the ungated registers
+adds 0.6 ns. Placement estimates at the tree stage had read the branch +0.624 ns late, which the script reported
+and left, since padding can only delay. The late capture clock made the repair put hold buffers on the ``dec1_ready``
+input path, which then miss setup at the slow corner.
+
+The fix is in the next build (r31): the branch buffer is ``sg13g2_buf_16``, and the script's check measures from the
+mean of all registers of the clock, as sign-off does (design review DR-29 is corrected to say so).
+
+How the run was made: the clean checkout of 9c1f5c0 was pulled to 41beee4 during detailed routing. The commits
+between them change no input of the flow's results (the tree check's pattern for padding names, the clock power
+breakdown, the dump identifier rename of scripts/power_figures.py, tests and documents), and the later stages and
+all checks ran from 41beee4. Without the rename the power figures stop on this netlist (OpenSTA issue 360).

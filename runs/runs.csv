@@ -30,3 +30,10 @@ r26,bharani (clean clone's routed database with the ECO stage of 1512055),ECO to
 r27 trial,bharani (work tree's copy of r18's routed database with the rule of 2a15529),ECO to GDS and sign-off of lock clocks slack electrical parasitics: all five pass,0.111,,-0.006,,,,r22_eco_on_r18.rst
 r28,bharani (clean checkout of 2a15529; routed database identical to r18),make signoff with --record: SIGNOFF PASS; own checks fail on fallback power 60.2% (estimate) and model port timing,0.089,0.000,0.047,,0,1705032,r22_eco_on_r18.rst
 r28 release,bharani (second clean checkout of 2a15529 on the build of r28),signoff run --release: SIGNOFF PASS,0.089,0.000,0.047,,0,1705032,r22_eco_on_r18.rst
+r29 first,bharani (copy of release 1.0's placed database; first trial tree: gate copies; clock gates counted as port registers),clock tree: 925 hold buffers; fallback 58.9% (estimate); global route: setup and hold as listed,-0.239,,-0.187,0,,,r29_clock_trials.rst
+r29 second,bharani (copy of release 1.0's placed database; port registers counted as sign-off counts them),clock tree: 994 hold buffers; chain ends up to 2.47 ns from the port mean in the test modes,0.033,,,,,,r29_clock_trials.rst
+r29 third,bharani (copy of release 1.0's placed database; chain ends on the port branches),clock tree: 914 hold buffers; a chain end 0.66 ns from the port mean; stopped,0.001,,,,,,r29_clock_trials.rst
+r30 base,bharani (r30's placed database with release 1.0's tree stage),clock tree: 498 hold buffers; fallback 60.2% (estimate),0.004,,0.101,,,,r30_clock_structure.rst
+r30 tree,bharani (clean checkout of 9c1f5c0),clock tree: 795 hold buffers; 104 padding buffers; fallback 58.9% (estimate),0.034,,0.100,,,,r30_clock_structure.rst
+r30 global route,bharani (clean checkout of 9c1f5c0),global route after repair: 134 more hold buffers,0.005,,0.100,0,,,r30_clock_structure.rst
+r30,bharani (clean checkout of 9c1f5c0 pulled to 41beee4 during routing; no flow input changed),make signoff with --record: SIGNOFF FAIL on slack and clocks (clk_dec port skew 1.688 ns); fallback 58.9% (estimate); clock-pin slew 101.67 ps,-0.1445,,0.067,,0,1690348,r30_clock_structure.rst
