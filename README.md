@@ -28,6 +28,14 @@ Two of the project's own checks still fail, so `make signoff` exits nonzero. Nei
 
 The RTL of commit 183a0e8 is frozen, and no RTL file has changed since.
 
+## Release 1.1, in progress
+
+Release 1.1 is to bring single-stream fallback power under the specification's limit with margin by building the clock structure of the specification (section Clock tree) in the flow. The RTL is unchanged. It is not released yet.
+
+- The structure is in the flow (flow/pre_cts.tcl, flow/clock_tree.tcl, flow/post_cts.tcl): port branches with copies of the gates in front of port registers, the tree builder's latency balancing off, leaves split at 250 um, padding on the port branches only, scan chains reordered along the tree, and a check of the result that `make clock-tree-check` repeats and `make clock-tree-bad` breaks.
+- Its first build, r30 (runs/r30_clock_structure.rst), gives fallback 58.9% (estimate; release 1.0: 60.2%), idle 2.1%, full load 92.404 mW against 98.007 mW, clock-pin slew 101.67 ps at typical and hold +0.067 ns. Its sign-off run is **SIGNOFF FAIL**: the `clk_dec` port registers arrive up to 1.688 ns after the mean of the clock's registers (limit 0.5 ns), and one input path misses setup by 0.1445 ns as a consequence. The fix is in the flow since r30 and is built as r31.
+- The records of the trial trees and the power budget are in runs/r29_clock_trials.rst, the findings of the reviews of the clock plan in doc/design_review.rst (DR-19 to DR-29).
+
 ## Targets
 
 Figures are from r28 unless the run column says otherwise. r28 is the ECO stage of commit 2a15529 on the routed database that a clean checkout built. That database has the same SHA-1 as r18's. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
@@ -72,7 +80,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the bad-input runs of the own checks and the early sign-off run |
+| `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the stream-off and review-case runs on the RTL, the bad-input runs of the own checks and the early sign-off run |
 | `make function` | `signoff run signoff/bharani.toml --only lock,design,bench,coverage,mutants,faults` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow; `final` runs the ECO stage on the routed database and finishes the design in the flow variant eco, whose final files sign-off, the views and the own checks read |
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
@@ -81,6 +89,11 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make views` | the hand-off views from the final database: GDS, abstract LEF, Liberty for each corner, netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together, `make views-ports` holds the Liberty arcs to flat timing) |
 | `make signoff` | builds the design, runs `signoff run signoff/bharani.toml` beside the views and every own check on the final database and netlist, then draws the drop maps; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
+| `make stream-off`, `stream-off-gates` | BIST and an output-buffer restart with stream 1 switched off, on the RTL and on the final netlist (`make stream-off-bad` shows it failing on two patched copies of the RTL) |
+| `make review-cases` | two cases of the clock plan worked through the RTL: the LMS slot counter's copy in fallback, and the clears of a switch-on (`make review-cases-bad`) |
+| `make clock-tree-check`, `scan-follow-check` | the flow's own checks of the clock tree and of the scan reorder, run again on the tree stage's database (`make clock-tree-bad`, `scan-follow-bad` break each rule once) |
+| `make clock-power` | the clock network's power by part of the tree, at full load, in fallback and idle (`make clock-power-bad`) |
+| `make power-vcd-ids` | shows read_vcd stopping on a real variable whose identifier code starts with '#', and reading the dump after the rename that `make power` applies |
 | `make pictures`, `picture-routed`, `ir-map` | the layout, congestion, routed-layout and drop-map pictures |
 | `make cases` | regenerates tests/cases from the reference model |
 
