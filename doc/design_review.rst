@@ -225,4 +225,4 @@ r30 is the first build with the structure (runs/r30_clock_structure.rst).
      - The tree script checks port skew on placement estimates against the sign-off bound itself, so a register that reads just inside the bound there could fail at sign-off.
      - serious
      - Worse than reviewed: sign-off measures each port register from the mean arrival of every register of its clock, and the script measured from the port registers' own mean. r30 passed the script's check (``clk_dec`` 0.145 ns) and failed sign-off at 1.688 ns, with the estimates reading the branch 1.06 ns earlier than sign-off. The check now measures as sign-off does, and the branch buffer is ``sg13g2_buf_16`` (the ``sg13g2_buf_2`` took 0.98 ns at sign-off).
-     - sign-off's clocks check on r30 (failed) and on the build with the fix (r31)
+     - sign-off's clocks check on r30 (1.688 ns, failed) and r31 (1.109 ns, failed: the fix is not complete)

@@ -37,3 +37,4 @@ r30 base,bharani (r30's placed database with release 1.0's tree stage),clock tre
 r30 tree,bharani (clean checkout of 9c1f5c0),clock tree: 795 hold buffers; 104 padding buffers; fallback 58.9% (estimate),0.034,,0.100,,,,r30_clock_structure.rst
 r30 global route,bharani (clean checkout of 9c1f5c0),global route after repair: 134 more hold buffers,0.005,,0.100,0,,,r30_clock_structure.rst
 r30,bharani (clean checkout of 9c1f5c0 pulled to 41beee4 during routing; no flow input changed),make signoff with --record: SIGNOFF FAIL on slack and clocks (clk_dec port skew 1.688 ns); fallback 58.9% (estimate); clock-pin slew 101.67 ps,-0.1445,,0.067,,0,1690348,r30_clock_structure.rst
+r31,bharani (clean checkout of ac894c0; sg13g2_buf_16 at each port branch),make final; signoff --only clocks slack: SIGNOFF FAIL (clk_dec port skew 1.109 ns; hold -0.063 ns on dec0_ready); fallback 59.0% (estimate),0.304,,-0.063,0,,,r31_branch_drive.rst

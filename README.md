@@ -33,7 +33,8 @@ The RTL of commit 183a0e8 is frozen, and no RTL file has changed since.
 Release 1.1 is to bring single-stream fallback power under the specification's limit with margin by building the clock structure of the specification (section Clock tree) in the flow. The RTL is unchanged. It is not released yet.
 
 - The structure is in the flow (flow/pre_cts.tcl, flow/clock_tree.tcl, flow/post_cts.tcl): port branches with copies of the gates in front of port registers, the tree builder's latency balancing off, leaves split at 250 um, padding on the port branches only, scan chains reordered along the tree, and a check of the result that `make clock-tree-check` repeats and `make clock-tree-bad` breaks.
-- Its first build, r30 (runs/r30_clock_structure.rst), gives fallback 58.9% (estimate; release 1.0: 60.2%), idle 2.1%, full load 92.404 mW against 98.007 mW, clock-pin slew 101.67 ps at typical and hold +0.067 ns. Its sign-off run is **SIGNOFF FAIL**: the `clk_dec` port registers arrive up to 1.688 ns after the mean of the clock's registers (limit 0.5 ns), and one input path misses setup by 0.1445 ns as a consequence. The fix is in the flow since r30 and is built as r31.
+- Its first build, r30 (runs/r30_clock_structure.rst), gives fallback 58.9% (estimate; release 1.0: 60.2%), idle 2.1%, full load 92.404 mW against 98.007 mW, clock-pin slew 101.67 ps at typical and hold +0.067 ns. Its sign-off run is **SIGNOFF FAIL**: the `clk_dec` port registers arrive up to 1.688 ns after the mean of the clock's registers (limit 0.5 ns), and one input path misses setup by 0.1445 ns as a consequence. The first fix, a strong buffer at the head of each port branch and the script's check measuring as sign-off does, is in the flow since r30.
+- r31 (runs/r31_branch_drive.rst), a routed trial of that fix with sign-off's clocks and slack checks only: `clk_dec` port skew 1.109 ns (still over 0.5 ns), setup +0.304 ns, hold -0.063 ns on the `dec0_ready` input path, clock-pin slew 103.9 ps, fallback 59.0% (estimate). Release 1.1 stays open on `clk_dec` port skew and that hold path; release 1.0 stays the signed-off release.
 - The records of the trial trees and the power budget are in runs/r29_clock_trials.rst, the findings of the reviews of the clock plan in doc/design_review.rst (DR-19 to DR-29).
 
 ## Targets
