@@ -14,6 +14,13 @@ if {$::clock_branch_cell in $::env(CTS_BUF_LIST)} {
   error "$::clock_branch_cell is in CTS_BUF_LIST, so the tree builder would skip the nets that hold it"
 }
 
+# Padding buffers that the clock-tree stage leaves out at the head of each port branch. Placement estimates read the
+# long clock wires of r31 about 2.5 times lighter than sign-off's extraction, and the clk_dec port registers 0.7 ns
+# earlier against the clock's mean than sign-off did. The branch is therefore left early by this many buffers, and the
+# ECO stage pads it to the mean on extracted wires (::clock_balance_routed), where a buffer can be added but not
+# taken out.
+set ::clock_reserve 2
+
 # Leaves that span more than this are split after the tree, into groups of at most this span and eight pins.
 set ::clock_leaf_span 250.0
 set ::clock_group_span 150.0
@@ -633,7 +640,7 @@ proc ::clock_unbuffer {inst} {
 }
 
 # Buffers in front of a clock pin until the offsets that the measure returns are closest to zero at both corners
-proc ::clock_pad {iterm measure name} {
+proc ::clock_pad {iterm measure name {reserve 0}} {
   set offsets [{*}$measure]
   set location [::clock_point [$iterm getInst]]
   set pin [::clock_sta_pins [list $iterm]]
@@ -649,6 +656,7 @@ proc ::clock_pad {iterm measure name} {
       set worst $off
     }
   }
+  set count [expr {max(0, $count - $reserve)}]
   if {$count == 0} {
     ::clock_unbuffer [[$iterm getNet] getFirstDriverInst]
   }
@@ -807,7 +815,7 @@ proc ::clock_balance_branches {} {
     set before [{*}$measure]
     set branch [$::clock_block findInst clock_port_$clock]
     if {[tcl::mathfunc::max {*}$before] < 0} {
-      lassign [::clock_pad [$branch findITerm A] $measure clock_port_delay_$clock] count after
+      lassign [::clock_pad [$branch findITerm A] $measure clock_port_delay_$clock $::clock_reserve] count after
     } else {
       set count 0
       set after $before
@@ -818,11 +826,142 @@ proc ::clock_balance_branches {} {
   }
 }
 
+# PORT BRANCH BALANCE ON EXTRACTED WIRES
+# Runs in the ECO stage, on the routed database with extracted parasitics loaded at the slow and fast corners. The
+# points are the branch buffer at the port, every gate on the branch and every buffer of ungated port registers
+# (*_direct). Each gets buffers in front of its clock input, found by coordinate descent, until the port registers lie
+# as near the mean arrival of all registers of their clock as they can at both corners; that mean moves with them.
+# Buffers are only added: the clock-tree stage left each branch early for this (::clock_reserve).
+proc ::clock_routed_points {clock} {
+  set branch [$::clock_block findInst clock_port_$clock]
+  if {$branch eq "NULL"} {
+    error "no branch buffer clock_port_$clock"
+  }
+  set points [list clock_port_$clock]
+  set nets [list [::clock_output_net $branch]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [::clock_loads $net] {
+      set load [$iterm getInst]
+      if {[::clock_is_gate $load] || ([::clock_is_buffer $load] && [string match *_direct [$load getName]])} {
+        lappend points [$load getName]
+      }
+      if {[::clock_is_gate $load] || [::clock_is_buffer $load]} {
+        lappend nets [::clock_output_net $load]
+      }
+    }
+  }
+  return $points
+}
+
+# Largest distance of a port register from the mean of all registers of its clock, at either corner, and the sum of
+# squared distances. sums holds the arrivals of the other registers summed per corner, total their count with the
+# port registers.
+proc ::clock_spread_to_mean {arrivals below counts steps sums total} {
+  set worst 0.0
+  set squares 0.0
+  foreach corner {0 1} {
+    set values {}
+    dict for {pin pair} $arrivals {
+      set value [lindex $pair $corner]
+      foreach point [dict get $below $pin] {
+        set value [expr {$value + [dict get $counts $point] * [lindex $steps $corner]}]
+      }
+      lappend values $value
+    }
+    set mean [expr {([lindex $sums $corner] + [tcl::mathop::+ {*}$values]) / double($total)}]
+    foreach value $values {
+      set distance [expr {abs($value - $mean)}]
+      set worst [expr {max($worst, $distance)}]
+      set squares [expr {$squares + $distance * $distance}]
+    }
+  }
+  list $worst $squares
+}
+
+proc ::clock_balance_routed {steps} {
+  set ::clock_register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set ::clock_register_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_property $pin lib_pin_name]
+  }
+  set ::clock_ports {}
+  foreach clock [all_clocks] {
+    dict set ::clock_ports [get_full_name $clock] [dict keys [::clock_port_registers $clock]]
+  }
+  set added {}
+  dict for {clock names} $::clock_ports {
+    set points [::clock_routed_points $clock]
+    set below {}
+    foreach point $points {
+      set inst [$::clock_block findInst $point]
+      set iterms [expr {$point eq "clock_port_$clock" ? [::clock_port_iterms $clock] : [::clock_head_iterms $clock $point]}]
+      foreach iterm $iterms {
+        dict lappend below [$iterm getId] $point
+      }
+    }
+    set arrivals {}
+    set port_ids {}
+    foreach iterm [::clock_port_iterms $clock] {
+      set pin [::clock_sta_pins [list $iterm]]
+      dict set arrivals [$iterm getId] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      dict set port_ids [$iterm getId] 1
+    }
+    set sums {0.0 0.0}
+    set total 0
+    foreach pin [::clock_all_pins $clock] {
+      incr total
+      if {![dict exists $port_ids [[sta::sta_to_db_pin $pin] getId]]} {
+        set sums [list [expr {[lindex $sums 0] + [get_property $pin arrival_max_rise]}] \
+                       [expr {[lindex $sums 1] + [get_property $pin arrival_min_rise]}]]
+      }
+    }
+    set counts {}
+    foreach point $points {
+      dict set counts $point 0
+    }
+    set start [::clock_spread_to_mean $arrivals $below $counts $steps $sums $total]
+    for {set pass 0} {$pass < 6} {incr pass} {
+      foreach point $points {
+        set best [dict get $counts $point]
+        set least {inf inf}
+        for {set n 0} {$n <= 20} {incr n} {
+          dict set counts $point $n
+          lassign [::clock_spread_to_mean $arrivals $below $counts $steps $sums $total] spread squares
+          if {$spread < [lindex $least 0] - 1e-4 || ($spread < [lindex $least 0] + 1e-4 && $squares < [lindex $least 1])} {
+            set least [list $spread $squares]
+            set best $n
+          }
+        }
+        dict set counts $point $best
+      }
+    }
+    set end [::clock_spread_to_mean $arrivals $below $counts $steps $sums $total]
+    set buffers 0
+    foreach point $points {
+      set count [dict get $counts $point]
+      set inst [$::clock_block findInst $point]
+      for {set n 1} {$n <= $count} {incr n} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [::clock_sta_pins [list [::clock_input $inst]]] \
+          -location [::clock_point $inst] -buffer_name eco_clock_pad_$clock -net_name eco_clock_pad_${clock}_net
+      }
+      if {$count} {
+        puts "ECO clock branch: $clock padding $count at $point"
+        incr buffers $count
+      }
+    }
+    dict set added $clock $buffers
+    puts [format "ECO clock branch: %s port registers within %.3f ns of the mean of all its registers, then %.3f\
+      expected behind %d buffers" $clock [lindex $start 0] [lindex $end 0] $buffers]
+  }
+  return $added
+}
+
 # CHECKS
 # The branch holds every port register, the copies hold nothing else, no leaf spans more than its limit, the tree
 # builder added no latency padding, and port registers stay within the sign-off bound of their mean at both corners.
 # Port registers and copies are found again from the database, so the check also runs on a database alone.
-proc ::clock_tree_check {limits} {
+proc ::clock_tree_check {limits {parasitics placement}} {
   set faults {}
   set ::clock_register_pins {}
   foreach pin [all_registers -clock_pins] {
@@ -862,7 +1001,12 @@ proc ::clock_tree_check {limits} {
     }
   }
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  # On a routed database the extracted parasitics that the caller loaded are kept.
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } elseif {$parasitics ne "loaded"} {
+    error "clock tree check: parasitics must be placement or loaded, not $parasitics"
+  }
   # Sign-off measures each port register's arrival from the mean arrival of every register of its clock.
   foreach {mode ports bounds} [list functional $::clock_ports $limits test $test_ports {clk_sym 1.2 clk_dec 1.2 clk_fab 1.2}] {
     dict for {clock limit} $bounds {
@@ -886,8 +1030,43 @@ proc ::clock_tree_check {limits} {
   puts "Clock tree check passed"
 }
 
+# BRANCH AT THE PORT
+# The branch buffer sits at the clock port, but the tree builder takes it for one more sink of the port's net and
+# hangs it on a leaf of the main tree. In r31 the clk_dec branch so began 1.7 ns after the port at sign-off's slow
+# corner, after four levels of the main tree and a 700 um return wire from the tree's leaf to the port, and its port
+# registers arrived 1.1 ns after the clock's mean. The branch is taken back onto the port's own net here, and main-tree
+# buffers that served only the branch are removed.
+proc ::clock_tap_at_port {} {
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set port [$::clock_block findBTerm [get_full_name [get_property $clock sources]]]
+    set port_net [$port getNet]
+    set branch [$::clock_block findInst clock_port_$name]
+    set input [$branch findITerm A]
+    set net [$input getNet]
+    if {$net eq $port_net} {
+      continue
+    }
+    ::clock_move $input $port_net
+    set removed 0
+    while {[llength [::clock_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+      set driver [$net getFirstDriverInst]
+      if {$driver eq "NULL" || ![::clock_is_buffer $driver]} {
+        break
+      }
+      set above [[::clock_input $driver] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $above
+    }
+    puts "Clock tree: branch of $name taken onto the port net [$port_net getName]; $removed main-tree buffers removed"
+  }
+}
+
 # The padding goes in twice, the second time after legalization, since buffers stacked at one pin move when placed.
 proc ::clock_tree_finish {} {
+  ::clock_tap_at_port
   ::clock_split_leaves
   ::clock_balance_branches
   detailed_placement

@@ -129,6 +129,13 @@ global_route -start_incremental
 # read its remaining pins slower than its routed wire does: in r24 a second pass read in_valid, on such a net, above
 # 0.25 ns and gave it a buffer of its own, and sign-off then read the clk_sym port skew at 0.610 ns. No pin over
 # the limit is left out of the first pass: each one is taken into a cluster there.
+# Port branches first, on extracted wires. The east block's SRAMs make the wires between the clk_dec port, the tree's
+# root and the output buffers' readers detour: r31's extraction read them about 2.5 times heavier than the
+# placement estimates that balanced the branches in the clock-tree stage. One padding buffer adds 0.128 to 0.142 ns at
+# the slow corner and 0.049 to 0.053 ns at the fast one (r31's clock-tree stage).
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+::clock_balance_routed {0.135 0.051}
+
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 ::bharani_buffer_far_clock_pins 0.18 0.23 60
 
@@ -139,6 +146,45 @@ source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 repair_design_helper
 source $::env(PROJECT_DIR)/flow/macro_pins.tcl
 ::bharani_repair_macro_pins
+
+# CELLS OVER THEIR CAPACITANCE LIMIT
+# Design repair leaves some drivers over their limit on routed wires that detour round the SRAMs: in r31 the hold
+# delay cell hold27242 on the clk_dec reset synchronizer's output drove 0.362 pF against 0.300, on a net of 434 um
+# between its pins. Each standard cell still over its limit gets a strong buffer beside it for all its loads.
+proc ::eco_capacitance_violators {} {
+  with_output_to_variable report report_check_types -max_capacitance -violators -digits 3
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[sta::max_capacitance_violation_count] > 0 && [llength $pins] == 0} {
+    error "ECO: [sta::max_capacitance_violation_count] capacitance violators, none read from the report"
+  }
+  return $pins
+}
+set buffered 0
+foreach name [::eco_capacitance_violators] {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock] || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $load direction] eq "input"} {
+      lappend loads $load
+    }
+  }
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [expr {[$box xCenter] / double($::clock_dbu)}] [expr {[$box yCenter] / double($::clock_dbu)}]] \
+    -buffer_name eco_cap_buf -net_name eco_cap_net
+  puts "ECO capacitance: $name drove [llength $loads] loads over its limit and got a buffer"
+  incr buffered
+}
+puts "ECO capacitance: $buffered drivers buffered"
 # New nets are timed on placement estimates until they are routed. In r23 a fanout buffer of repair_design met setup
 # on them and missed by 0.096 ns once routed, so setup is repaired here with 0.1 ns in hand.
 set ::env(SETUP_SLACK_MARGIN) 0.1
@@ -244,6 +290,11 @@ check_placement -verbose
 
 extract_corners after
 report_eco after
+
+# CLOCK TREE CHECK ON EXTRACTED WIRES
+# The clock-tree stage's check, on the routed database with the extracted parasitics just read, and with the
+# specification's port skew limits.
+::clock_tree_check {clk_sym 0.5 clk_dec 0.5 clk_fab 0.6} loaded
 
 # ROUTING CHECK
 # Every signal net with pins on two or more cells or ports must have wiring and parasitics, and the router's last
