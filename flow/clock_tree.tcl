@@ -15,11 +15,12 @@ if {$::clock_branch_cell in $::env(CTS_BUF_LIST)} {
 }
 
 # Padding buffers that the clock-tree stage leaves out at the head of each port branch. Placement estimates read the
-# long clock wires of r31 about 2.5 times lighter than sign-off's extraction, and the clk_dec port registers 0.7 ns
-# earlier against the clock's mean than sign-off did. The branch is therefore left early by this many buffers, and the
-# ECO stage pads it to the mean on extracted wires (::clock_balance_routed), where a buffer can be added but not
-# taken out.
-set ::clock_reserve 2
+# long clock wires of r31 about 2.5 times lighter than sign-off's extraction, and the clk_dec port registers 0.87 ns
+# earlier against the clock's mean than sign-off did. Taking the branch onto the port's net (below) removes about
+# 0.5 ns of that, the wires from the port to the tree's leaf and back. The branch is therefore left early by four
+# buffers (about 0.54 ns at the slow corner), and the ECO stage pads it to the mean on extracted wires
+# (::clock_balance_routed), where a buffer can be added but not taken out.
+set ::clock_reserve 4
 
 # Leaves that span more than this are split after the tree, into groups of at most this span and eight pins.
 set ::clock_leaf_span 250.0

@@ -177,9 +177,7 @@ foreach name [::eco_capacitance_violators] {
       lappend loads $load
     }
   }
-  set box [$inst getBBox]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-    -location [list [expr {[$box xCenter] / double($::clock_dbu)}] [expr {[$box yCenter] / double($::clock_dbu)}]] \
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [::clock_point $inst] \
     -buffer_name eco_cap_buf -net_name eco_cap_net
   puts "ECO capacitance: $name drove [llength $loads] loads over its limit and got a buffer"
   incr buffered
