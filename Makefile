@@ -416,7 +416,7 @@ clock-tree-bad:
 	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=padding RUN_LOG_NAME_STEM=clock_tree_padding > $(CLOCK_TREE_WORK)/padding.txt 2>&1; test $$? -ne 0
 	grep -E 'clock tree check: .*latency padding (\S*/)?delaybuf_break' $(CLOCK_TREE_WORK)/padding.txt
 	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=skew RUN_LOG_NAME_STEM=clock_tree_skew > $(CLOCK_TREE_WORK)/skew.txt 2>&1; test $$? -ne 0
-	grep -E 'clock tree check: .*clk_[a-z]+ port registers lie [0-9.]+ ns from their mean' $(CLOCK_TREE_WORK)/skew.txt
+	grep -E 'clock tree check: .*clk_[a-z]+ port registers lie [0-9.]+ ns after the mean of all its registers' $(CLOCK_TREE_WORK)/skew.txt
 
 # REVIEW CASES
 # Two faults that the clock structure review raised from the specification's text, driven through the ports on the

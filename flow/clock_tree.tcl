@@ -21,6 +21,10 @@ if {$::clock_branch_cell in $::env(CTS_BUF_LIST)} {
 # buffers (about 0.54 ns at the slow corner), and the ECO stage pads it to the mean on extracted wires
 # (::clock_balance_routed), where a buffer can be added but not taken out.
 set ::clock_reserve 4
+# One sg13g2_buf_4 of padding at the slow and fast corners: 0.128 to 0.142 and 0.049 to 0.053 ns in r31's
+# clock-tree stage. The tree check on placement estimates allows the branch to lie one buffer more than the reserve
+# early, on top of the limit.
+set ::clock_pad_step {0.135 0.051}
 
 # Leaves that span more than this are split after the tree, into groups of at most this span and eight pins.
 set ::clock_leaf_span 250.0
@@ -962,7 +966,7 @@ proc ::clock_balance_routed {steps} {
 # The branch holds every port register, the copies hold nothing else, no leaf spans more than its limit, the tree
 # builder added no latency padding, and port registers stay within the sign-off bound of their mean at both corners.
 # Port registers and copies are found again from the database, so the check also runs on a database alone.
-proc ::clock_tree_check {limits {parasitics placement}} {
+proc ::clock_tree_check {limits {parasitics placement} {early {0.0 0.0}}} {
   set faults {}
   set ::clock_register_pins {}
   foreach pin [all_registers -clock_pins] {
@@ -1013,14 +1017,19 @@ proc ::clock_tree_check {limits {parasitics placement}} {
     dict for {clock limit} $bounds {
       set pins [::clock_sta_pins [lmap name [dict get $ports $clock] { ::clock_register_iterm $name }]]
       set all [::clock_all_pins $clock]
-      foreach property {arrival_max_rise arrival_min_rise} {
+      foreach property {arrival_max_rise arrival_min_rise} allowance $early {
         set mean [::clock_mean $all $property]
-        set far [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin $property] - $mean)} }]]
-        puts [format "Clock tree: %s port registers of the %s mode within %.3f ns of the mean of all its registers\
-          (%s), bound %.3f" $clock $mode $far $property $limit]
-        if {$far > $limit} {
-          lappend faults [format "%s port registers lie %.3f ns from the mean of all its registers in the %s mode (%s),\
-            over %.3f" $clock $far $mode $property $limit]
+        set late [tcl::mathfunc::max {*}[lmap pin $pins { expr {[get_property $pin $property] - $mean} }]]
+        set soon [tcl::mathfunc::max {*}[lmap pin $pins { expr {$mean - [get_property $pin $property]} }]]
+        puts [format "Clock tree: %s port registers of the %s mode at most %.3f ns after and %.3f ns before the mean of\
+          all its registers (%s), bounds %.3f and %.3f" $clock $mode $late $soon $property $limit [expr {$limit + $allowance}]]
+        if {$late > $limit} {
+          lappend faults [format "%s port registers lie %.3f ns after the mean of all its registers in the %s mode (%s),\
+            over %.3f" $clock $late $mode $property $limit]
+        }
+        if {$soon > $limit + $allowance} {
+          lappend faults [format "%s port registers lie %.3f ns before the mean of all its registers in the %s mode (%s),\
+            over %.3f" $clock $soon $mode $property [expr {$limit + $allowance}]]
         }
       }
     }

@@ -131,10 +131,9 @@ global_route -start_incremental
 # the limit is left out of the first pass: each one is taken into a cluster there.
 # Port branches first, on extracted wires. The east block's SRAMs make the wires between the clk_dec port, the tree's
 # root and the output buffers' readers detour: r31's extraction read them about 2.5 times heavier than the
-# placement estimates that balanced the branches in the clock-tree stage. One padding buffer adds 0.128 to 0.142 ns at
-# the slow corner and 0.049 to 0.053 ns at the fast one (r31's clock-tree stage).
+# placement estimates that balanced the branches in the clock-tree stage.
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
-::clock_balance_routed {0.135 0.051}
+::clock_balance_routed $::clock_pad_step
 
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 ::bharani_buffer_far_clock_pins 0.18 0.23 60

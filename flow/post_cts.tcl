@@ -92,4 +92,6 @@ global_connect
 estimate_parasitics -placement
 
 # CLOCK TREE CHECK
-::clock_tree_check {clk_sym 0.5 clk_dec 0.5 clk_fab 0.6}
+# The port branches are left early by ::clock_reserve buffers for the ECO stage, which the check allows for here.
+::clock_tree_check {clk_sym 0.5 clk_dec 0.5 clk_fab 0.6} placement \
+  [lmap step $::clock_pad_step { expr {($::clock_reserve + 1) * $step} }]

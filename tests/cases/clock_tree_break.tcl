@@ -80,4 +80,5 @@ switch $::env(CLOCK_TREE_BREAK) {
   }
 }
 
-::clock_tree_check {clk_sym 0.5 clk_dec 0.5 clk_fab 0.6}
+::clock_tree_check {clk_sym 0.5 clk_dec 0.5 clk_fab 0.6} placement \
+  [lmap step $::clock_pad_step { expr {($::clock_reserve + 1) * $step} }]
