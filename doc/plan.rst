@@ -591,7 +591,7 @@ The tree is built in the flow from the gates of the netlist, and the RTL is unch
    * - Level
      - Contents
    * - port branch
-     - one buffer beside the clock pin, then the heads: a buffer for the ungated port registers, the gates whose registers are all port registers (moved whole), and copies of the gates in front of port registers that share a gate with other registers
+     - one buffer beside the clock pin, fed from the clock pin's own net rather than from a leaf of the main tree, then the heads: a buffer for the ungated port registers, the gates whose registers are all port registers (moved whole), and copies of the gates in front of port registers that share a gate with other registers
    * - trunk
      - the root gate, the wake logic, the synchronizers and the reset logic, unbalanced
    * - root gate to unit gates
@@ -609,8 +609,15 @@ On ``clk_fab`` most port registers are register-file bits written from ``ahb_hwd
 Latency padding stands only on the port branches.
 The tree builder's own balancing is off, because it pads the levels above the root and unit gates with buffers that run whenever their clock runs, including above gates that stop in fallback and idle.
 On a port branch, buffers go in front of a head, or in front of a gate or register buffer below a copy, until every port register of the clock lies as close as it can to their mean arrival at both the slow and the fast corner.
-A chain at the branch buffer then brings the port registers to the mean arrival of all registers of the clock where they arrive earlier, since that mean is where the port skew budget is measured from, and paths between port registers and the rest of the domain then see little skew.
+A chain at the branch buffer then brings the port registers toward the mean arrival of all registers of the clock, since that mean is where the port skew budget is measured from, and paths between port registers and the rest of the domain then see little skew.
 The branch buffer at the clock pin is ``sg13g2_buf_16``, so that the branch can reach that mean without a slow first stage: with ``sg13g2_buf_2`` the ``clk_dec`` port registers arrived 0.9 to 1.7 ns after it at sign-off (r30).
+The tree builder takes the branch buffer for one more sink of the clock pin's net and hangs it on a leaf of the main tree, so the flow moves it back onto the pin's net after the tree: in r31 that leaf and the wire back to the pin put the ``clk_dec`` branch 1.7 ns after the pin at sign-off's slow corner.
+
+The wires between the ``clk_dec`` pin, the tree's root and the output buffers' readers detour round the east block's SRAMs, and in r31 extraction read them about 2.5 times heavier than the placement estimates did, which put the ``clk_dec`` port registers 0.87 ns later against the clock's mean at sign-off than in the clock-tree stage.
+Padding is therefore placed in two steps.
+The clock-tree stage leaves each branch four padding buffers (about 0.54 ns at the slow corner) earlier than the mean on placement estimates.
+The ECO stage, on the routed database with extracted wires at the slow and fast corners, adds buffers in front of the branch buffer, the heads and the gates and register buffers below the copies until the port registers lie as near the mean of all registers of their clock as they can at both corners.
+Buffers are only added in the ECO stage, since a buffer taken out of routed wiring leaves global routes that do not end at pins.
 The flow reports each padding buffer with the point it serves.
 
 Registers in different gated subtrees are not balanced to each other.
@@ -628,7 +635,7 @@ The tree is not changed for the chain ends.
      - Met by
    * - port skew
      - 0.45 ns (``clk_sym``, ``clk_dec``) and 0.55 ns (``clk_fab``) from the mean, 50 ps inside the limits
-     - port branch padding
+     - port branch padding, the last of it on extracted wires in the ECO stage
    * - clock-pin slew at typical
      - 140 ps
      - leaf span of 250 um, leaf buffers of drive 4 and 8
@@ -642,8 +649,9 @@ The tree is not changed for the chain ends.
      - every chain shifts
      - chains along the tree, scan enable left free in the flow so that shift hold is repaired
 
-The tree script checks its own result before repair: every port register on its branch, no copy clocking another register, no leaf over its span, no padding from the tree builder, and every port register within the sign-off bound of the mean arrival of all registers of its clock at the slow and fast corners on placement estimates.
-Global-route estimates read clock-pin slew and ``clk_dec`` skew 90 to 120 ps away from sign-off, more than the margins above, so the margins are confirmed on a routed trial with sign-off's extraction.
+The tree script checks its own result before repair: every port register on its branch, no copy clocking another register, no leaf over its span, no padding from the tree builder, and every port register within the sign-off bound of the mean arrival of all registers of its clock at the slow and fast corners on placement estimates, where the early side of the bound is widened by the reserve of padding plus one buffer.
+The ECO stage repeats the whole check, without that allowance, on the extracted wires of its final database.
+Global-route estimates read clock-pin slew and ``clk_dec`` skew 90 to 120 ps away from sign-off, more than the margins above, so the margins are confirmed with sign-off's extraction.
 
 Power figures
 ~~~~~~~~~~~~~

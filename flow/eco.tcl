@@ -165,18 +165,30 @@ proc ::eco_capacitance_violators {} {
 }
 set buffered 0
 foreach name [::eco_capacitance_violators] {
-  set pin [get_pins $name]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] isBlock] || [get_property $pin direction] ne "output"} {
+  # The report prints names without the database's escapes before brackets.
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO capacitance: no cell for the violator $name"
+  }
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
     continue
   }
   set loads {}
-  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {[get_property $load direction] eq "input"} {
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
       lappend loads $load
     }
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [::clock_point $inst] \
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [::clock_sta_pins $loads] -location [::clock_point $inst] \
     -buffer_name eco_cap_buf -net_name eco_cap_net
   puts "ECO capacitance: $name drove [llength $loads] loads over its limit and got a buffer"
   incr buffered
