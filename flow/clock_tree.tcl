@@ -1072,6 +1072,9 @@ proc ::clock_tap_at_port {} {
     }
     puts "Clock tree: branch of $name taken onto the port net [$port_net getName]; $removed main-tree buffers removed"
   }
+  # Edits made on the database alone leave the estimator inconsistent (EST-0104 at the next insert_buffer) until the
+  # parasitics are estimated again.
+  estimate_parasitics -placement
 }
 
 # The padding goes in twice, the second time after legalization, since buffers stacked at one pin move when placed.
