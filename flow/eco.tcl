@@ -165,8 +165,16 @@ proc ::eco_capacitance_violators {} {
 }
 set buffered 0
 foreach name [::eco_capacitance_violators] {
-  # The report prints names without the database's escapes before brackets.
+  # A port's own limit is its driving cell's, which the ECO cannot change.
   set slash [string last / $name]
+  if {$slash < 0} {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "ECO capacitance: no port or pin for the violator $name"
+    }
+    puts "ECO capacitance: port $name over its driving cell's limit, left as it is"
+    continue
+  }
+  # The report prints names without the database's escapes before brackets.
   set inst_name [string range $name 0 [expr {$slash - 1}]]
   set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
   if {$inst eq "NULL"} {
