@@ -390,10 +390,10 @@ scan-follow-bad:
 	! test -e $(SCAN_FOLLOW_WORK)/bad/scan_follow.odb
 
 # CLOCK TREE
-# The tree script's own check (flow/clock_tree.tcl) on the flow's clock-tree database, and on copies broken in five
+# The tree script's own check (flow/clock_tree.tcl) on the flow's clock-tree database, and on copies broken in six
 # ways, each of which must stop it with its own fault: a port register off its branch, another register on a gate
-# copy, a register 600 um from its leaf, a buffer named as the tree builder names its padding, and ten buffers in
-# front of one port register.
+# copy, a register 600 um from its leaf, a buffer named as the tree builder names its padding, ten buffers in front
+# of one port register (late), and a port register on the clock port's own net (early).
 CLOCK_TREE_WORK = $(CURDIR)/build/clock_tree
 CLOCK_TREE_RUN  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_tree_break.tcl
 
@@ -417,6 +417,8 @@ clock-tree-bad:
 	grep -E 'clock tree check: .*latency padding (\S*/)?delaybuf_break' $(CLOCK_TREE_WORK)/padding.txt
 	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=skew RUN_LOG_NAME_STEM=clock_tree_skew > $(CLOCK_TREE_WORK)/skew.txt 2>&1; test $$? -ne 0
 	grep -E 'clock tree check: .*clk_[a-z]+ port registers lie [0-9.]+ ns after the mean of all its registers' $(CLOCK_TREE_WORK)/skew.txt
+	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=early RUN_LOG_NAME_STEM=clock_tree_early > $(CLOCK_TREE_WORK)/early.txt 2>&1; test $$? -ne 0
+	grep -E 'clock tree check: .*clk_dec port registers lie [0-9.]+ ns before the mean of all its registers' $(CLOCK_TREE_WORK)/early.txt
 
 # REVIEW CASES
 # Two faults that the clock structure review raised from the specification's text, driven through the ports on the

@@ -75,6 +75,11 @@ switch $::env(CLOCK_TREE_BREAK) {
         -buffer_name skew_break -net_name skew_break_net
     }
   }
+  early {
+    # a port register of clk_dec straight onto the clock port's net, ahead of the whole tree
+    set port_net [[$block findBTerm clk_dec] getNet]
+    ::clock_move [$port_register findITerm CLK] $port_net
+  }
   default {
     error "unknown break $::env(CLOCK_TREE_BREAK)"
   }
