@@ -89,7 +89,9 @@ proc ::clock_output_net {inst} {
   return NULL
 }
 
-# Clock pins on a net: register and SRAM pins, and the inputs of gates and buffers, which lead further
+# Clock pins on a net: register and SRAM pins, and the inputs of gates and buffers, which lead further. Antenna
+# diodes that routing adds to a clock net are no clock pins: in r31 the ECO stage's diode ANTENNA_223 on
+# clknet_2_0_0_clk_sym lay 1,023 um from the net's driver.
 proc ::clock_loads {net} {
   set loads {}
   if {$net eq "NULL"} {
@@ -99,6 +101,9 @@ proc ::clock_loads {net} {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
       if {[::clock_is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
         continue
       }
       lappend loads $iterm
