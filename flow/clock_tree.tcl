@@ -321,7 +321,8 @@ proc ::clock_chain_end_choice {chains} {
     set first [lindex $ranked 0 1]
     set last ""
     foreach entry [lrange $ranked 1 end] {
-      if {![regexp {(^|/)u_[a-z0-9_]*sync[a-z0-9_]*/stage1} [lindex $entry 1]]} {
+      if {![regexp {(^|/)u_[a-z0-9_]*sync[a-z0-9_]*/stage1} [lindex $entry 1]] &&
+          ![::clock_sends_across [$::clock_block findInst [lindex $entry 1]] $clock]} {
         set last [lindex $entry 1]
         break
       }
@@ -331,6 +332,24 @@ proc ::clock_chain_end_choice {chains} {
       $last [lindex $ranked 0 0] [lindex [lsearch -exact -inline -index 1 $ranked $last] 0] $clock]
   }
   return $ends
+}
+
+# A flop whose data another clock's registers take is the source of a crossing, and scan_out would take it without
+# the crossing's qualifier: r32's chain 0 ended on u_irq/report_events[1], a word held for clk_fab, and sign-off's
+# crossings check failed on it. Such a flop ends no chain.
+proc ::clock_sends_across {inst clock} {
+  set q [$inst findITerm Q]
+  if {$q eq "NULL"} {
+    return 0
+  }
+  foreach end [sta::find_timing_paths -through [::clock_sta_pins [list $q]] -path_delay max -group_path_count 1000 \
+                 -endpoint_path_count 1] {
+    set target [get_property $end endpoint_clock]
+    if {$target ne "" && [get_full_name $target] ne $clock} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc ::clock_add_chain_ends {ports} {
