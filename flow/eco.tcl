@@ -124,39 +124,6 @@ global_route -start_incremental
 # placement estimates that balanced the branches in the clock-tree stage.
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 
-# INPUT HOLD AS SIGN-OFF TIMES IT
-# The SDC's input delays count from the register whose clock arrives nearest the mean of its clock (at_mean_arrival),
-# chosen over every corner in the session. This stage holds the slow and fast corners, sign-off one corner at a time,
-# so sign-off's fast corner chooses another register: in r32 it chose u_mbist/u_portb/bist_ren for clk_dec, 0.13 ns
-# before this stage's choice (bank_last[0] of stream 0's reader, 1.11 ns), and three input paths into the clk_dec port
-# registers that this stage had met missed hold at sign-off by up to 0.105 ns. The minimum input delays of the
-# func SDC (all 0) are therefore moved here, per clock, by how much earlier the register nearest the fast corner's own
-# mean arrives than the session's choice. The port lists are the func SDC's.
-foreach {clock ports} [list \
-    clk_sym [get_ports {ant_valid ant_pilot ant0_i[*] ant0_q[*] ant1_i[*] ant1_q[*]}] \
-    clk_dec [get_ports {dec0_ready dec1_ready}] \
-    clk_fab [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start}]] {
-  set chosen ""
-  foreach key [array names ::clock_arrival::chosen "$clock,*"] {
-    set chosen $::clock_arrival::chosen($key)
-  }
-  if {$chosen eq ""} {
-    error "ECO: no reference register of $clock from the SDC"
-  }
-  set pins [::clock_all_pins $clock]
-  set mean [::clock_mean $pins arrival_min_rise]
-  set nearest [lindex [lsort -real -index 0 [lmap pin $pins {
-    list [expr {abs([get_property $pin arrival_min_rise] - $mean)}] [get_property $pin arrival_min_rise] [get_full_name $pin]
-  }]] 0]
-  set shift [expr {[get_property $chosen arrival_min_rise] - [lindex $nearest 1]}]
-  puts [format "ECO input hold: %s reference %s at %.3f ns, the fast corner's own choice %s at %.3f ns" $clock \
-    [get_full_name $chosen] [get_property $chosen arrival_min_rise] [lindex $nearest 2] [lindex $nearest 1]]
-  if {$shift > 0} {
-    set_input_delay -clock $clock -reference_pin $chosen -min [expr {-$shift}] $ports
-    puts [format "ECO input hold: minimum input delay of %d %s inputs set to %.3f ns" [llength $ports] $clock [expr {-$shift}]]
-  }
-}
-
 ::clock_balance_routed $::clock_pad_step
 
 # Far register clock pins first, so that the repair below times the new clock buffers. The 150 ps limit at typical
@@ -242,6 +209,46 @@ set ::env(SETUP_SLACK_MARGIN) 0.1
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 
+# INPUT HOLD AS SIGN-OFF TIMES IT
+# The SDC's input delays count from the register whose clock arrives nearest the mean of its clock (at_mean_arrival),
+# chosen over every corner in the session. This stage holds the slow and fast corners, sign-off one corner at a time,
+# so sign-off's fast corner chooses another register: in r32 it chose u_mbist/u_portb/bist_ren for clk_dec, 0.13 ns
+# before this stage's choice (bank_last[0] of stream 0's reader, 1.11 ns), and three input paths into the clk_dec port
+# registers that this stage had met missed hold at sign-off by up to 0.105 ns. The minimum input delays of the
+# func SDC (all 0) are therefore moved here, per clock, by how much earlier the register nearest the fast corner's own
+# mean arrives than the session's choice. The port lists are the func SDC's. This runs on the extracted wires of the
+# first round, since the padding of the port branches moves the clock's mean, and in r33 it found no shift before
+# that padding.
+proc ::eco_input_hold {} {
+  set shifted 0
+  foreach {clock ports} [list \
+      clk_sym [get_ports {ant_valid ant_pilot ant0_i[*] ant0_q[*] ant1_i[*] ant1_q[*]}] \
+      clk_dec [get_ports {dec0_ready dec1_ready}] \
+      clk_fab [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start}]] {
+    set chosen ""
+    foreach key [array names ::clock_arrival::chosen "$clock,*"] {
+      set chosen $::clock_arrival::chosen($key)
+    }
+    if {$chosen eq ""} {
+      error "ECO: no reference register of $clock from the SDC"
+    }
+    set pins [::clock_all_pins $clock]
+    set mean [::clock_mean $pins arrival_min_rise]
+    set nearest [lindex [lsort -real -index 0 [lmap pin $pins {
+      list [expr {abs([get_property $pin arrival_min_rise] - $mean)}] [get_property $pin arrival_min_rise] [get_full_name $pin]
+    }]] 0]
+    set shift [expr {[get_property $chosen arrival_min_rise] - [lindex $nearest 1]}]
+    puts [format "ECO input hold: %s reference %s at %.3f ns, the fast corner's own choice %s at %.3f ns" $clock \
+      [get_full_name $chosen] [get_property $chosen arrival_min_rise] [lindex $nearest 2] [lindex $nearest 1]]
+    if {$shift > 0} {
+      set_input_delay -clock $clock -reference_pin $chosen -min [expr {-$shift}] $ports
+      puts [format "ECO input hold: minimum input delay of %d %s inputs set to %.3f ns" [llength $ports] $clock [expr {-$shift}]]
+      set shifted 1
+    }
+  }
+  return $shifted
+}
+
 # ROUNDS
 # Each round legalizes the new cells, routes again the nets that changed and extracts the result. Nets that a round
 # changes are timed on placement estimates until they are routed, and these read the long clock wires round the
@@ -252,9 +259,10 @@ repair_timing_helper -hold
 # between this extraction and sign-off's.
 for {set round 1} {$round <= 2} {incr round} {
   if {$round == 2} {
+    set shifted [::eco_input_hold]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    if {$setup >= 0.05 && $hold >= 0.05} {
+    if {!$shifted && $setup >= 0.05 && $hold >= 0.05} {
       puts [format "ECO round 2 not needed: setup %+.3f ns, hold %+.3f ns" $setup $hold]
       break
     }
