@@ -119,13 +119,6 @@ set_global_routing_layer_adjustment Metal5 0.15
 remove_fillers
 global_route -start_incremental
 
-# Port branches first, on extracted wires. The east block's SRAMs make the wires between the clk_dec port, the tree's
-# root and the output buffers' readers detour: r31's extraction read them about 2.5 times heavier than the
-# placement estimates that balanced the branches in the clock-tree stage.
-source $::env(PROJECT_DIR)/flow/clock_tree.tcl
-
-::clock_balance_routed $::clock_pad_step
-
 # Far register clock pins first, so that the repair below times the new clock buffers. The 150 ps limit at typical
 # lies between 0.21 and 0.26 ns at the slow corner, depending on the net: on r18 the 37 failing pins were above 0.255 ns there, and after the ECO of r23 five phase
 # detector registers at 0.215 ns failed at 153 ps. The target is 140 ps, so registers get a buffer from 0.18 ns.
@@ -136,6 +129,12 @@ source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 # read its remaining pins slower than its routed wire does: in r24 a second pass read in_valid, on such a net, above
 # 0.25 ns and gave it a buffer of its own, and sign-off then read the clk_sym port skew at 0.610 ns. No pin over
 # the limit is left out of the first pass: each one is taken into a cluster there.
+# Port branches first, on extracted wires. The east block's SRAMs make the wires between the clk_dec port, the tree's
+# root and the output buffers' readers detour: r31's extraction read them about 2.5 times heavier than the
+# placement estimates that balanced the branches in the clock-tree stage.
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+::clock_balance_routed $::clock_pad_step
+
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 ::bharani_buffer_far_clock_pins 0.18 0.23 60
 
@@ -209,179 +208,105 @@ set ::env(SETUP_SLACK_MARGIN) 0.1
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 
-# INPUT HOLD AS SIGN-OFF TIMES IT
-# The SDC's input delays count from the register whose clock arrives nearest the mean of its clock (at_mean_arrival),
-# chosen over every corner in the session. This stage holds the slow and fast corners, sign-off one corner at a time,
-# so sign-off's fast corner chooses another register: in r32 it chose u_mbist/u_portb/bist_ren for clk_dec, 0.13 ns
-# before this stage's choice (bank_last[0] of stream 0's reader, 1.11 ns), and three input paths into the clk_dec port
-# registers that this stage had met missed hold at sign-off by up to 0.105 ns. The minimum input delays of the
-# func SDC (all 0) are therefore moved here, per clock, by how much earlier the register nearest the fast corner's own
-# mean arrives than the session's choice. The port lists are the func SDC's. This runs on the extracted wires of the
-# first round, since the padding of the port branches moves the clock's mean, and in r33 it found no shift before
-# that padding.
-proc ::eco_input_hold {} {
-  set shifted 0
-  foreach {clock ports} [list \
-      clk_sym [get_ports {ant_valid ant_pilot ant0_i[*] ant0_q[*] ant1_i[*] ant1_q[*]}] \
-      clk_dec [get_ports {dec0_ready dec1_ready}] \
-      clk_fab [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start}]] {
-    set chosen ""
-    foreach key [array names ::clock_arrival::chosen "$clock,*"] {
-      set chosen $::clock_arrival::chosen($key)
-    }
-    if {$chosen eq ""} {
-      error "ECO: no reference register of $clock from the SDC"
-    }
-    set pins [::clock_all_pins $clock]
-    set mean [::clock_mean $pins arrival_min_rise]
-    set nearest [lindex [lsort -real -index 0 [lmap pin $pins {
-      list [expr {abs([get_property $pin arrival_min_rise] - $mean)}] [get_property $pin arrival_min_rise] [get_full_name $pin]
-    }]] 0]
-    set shift [expr {[get_property $chosen arrival_min_rise] - [lindex $nearest 1]}]
-    puts [format "ECO input hold: %s reference %s at %.3f ns, the fast corner's own choice %s at %.3f ns" $clock \
-      [get_full_name $chosen] [get_property $chosen arrival_min_rise] [lindex $nearest 2] [lindex $nearest 1]]
-    if {$shift > 0} {
-      set_input_delay -clock $clock -reference_pin $chosen -min [expr {-$shift}] $ports
-      puts [format "ECO input hold: minimum input delay of %d %s inputs set to %.3f ns" [llength $ports] $clock [expr {-$shift}]]
-      set shifted 1
-    }
+# Cells that were there before are locked, so that legalisation moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  return $shifted
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-# ROUNDS
-# Each round legalizes the new cells, routes again the nets that changed and extracts the result. Nets that a round
-# changes are timed on placement estimates until they are routed, and these read the long clock wires round the
-# SRAMs lighter than extraction (r31): in r32 the padding buffers came out later than estimated, and a register path
-# into a clk_dec port register read -0.010 ns of hold after the round (-0.0097 ns at sign-off's fast corner), where
-# the repair aims at 0.1 ns. A second round repairs setup and hold again on
-# the extracted wires when either lies under 0.05 ns, the target of at least 0.03 ns with 20 ps for the difference
-# between this extraction and sign-off's.
-for {set round 1} {$round <= 2} {incr round} {
-  if {$round == 2} {
-    set shifted [::eco_input_hold]
-    set setup [worst_slack -max]
-    set hold [worst_slack -min]
-    if {!$shifted && $setup >= 0.05 && $hold >= 0.05} {
-      puts [format "ECO round 2 not needed: setup %+.3f ns, hold %+.3f ns" $setup $hold]
+# WIRES OF CHANGED NETS
+# A net is routed again when it is new, when its pins changed, or when one of its cells is new, resized or moved.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq $now)} {
+    dict set changed_cells $name 1
+  }
+}
+set touched {}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
       break
     }
-    puts [format "ECO round 2: setup %+.3f ns, hold %+.3f ns after round 1" $setup $hold]
-    remove_fillers
-    set cells_before [dict create]
-    foreach inst [$block getInsts] {
-      dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-      }
-    }
-    global_route -start_incremental
-    repair_timing_helper -setup -skip_buffer_removal
-    repair_timing_helper -hold
+    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
   }
-  # Cells that were there before are locked, so that legalisation moves only new and resized cells.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  if {!$changed} {
+    continue
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  lappend touched $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  check_placement -verbose
-
-  # WIRES OF CHANGED NETS
-  # A net is routed again when it is new, when its pins changed, or when one of its cells is new, resized or moved.
-  set changed_cells [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq $now)} {
-      dict set changed_cells $name 1
-    }
-  }
-  set touched {}
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {$changed} {
-        break
-      }
-      set changed [dict exists $changed_cells [[$iterm getInst] getName]]
-    }
-    if {!$changed} {
-      continue
-    }
-    lappend touched $name
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "ECO cells new, resized or moved: [dict size $changed_cells]; nets changed: [llength $touched];\
-    wires destroyed: $destroyed"
-  set file [open $::env(REPORTS_DIR)/5_route_eco_nets[expr {$round > 1 ? "_$round" : ""}].txt w]
-  puts $file [join $touched "\n"]
-  close $file
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-  # DETAILED ROUTING
-  # With the flow's own arguments and antenna rounds. The router keeps the wiring of every net that has it for its
-  # first three iterations and routes the others from their guides. From the fourth on it also reroutes kept wiring
-  # where a violation lies, so the count of violations falls only from then on.
-  set wires_before [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set wires_before [$net getName] [list [$wire length] [$wire count]]
-    }
-  }
-
-  set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-  set route_args [list -output_drc $drc_report]
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  lappend route_args -verbose 1 -drc_report_iter_step 5
-  log_cmd detailed_route {*}$route_args
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    log_cmd detailed_route {*}$route_args
-    incr rounds
-  }
-
-  set rerouted 0
-  dict for {name before} $wires_before {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || $before ne [list [$wire length] [$wire count]]} {
-      incr rerouted
-    }
-  }
-  puts "ECO kept wiring changed by the router: $rerouted nets; antenna rounds: $rounds"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  extract_corners after
-  report_eco "after round $round"
 }
+puts "ECO cells new, resized or moved: [dict size $changed_cells]; nets changed: [llength $touched];\
+  wires destroyed: $destroyed"
+set file [open $::env(REPORTS_DIR)/5_route_eco_nets.txt w]
+puts $file [join $touched "\n"]
+close $file
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTING
+# With the flow's own arguments and antenna rounds. The router keeps the wiring of every net that has it for its
+# first three iterations and routes the others from their guides. From the fourth on it also reroutes kept wiring
+# where a violation lies, so the count of violations falls only from then on.
+set wires_before [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set wires_before [$net getName] [list [$wire length] [$wire count]]
+  }
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+set route_args [list -output_drc $drc_report]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+log_cmd detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+  incr rounds
+}
+
+set rerouted 0
+dict for {name before} $wires_before {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || $before ne [list [$wire length] [$wire count]]} {
+    incr rerouted
+  }
+}
+puts "ECO kept wiring changed by the router: $rerouted nets; antenna rounds: $rounds"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_corners after
+report_eco after
 
 # CLOCK TREE CHECK ON EXTRACTED WIRES
 # The clock-tree stage's check, on the routed database with the extracted parasitics just read, and with the
