@@ -623,7 +623,7 @@ The flow reports each padding buffer with the point it serves.
 Registers in different gated subtrees are not balanced to each other.
 Hold repair after the tree covers the paths between them, and the scan chains are reordered after the tree so that a hop stays on one leaf or behind one gate where it can, with each chain keeping its flops and its ports.
 In the shift and capture modes the first and last flop of each chain are port registers too, held to 1.2 ns from the mean (3% of the 40 ns test clock).
-The reorder therefore starts and ends each chain on the flops whose arrival lies nearest the port mean of their clock at both corners, and no chain ends on a synchronizer's first stage.
+The reorder therefore starts and ends each chain on the flops whose arrival lies nearest the port mean of their clock at both corners, and no chain ends on a synchronizer's first stage or on a register whose data another clock's registers take, since ``scan_out`` would then carry a listed crossing without its qualifier (r32).
 The tree is not changed for the chain ends.
 
 .. list-table::

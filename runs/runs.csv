@@ -38,3 +38,7 @@ r30 tree,bharani (clean checkout of 9c1f5c0),clock tree: 795 hold buffers; 104 p
 r30 global route,bharani (clean checkout of 9c1f5c0),global route after repair: 134 more hold buffers,0.005,,0.100,0,,,r30_clock_structure.rst
 r30,bharani (clean checkout of 9c1f5c0 pulled to 41beee4 during routing; no flow input changed),make signoff with --record: SIGNOFF FAIL on slack and clocks (clk_dec port skew 1.688 ns); fallback 58.9% (estimate); clock-pin slew 101.67 ps,-0.1445,,0.067,,0,1690348,r30_clock_structure.rst
 r31,bharani (clean checkout of ac894c0; sg13g2_buf_16 at each port branch),make final; signoff --only clocks slack: SIGNOFF FAIL (clk_dec port skew 1.109 ns; hold -0.063 ns on dec0_ready); fallback 59.0% (estimate),0.304,,-0.063,0,,,r31_branch_drive.rst
+r32 tree,bharani (clean checkout of 5e4d08b pulled to df5ce9c before the clock-tree stage),clock tree: branches on the ports' nets; 893 hold buffers; clk_dec port registers 0.500 ns early by design (reserve of four buffers),,,,,,,r32_branch_at_port.rst
+r32 global route,bharani (same),global route after repair: 69 more hold buffers,0.006,,0.101,0,,,r32_branch_at_port.rst
+r32,bharani (same; pulled to abde47c before the ECO stage),make signoff with --record: SIGNOFF FAIL on slack (hold -0.116 ns on dec0_ready and dec1_ready inputs) and crossings (chain 0 ends on u_irq/report_events[1]); port skew 0.188/0.421/0.205 ns; clock-pin slew 105.33 ps,0.351,,-0.116,,0,1687606,r32_branch_at_port.rst
+r33,bharani (clean checkout of 37de2f1 on r32's routed database),make final: ECO round 2 stopped with EST-0104; no final database,0.351,,-0.010,,,,r32_branch_at_port.rst

@@ -34,7 +34,10 @@ Release 1.1 is to bring single-stream fallback power under the specification's l
 
 - The structure is in the flow (flow/pre_cts.tcl, flow/clock_tree.tcl, flow/post_cts.tcl): port branches with copies of the gates in front of port registers, the tree builder's latency balancing off, leaves split at 250 um, padding on the port branches only, scan chains reordered along the tree, and a check of the result that `make clock-tree-check` repeats and `make clock-tree-bad` breaks.
 - Its first build, r30 (runs/r30_clock_structure.rst), gives fallback 58.9% (estimate; release 1.0: 60.2%), idle 2.1%, full load 92.404 mW against 98.007 mW, clock-pin slew 101.67 ps at typical and hold +0.067 ns. Its sign-off run is **SIGNOFF FAIL**: the `clk_dec` port registers arrive up to 1.688 ns after the mean of the clock's registers (limit 0.5 ns), and one input path misses setup by 0.1445 ns as a consequence. The first fix, a strong buffer at the head of each port branch and the script's check measuring as sign-off does, is in the flow since r30.
-- r31 (runs/r31_branch_drive.rst), a routed trial of that fix with sign-off's clocks and slack checks only: `clk_dec` port skew 1.109 ns (still over 0.5 ns), setup +0.304 ns, hold -0.063 ns on the `dec0_ready` input path, clock-pin slew 103.9 ps, fallback 59.0% (estimate). Release 1.1 stays open on `clk_dec` port skew and that hold path; release 1.0 stays the signed-off release.
+- r31 (runs/r31_branch_drive.rst), a routed trial of that fix with sign-off's clocks and slack checks only: `clk_dec` port skew 1.109 ns (still over 0.5 ns), setup +0.304 ns, hold -0.063 ns on the `dec0_ready` input path, clock-pin slew 103.9 ps, fallback 59.0% (estimate).
+- r32 (runs/r32_branch_at_port.rst), `make signoff SIGNOFF_ARGS=--record` on a clean checkout with each port branch moved onto its clock port's net after the tree builder and its last padding placed in the ECO stage on extracted wires. Port skew is met at every corner (0.188 / 0.421 / 0.205 ns for `clk_sym` / `clk_dec` / `clk_fab` at the slow corner), setup +0.351 ns, clock-pin slew 105.33 ps, and `make power` gives fallback 59.0% (54.612 of 92.574 mW, estimate), idle 2.3% and flops behind gates 98.7%. Its sign-off run is **SIGNOFF FAIL** on two checks: hold misses by up to 0.116 ns on the `dec0_ready` and `dec1_ready` inputs into the readers (the ECO stage timed them from another reference register than sign-off chooses at its fast corner) and by 0.0097 ns on one reader register path, and the crossings check fails because scan chain 0 ends on `u_irq/report_events[1]`, a register that holds a word for `clk_fab`. The chain-end fix is in the flow since r32 and acts in the clock-tree stage, so it needs a new build; the cause of the input hold misses is not found yet.
+- r33, the ECO stage with a second repair round on r32's routed database, stopped in that round (EST-0104) and was taken out of the flow again; it is recorded with r32.
+- Release 1.1 stays open; release 1.0 stays the signed-off release.
 - The records of the trial trees and the power budget are in runs/r29_clock_trials.rst, the findings of the reviews of the clock plan in doc/design_review.rst (DR-19 to DR-29).
 
 ## Targets
