@@ -110,6 +110,12 @@ crossings and slack failed.
      - 72.016 mW, 13.19 mW of it in the clock network
      - -
 
+The own checks of ``make signoff`` ran in full. All passed (the tree check and its six breaks, scan shift, BIST on
+both netlists, the reset run, the stream-off runs, the floorplan check, the views) except ``views-ports``, the listed
+miss of release 1.0, which fails at every corner as before. ``make power`` gave full load 92.574 mW of standard-cell
+power (release 1.0: 98.007 mW), fallback 54.612 mW (59.0%), idle 2.105 mW (2.3%), flops behind clock gates 98.7% and
+idle SRAM power 1.628 uW, equal to their leakage; all are estimates on the SRAMs' typical-only Liberty.
+
 Port skew is met with margin at every corner for the first time since the structure was built. Two checks fail:
 
 - **Hold.** Three input paths, ``dec0_ready`` and ``dec1_ready`` into stream 0's and stream 1's reader
