@@ -52,7 +52,7 @@ ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.tcl flow/macro_pins.tcl flow/clock_tree.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.tcl flow/macro_pins.tcl flow/clock_tree.tcl flow/input_reference.tcl
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/5_route_eco_failed.odb $(ECO_RESULTS)/6_*
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_pre_eco.odb

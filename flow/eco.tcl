@@ -7,6 +7,9 @@ load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# The register that each input delay counts from, as the SDC chose it (flow/input_reference.tcl).
+source $::env(PROJECT_DIR)/flow/input_reference.tcl
+set ::eco_references [::eco_reference_pins {clk_sym clk_dec clk_fab}]
 source $::env(PROJECT_DIR)/flow/scan_free.tcl
 set_propagated_clock [all_clocks]
 
@@ -135,6 +138,37 @@ global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 ::clock_balance_routed $::clock_pad_step
 
+# HOLD BELOW THE NEW PADDING
+# The padding buffers just inserted are timed on placement estimates until they are routed, and legalization spreads
+# each stack of them. In r34 the stream 1 reader register data[3], nine buffers below the padding, read +0.100 ns of
+# hold after the repair below and +0.001 ns once routed and extracted, at this stage and at sign-off alike. Each
+# register below new padding therefore gets 15 ps of hold uncertainty for each buffer above it, on top of the SDC's
+# 0.05 ns, so that hold repair leaves it that much more. The stage writes no constraint, so this acts only here.
+proc ::eco_padding_hold_uncertainty {per_buffer base} {
+  set block [ord::get_db_block]
+  set above [dict create]
+  set objects [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)eco_clock_pad_} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [::clock_sinks_below [::clock_output_net $inst]] {
+      dict incr above [$iterm getId]
+      dict set objects [$iterm getId] $iterm
+    }
+  }
+  set groups [dict create]
+  dict for {id count} $above {
+    dict lappend groups $count [dict get $objects $id]
+  }
+  dict for {count iterms} $groups {
+    set_clock_uncertainty -hold [expr {$base + $per_buffer * $count}] [::clock_sta_pins $iterms]
+    puts [format "ECO hold uncertainty: %d registers below %d new padding buffers at %.3f ns" [llength $iterms] $count \
+      [expr {$base + $per_buffer * $count}]]
+  }
+}
+::eco_padding_hold_uncertainty 0.015 0.05
+
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 ::bharani_buffer_far_clock_pins 0.18 0.23 60
 
@@ -142,7 +176,36 @@ source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 # Setup repair removes no buffer here: while incremental global routing is open, a removed buffer joins the global
 # routes of its two nets, and routes read back from the guides of a routed database do not end at the buffer's pins
 # (GRT-0703, r16).
+# Sign-off counts antenna diodes as capacitance and not as fanout, while the timer here counts them as fanout. The
+# routing stage's antenna repair put up to 16 diodes on a net, and in r34 design repair split 21 such nets whose own
+# loads were within the kit's limit of 8 with sg13g2_buf_1 fanout buffers: one of them, on the symbol slicer's
+# d_re_booth[4], took 0.86 ns on a phase detector path, which went from +0.124 to -0.114 ns of setup. Those nets are
+# kept out of design repair; a net over the limit by its own loads is repaired as before.
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      }
+    }
+  }
+  if {$loads > 8 && $loads - $diodes <= 8} {
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+  }
+}
+puts "ECO fanout: [llength $diode_nets] nets over the limit of 8 only by antenna diodes, kept out of design repair"
 repair_design_helper
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 source $::env(PROJECT_DIR)/flow/macro_pins.tcl
 ::bharani_repair_macro_pins
 
@@ -205,6 +268,11 @@ puts "ECO capacitance: $buffered drivers buffered"
 # New nets are timed on placement estimates until they are routed. In r23 a fanout buffer of repair_design met setup
 # on them and missed by 0.096 ns once routed, so setup is repaired here with 0.1 ns in hand.
 set ::env(SETUP_SLACK_MARGIN) 0.1
+source $::env(PROJECT_DIR)/flow/input_reference.tcl
+::eco_input_reference $::eco_references [list \
+  clk_sym {ant_valid ant_pilot ant0_i[*] ant0_q[*] ant1_i[*] ant1_q[*]} 0.0 4.3 \
+  clk_dec {dec0_ready dec1_ready} 0.0 4.8 \
+  clk_fab {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start} 0.0 10.0]
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 
