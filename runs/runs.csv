@@ -42,3 +42,5 @@ r32 tree,bharani (clean checkout of 5e4d08b pulled to df5ce9c before the clock-t
 r32 global route,bharani (same),global route after repair: 69 more hold buffers,0.006,,0.101,0,,,r32_branch_at_port.rst
 r32,bharani (same; pulled to abde47c before the ECO stage),make signoff with --record: SIGNOFF FAIL on slack (hold -0.116 ns on dec0_ready and dec1_ready inputs) and crossings (chain 0 ends on u_irq/report_events[1]); port skew 0.188/0.421/0.205 ns; clock-pin slew 105.33 ps,0.351,,-0.116,,0,1687606,r32_branch_at_port.rst
 r33,bharani (clean checkout of 37de2f1 on r32's routed database),make final: ECO round 2 stopped with EST-0104; no final database,0.351,,-0.010,,,,r32_branch_at_port.rst
+r34,bharani (clean checkout of 5c19315; chain-end rule of 56544e5 built),make final then signoff --only timing: slack failed (setup -0.114 ns behind a diode-fanout buffer; hold -0.082 ns on dec0_ready); port skew 0.190/0.410/0.212 ns; clock-pin slew 105.46 ps; 886 + 25 + 8 hold buffers,-0.114,,-0.082,0,,,r34_input_reference.rst
+r35,bharani (ECO stage of 98074b8 on r34's routed database),make final: hold repair to -0.008 ns against its 0.1 ns margin; stopped in detailed routing when the session ran out of time,,,,,,,r34_input_reference.rst

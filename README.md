@@ -37,6 +37,7 @@ Release 1.1 is to bring single-stream fallback power under the specification's l
 - r31 (runs/r31_branch_drive.rst), a routed trial of that fix with sign-off's clocks and slack checks only: `clk_dec` port skew 1.109 ns (still over 0.5 ns), setup +0.304 ns, hold -0.063 ns on the `dec0_ready` input path, clock-pin slew 103.9 ps, fallback 59.0% (estimate).
 - r32 (runs/r32_branch_at_port.rst), `make signoff SIGNOFF_ARGS=--record` on a clean checkout with each port branch moved onto its clock port's net after the tree builder and its last padding placed in the ECO stage on extracted wires. Port skew is met at every corner (0.188 / 0.421 / 0.205 ns for `clk_sym` / `clk_dec` / `clk_fab` at the slow corner), setup +0.351 ns, clock-pin slew 105.33 ps, and `make power` gives fallback 59.0% (54.612 of 92.574 mW, estimate), idle 2.3% and flops behind gates 98.7%. Its sign-off run is **SIGNOFF FAIL** on two checks: hold misses by up to 0.116 ns on the `dec0_ready` and `dec1_ready` inputs into the readers (the ECO stage timed them from another reference register than sign-off chooses at its fast corner) and by 0.0097 ns on one reader register path, and the crossings check fails because scan chain 0 ends on `u_irq/report_events[1]`, a register that holds a word for `clk_fab`. The chain-end fix is in the flow since r32 and acts in the clock-tree stage, so it needs a new build; the cause of the input hold misses is not found yet.
 - r33, the ECO stage with a second repair round on r32's routed database, stopped in that round (EST-0104) and was taken out of the flow again; it is recorded with r32.
+- r34 (runs/r34_input_reference.rst), a clean build of 5c19315 with the chain-end fix, and sign-off's timing checks alone: port skew 0.190 / 0.410 / 0.212 ns and clock-pin slew 105.46 ps pass, but setup misses by 0.114 ns and hold by 0.082 ns. The causes were found on its final database: the ECO stage timed inputs from another reference register than sign-off chooses at each corner, its design repair buffered nets that are over the fanout limit only by antenna diodes, and it repaired hold below its new clock padding on placement estimates. The fixes are in flow/eco.tcl and flow/input_reference.tcl since commit 98074b8. Their first run, r35, was stopped unfinished, so they are not yet shown on a routed database.
 - Release 1.1 stays open; release 1.0 stays the signed-off release.
 - The records of the trial trees and the power budget are in runs/r29_clock_trials.rst, the findings of the reviews of the clock plan in doc/design_review.rst (DR-19 to DR-29).
 
