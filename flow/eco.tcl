@@ -5,13 +5,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-# The register that each input delay counts from, as the SDC chose it (flow/input_reference.tcl).
-source $::env(PROJECT_DIR)/flow/input_reference.tcl
-set ::eco_references [::eco_reference_pins {clk_sym clk_dec clk_fab}]
-source $::env(PROJECT_DIR)/flow/scan_free.tcl
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set spef_dir $::env(RESULTS_DIR)/eco_spef
@@ -73,6 +66,23 @@ proc report_eco {label} {
 }
 
 extract_corners before
+
+# CONSTRAINTS ON THE EXTRACTED WIRES
+# The SDC is read again only now, so that at_mean_arrival chooses the register that each input delay counts from on
+# the extracted wires of both corners. Read before the extraction, as in r35, it chose on wires without parasitics:
+# its clk_dec register, u_mbist/u_portb/check1, then lay 0.389 ns after the slow corner's own choice on the extracted
+# wires, and the dec0_ready and dec1_ready minimum delays moved by that much (flow/input_reference.tcl).
+set ::clock_tree_built 1
+set start [clock seconds]
+read_sdc $::env(FLOW_SDC)
+source $::env(PROJECT_DIR)/flow/input_reference.tcl
+set ::eco_references [::eco_reference_pins {clk_sym clk_dec clk_fab}]
+dict for {clock pin} $::eco_references {
+  puts "ECO input reference: $clock from [sta::get_full_name $pin]"
+}
+source $::env(PROJECT_DIR)/flow/scan_free.tcl
+set_propagated_clock [all_clocks]
+puts "ECO constraints read in [expr {[clock seconds] - $start}] seconds"
 
 # SCAN INPUTS IN THE TEST MODES
 # The functional SDC times the scan inputs against clk_fab. The shift and capture modes time scan_in[0] to
@@ -136,7 +146,9 @@ global_route -start_incremental
 # root and the output buffers' readers detour: r31's extraction read them about 2.5 times heavier than the
 # placement estimates that balanced the branches in the clock-tree stage.
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+set start [clock seconds]
 ::clock_balance_routed $::clock_pad_step
+puts "ECO port branch balance took [expr {[clock seconds] - $start}] seconds"
 
 # HOLD BELOW THE NEW PADDING
 # The padding buffers just inserted are timed on placement estimates until they are routed, and legalization spreads
@@ -167,7 +179,9 @@ proc ::eco_padding_hold_uncertainty {per_buffer base} {
       [expr {$base + $per_buffer * $count}]]
   }
 }
+set start [clock seconds]
 ::eco_padding_hold_uncertainty 0.015 0.05
+puts "ECO hold uncertainty took [expr {[clock seconds] - $start}] seconds"
 
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 ::bharani_buffer_far_clock_pins 0.18 0.23 60
@@ -268,11 +282,12 @@ puts "ECO capacitance: $buffered drivers buffered"
 # New nets are timed on placement estimates until they are routed. In r23 a fanout buffer of repair_design met setup
 # on them and missed by 0.096 ns once routed, so setup is repaired here with 0.1 ns in hand.
 set ::env(SETUP_SLACK_MARGIN) 0.1
-source $::env(PROJECT_DIR)/flow/input_reference.tcl
+set start [clock seconds]
 ::eco_input_reference $::eco_references [list \
   clk_sym {ant_valid ant_pilot ant0_i[*] ant0_q[*] ant1_i[*] ant1_q[*]} 0.0 4.3 \
   clk_dec {dec0_ready dec1_ready} 0.0 4.8 \
   clk_fab {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start} 0.0 10.0]
+puts "ECO input reference took [expr {[clock seconds] - $start}] seconds"
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 

@@ -35,13 +35,20 @@ proc ::eco_reference_shift {clock pin} {
   set own [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $name]
   set late 0.0
   set early 0.0
+  # Each register's upright arrivals are read once, for all corners.
+  set arrivals {}
+  dict for {other corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$other vertices] 0] rise 1]
+    if {[dict exists $rising $name]} {
+      lappend arrivals $other [dict get $rising $name]
+    }
+  }
   dict for {corner mean} $means {
     # The register that this corner alone chooses: nearest its mean, upright clocks only, as at_mean_arrival ranks.
     set best ""
-    dict for {other corners} $pins {
-      set rising [::clock_arrival::at_vertex [lindex [$other vertices] 0] rise 1]
-      if {![dict exists $rising $name $corner]} continue
-      set time [dict get $rising $name $corner]
+    foreach {other times} $arrivals {
+      if {![dict exists $times $corner]} continue
+      set time [dict get $times $corner]
       set off [expr {abs($time - $mean)}]
       if {$best eq "" || $off < [lindex $best 0]} {
         set best [list $off $time [sta::get_full_name $other]]
