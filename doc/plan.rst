@@ -668,19 +668,23 @@ At the typical corner that model gives a leakage of 0.40 uW for each 1024x32, 0.
      - Placed design, estimate (run r10)
      - Final database, estimate (run r17)
      - Final database, estimate (run r18)
+     - Final database, estimate (run r36, release 1.1)
    * - idle standard-cell power / full load
      - at most 15%
      - 0.7%
      - 3.2%
      - 4.0%
+     - 2.3%
    * - fallback standard-cell power / full load
      - at most 60%
      - 57.1%
      - 60.1%, over the target
      - 60.2%, over the target
+     - 59.0%
    * - flops behind clock gates
      - at least 95%
      - 98.6% (5,479 of 5,554)
+     - 98.7% (5,493 of 5,568)
      - 98.7% (5,493 of 5,568)
      - 98.7% (5,493 of 5,568)
    * - idle SRAM power
@@ -688,8 +692,10 @@ At the typical corner that model gives a leakage of 0.40 uW for each 1024x32, 0.
      - 1.628 uW, equal to the leakage
      - 1.628 uW, equal to the leakage
      - 1.628 uW, equal to the leakage
+     - 1.628 uW, equal to the leakage
 
 The ECO stage's final database of r28, release 1.0, gives idle 4.1%, fallback 60.2%, flops behind clock gates 98.7% (5,493 of 5,568) and idle SRAM power 1.628 uW, equal to the leakage (estimate). On r24 fallback was 60.3%.
+The final database of r36, release 1.1, built with the clock structure of section Clock tree, gives full load 92.553 mW of standard-cell power (r28: 98.007 mW), fallback 54.583 mW (59.0%) and idle 2.085 mW (2.3%), estimates from ``make power``.
 
 On the final database of r17 full load takes 114.6 mW, 98.4 mW of it in standard cells.
 The clock tree raises the fallback share from the placed figure, because the tree keeps 68% of its full-load power in fallback, and its levels above the unit gates (6.1 mW) run in every active mode.
@@ -857,5 +863,6 @@ The build of r18 adds wire values fitted to the kit's extraction and timing-driv
 The ECO stage is now the last step of the flow. ``make final`` runs it on the routed database, where it repairs clock-pin slew, the SRAM pins' limits, setup and hold, routes again only the nets whose pins changed, and finishes the design in the flow variant eco, which sign-off reads.
 It ran on r18's routed database as r22 to r28, each followed by sign-off, and each run's misses were fixed in the stage before the next.
 r28 is release 1.0 (commit 2a15529). Its ``make signoff SIGNOFF_ARGS=--record`` and ``signoff run --release`` on clean checkouts both gave SIGNOFF PASS, and two own checks stay open: fallback power and the port timing of the models.
+Release 1.1 builds the clock structure of section Clock tree in the flow, with the RTL unchanged. Its build, r36, is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit d4a5e99: SIGNOFF PASS with setup +0.085 ns, hold +0.079 ns, port-register skew 0.177 / 0.413 / 0.212 ns and clock-pin slew 105.18 ps at typical, and fallback power at 59.0% of full load (estimate). One own check stays open, the port timing of the models.
 A clean checkout repeated r18's placement, clock tree, global route and detailed route exactly.
 Their results and the items still open are in the run table, the records r13, r14, r16, r17, r18 and r22, and the pending list.

@@ -44,3 +44,4 @@ r32,bharani (same; pulled to abde47c before the ECO stage),make signoff with --r
 r33,bharani (clean checkout of 37de2f1 on r32's routed database),make final: ECO round 2 stopped with EST-0104; no final database,0.351,,-0.010,,,,r32_branch_at_port.rst
 r34,bharani (clean checkout of 5c19315; chain-end rule of 56544e5 built),make final then signoff --only timing: slack failed (setup -0.114 ns behind a diode-fanout buffer; hold -0.082 ns on dec0_ready); port skew 0.190/0.410/0.212 ns; clock-pin slew 105.46 ps; 886 + 25 + 8 hold buffers,-0.114,,-0.082,0,,,r34_input_reference.rst
 r35,bharani (ECO stage of 98074b8 on r34's routed database),make final: hold repair to -0.008 ns against its 0.1 ns margin; stopped in detailed routing when the session ran out of time,,,,,,,r34_input_reference.rst
+r36,bharani (clean checkout of d4a5e99; release 1.1 build),make signoff with --record: SIGNOFF PASS; fallback 59.0% and idle 2.3% (estimate); port skew 0.177/0.413/0.212 ns; clock-pin slew 105.18 ps; views-ports open as in release 1.0,0.085,,0.079,0,0,1687500,r36_release_build.rst
