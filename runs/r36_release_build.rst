@@ -112,3 +112,11 @@ release 1.0, which leaves ``make signoff`` with a nonzero exit: worst model less
 at the slow corner.
 
 Hold buffers: 886 from the clock-tree stage, 25 from global routing and 15 from the ECO stage, 926 in all (r18: 498).
+
+Release run
+-----------
+
+The release commit is bbc28c7, tagged v1.1. ``signoff run signoff/bharani.toml --release`` ran on a second clean
+checkout of it, with build/ linked to r36's build and nothing else running beside it: **SIGNOFF PASS**, 31 checks
+passed (record among them: 17 of 17 figures agree with runs/signoff.csv), frozen, rebuilt and levels not applicable,
+in about 25 minutes.

@@ -45,3 +45,4 @@ r33,bharani (clean checkout of 37de2f1 on r32's routed database),make final: ECO
 r34,bharani (clean checkout of 5c19315; chain-end rule of 56544e5 built),make final then signoff --only timing: slack failed (setup -0.114 ns behind a diode-fanout buffer; hold -0.082 ns on dec0_ready); port skew 0.190/0.410/0.212 ns; clock-pin slew 105.46 ps; 886 + 25 + 8 hold buffers,-0.114,,-0.082,0,,,r34_input_reference.rst
 r35,bharani (ECO stage of 98074b8 on r34's routed database),make final: hold repair to -0.008 ns against its 0.1 ns margin; stopped in detailed routing when the session ran out of time,,,,,,,r34_input_reference.rst
 r36,bharani (clean checkout of d4a5e99; release 1.1 build),make signoff with --record: SIGNOFF PASS; fallback 59.0% and idle 2.3% (estimate); port skew 0.177/0.413/0.212 ns; clock-pin slew 105.18 ps; views-ports open as in release 1.0,0.085,,0.079,0,0,1687500,r36_release_build.rst
+r36 release,bharani (second clean checkout of bbc28c7 with the build of r36),signoff run --release: SIGNOFF PASS; 31 checks passed,0.085,,0.079,0,0,1687500,r36_release_build.rst

@@ -10,11 +10,12 @@ The picture is the routed design of run r36, release 1.1 (die 2,533 x 1,697 um, 
 
 ## Release 1.1
 
-Release 1.1 builds the clock structure of the specification (section Clock tree) in the flow and brings single-stream fallback power under the specification's limit with margin. The RTL is unchanged. The build is run r36 (runs/r36_release_build.rst): `make route` and `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit d4a5e99, whose flow inputs the release commit keeps unchanged; the release commit adds the records and documents of that build.
+Release 1.1 builds the clock structure of the specification (section Clock tree) in the flow and brings single-stream fallback power under the specification's limit with margin. The RTL is unchanged. The build is run r36 (runs/r36_release_build.rst): `make route` and `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit d4a5e99, whose flow inputs the release commit keeps unchanged; the release commit, bbc28c7 and tagged v1.1, adds the records and documents of that build.
 
 | run | command | verdict |
 |---|---|---|
 | r36 | `make signoff SIGNOFF_ARGS=--record`, which renewed runs/signoff.csv | SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and record not applicable |
+| r36 release | `signoff run signoff/bharani.toml --release` on a second clean checkout of the release commit, reading r36's build | SIGNOFF PASS, 31 checks passed, frozen, rebuilt and levels not applicable |
 
 - The structure (flow/pre_cts.tcl, flow/clock_tree.tcl, flow/post_cts.tcl): port branches with copies of the gates in front of port registers, the tree builder's latency balancing off, leaves split at 250 um, padding on the port branches only, scan chains reordered along the tree, and a check of the result that `make clock-tree-check` repeats and `make clock-tree-bad` breaks.
 - The ECO stage (flow/eco.tcl, flow/input_reference.tcl) places the port branches' last padding on extracted wires, reads the SDC after its extraction and times each input from the register that each corner would choose, keeps nets over the fanout limit only by antenna diodes out of design repair, and gives registers below its new padding more hold uncertainty for its repair.
