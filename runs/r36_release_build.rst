@@ -111,6 +111,37 @@ release 1.0, which leaves ``make signoff`` with a nonzero exit: worst model less
 (``ahb_hwdata[0]``), -0.247 ns input hold (``ant0_q[3]``) and -0.497 ns latest clock-to-output (``ahb_hrdata[12]``)
 at the slow corner.
 
+Clock network
+-------------
+
+``make clock-power CLOCK_POWER_ARGS="--padding 'clock_port_delay_*' --padding '*/clock_port_delay_*' --padding
+'eco_clock_pad_*' --padding '*/eco_clock_pad_*'"`` on r36's final database, with the dumps of ``make power``
+(typical corner, placement parasitics, estimate). The padding patterns name the clock-tree stage's and the ECO stage's
+padding buffers; the tree builder's own padding (``delaybuf_*``) is counted always, and r36 has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0's tree (runs/r30_clock_structure.rst, tree stage)
+     - r36, final database
+   * - clock network and register clock pins, full load / fallback / idle
+     - 34.376 / 23.750 / 3.843 mW
+     - 29.081 / 19.456 / 2.044 mW
+   * - latency padding, count and full load / fallback power
+     - 684 ``buf_8``: 5.845 / 4.894 mW
+     - 74, all on the port branches and beside the ``clk_dec`` root gate: 0.204 / 0.158 mW
+   * - cells above stopped gates that serve only stopped gates, fallback
+     - 74 (66 padding): 0.758 mW
+     - 65 (38 padding): 0.095 mW
+
+Of the 38 padding buffers above stopped gates only, 32 sit on the ``clk_fab`` port branch in front of the register
+file's, the bridge's and the clock control's gates (9.3 uW in fallback), and 6 on the ``clk_dec`` port branch in front
+of the copy of stream 1's reader gate that clocks the ``dec1_ready`` registers (33.3 uW in fallback). That copy stops
+in fallback, so those 6 buffers run above a stopped gate and serve only it: stream 1's subtree does not stop whole in
+the strict sense of the clock plan, by 0.06% of full-load standard-cell power. They stay, since the ``clk_dec`` port
+skew budget rests on them; this is listed as a weakness, not mended.
+
 Hold buffers: 886 from the clock-tree stage, 25 from global routing and 15 from the ECO stage, 926 in all (r18: 498).
 
 Release run

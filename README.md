@@ -21,6 +21,8 @@ Release 1.1 builds the clock structure of the specification (section Clock tree)
 - The ECO stage (flow/eco.tcl, flow/input_reference.tcl) places the port branches' last padding on extracted wires, reads the SDC after its extraction and times each input from the register that each corner would choose, keeps nets over the fanout limit only by antenna diodes out of design repair, and gives registers below its new padding more hold uncertainty for its repair.
 - The trials that led there are runs r29 to r35 (runs/r29_clock_trials.rst, r30_clock_structure.rst, r31_branch_drive.rst, r32_branch_at_port.rst, r34_input_reference.rst); the findings of the reviews of the clock plan are in doc/design_review.rst (DR-19 to DR-29).
 - One own check still fails, so `make signoff` exits nonzero, as in release 1.0: the Liberty models disagree with flat timing at every corner (`make views-ports`). It is not a check of the sign-off command; doc/integration.rst gives the figures.
+- A weakness is listed and left as it is: six padding buffers on the `clk_dec` port branch run in fallback above the stopped copy of stream 1's reader gate and serve only it (33 uW, 0.06% of full load, estimate), so stream 1's subtree does not stop whole in the strict sense of the clock plan; the port skew budget rests on them (runs/r36_release_build.rst, section Clock network).
+- The ECO stage's own `read_spef` does not find one clock-gate net of the SPEF that it writes (STA-1650), so that net is timed on placement estimates within the stage; sign-off extracts on its own. The cause was not looked into.
 - The pending list is empty.
 
 Release 1.0 is commit 2a15529, tagged v1.0, and stays buildable from that tag. Its runs, r28 and the release run on a second clean checkout, both gave **SIGNOFF PASS** (runs/r22_eco_on_r18.rst); it missed fallback power (60.2%, estimate) and the port timing of the models.
