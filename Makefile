@@ -52,7 +52,7 @@ ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.tcl flow/macro_pins.tcl flow/clock_tree.tcl flow/input_reference.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.tcl flow/macro_pins.tcl flow/clock_tree.tcl flow/clock_fallback.tcl flow/input_reference.tcl scripts/spef_without_nets.py
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/5_route_eco_failed.odb $(ECO_RESULTS)/6_*
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_pre_eco.odb
@@ -420,6 +420,28 @@ clock-tree-bad:
 	$(CLOCK_TREE_RUN) CLOCK_TREE_BREAK=early RUN_LOG_NAME_STEM=clock_tree_early > $(CLOCK_TREE_WORK)/early.txt 2>&1; test $$? -ne 0
 	grep -E 'clock tree check: .*clk_dec port registers lie [0-9.]+ ns before the mean of all its registers' $(CLOCK_TREE_WORK)/early.txt
 
+# STREAM 1 IN FALLBACK
+# The ECO stage's check that no clock buffer serves only gates that stop in fallback (flow/clock_fallback.tcl), on the
+# final database, and on the clock-tree stage's database, where the buffers and padding that the ECO stage takes out
+# still stand and the check must name them.
+CLOCK_FALLBACK_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_fallback_check.tcl
+
+.PHONY: clock-fallback-check clock-fallback-bad
+
+clock-fallback-check:
+	@mkdir -p $(CLOCK_TREE_WORK)
+	$(CLOCK_FALLBACK_RUN) FLOW_VARIANT=eco CLOCK_FALLBACK_ODB=6_final.odb CLOCK_FALLBACK_SDC=6_final.sdc \
+	  RUN_LOG_NAME_STEM=clock_fallback_check > $(CLOCK_TREE_WORK)/fallback.txt 2>&1 \
+	  || { tail -n 20 $(CLOCK_TREE_WORK)/fallback.txt; exit 1; }
+	grep -E '^Clock fallback check: [0-9]+ clock buffers traced, 0 serve' $(CLOCK_TREE_WORK)/fallback.txt
+
+clock-fallback-bad:
+	@mkdir -p $(CLOCK_TREE_WORK)
+	$(CLOCK_FALLBACK_RUN) CLOCK_FALLBACK_ODB=4_cts.odb CLOCK_FALLBACK_SDC=4_cts.sdc \
+	  RUN_LOG_NAME_STEM=clock_fallback_bad > $(CLOCK_TREE_WORK)/fallback_bad.txt 2>&1; test $$? -ne 0
+	grep -E 'clock fallback check: clkbuf_\S+ serves only gates that stop in fallback' $(CLOCK_TREE_WORK)/fallback_bad.txt
+	grep -E 'clock fallback check: \S*clock_pad_\S+ serves only gates that stop in fallback' $(CLOCK_TREE_WORK)/fallback_bad.txt
+
 # REVIEW CASES
 # Two faults that the clock structure review raised from the specification's text, driven through the ports on the
 # RTL: the LMS engine's copy of the slot counter, and the clears of a switch-on without a sample. Each patch builds
@@ -446,7 +468,7 @@ review-cases-bad:
 # Every check runs even after a failure, and the target fails if any of them failed.
 .PHONY: signoff signoff-command own-checks check-floorplan-final ir-map ir-map-bad
 
-OWN_CHECKS = check-floorplan-final clock-tree-check clock-tree-bad scan-follow-bad scan-shift reset-x power bist-gates \
+OWN_CHECKS = check-floorplan-final clock-tree-check clock-tree-bad clock-fallback-check clock-fallback-bad scan-follow-bad scan-shift reset-x power bist-gates \
              bist-gates-faulty stream-off-gates views-check views-ports
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.

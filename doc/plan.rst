@@ -604,11 +604,20 @@ The tree is built in the flow from the gates of the netlist, and the RTL is unch
 A copy of a gate has the same enable and test enable as the gate and is clocked from the copy of the gate above it, so that its registers stop exactly when they would have behind the original.
 Stream 1's reader registers ``fifo_count``, ``read_pointer`` and ``transfer_seen`` load from ``dec1_ready`` and sit behind the ``clk_dec`` root gate and the reader gate, so they get copies of both.
 In fallback the reader gate's copy stops with the reader gate, but its clock input runs, which the power budget counts.
+
+No buffer or padding runs above a gate that stops in fallback and serves only such gates.
+The gates that stop in fallback are stream 1's (instances under ``g_stream[1]`` and the output buffers ``u_obuf_s1_*``) and the BIST's, which stop whenever no BIST runs.
+The tree builder and the clock-tree stage's padding leave some: in release 1.1 (r36) the buffer between the ``clk_dec`` root gate and stream 1's reader and output-buffer gates, the buffer in front of the copy of stream 1's reader gate, and eight padding buffers in front of that copy and of the gate of stream 1's ``valid`` and ``data`` port registers.
+The ECO stage takes them out on the routed database before it extracts it, and hangs their loads from the net above, within the fanout limit of 8.
+Padding that the registers of such a gate need then goes below the gate, between it and its registers' tree, so that it stops with the gate.
+The gate of stream 1's ``valid`` and ``data`` registers is the one exception to padding below: it runs from the always-on clock, its enable comes from ``dec1_ready`` with 0.49 ns of setup slack at sign-off's slow corner (r36), and the padding in front of it brought its clock 0.82 ns later.
+It hangs instead from the buffer of the ungated ``clk_dec`` port registers, whose output arrives about where that padding brought the gate (2.22 against 2.18 ns at the slow corner in r36) and which runs in every active mode for those registers.
+The ECO stage checks its result: no clock buffer, traced down through buffers to the first gates and registers, may serve only gates that stop in fallback (``make clock-fallback-check`` repeats it on the final database, and ``make clock-fallback-bad`` runs it on the clock-tree stage's database, where it must name the buffers and padding that the ECO stage takes out).
 On ``clk_fab`` most port registers are register-file bits written from ``ahb_hwdata``, so the copy of the ``clk_fab`` root gate carries most of that clock's registers.
 
 Latency padding stands only on the port branches.
 The tree builder's own balancing is off, because it pads the levels above the root and unit gates with buffers that run whenever their clock runs, including above gates that stop in fallback and idle.
-On a port branch, buffers go in front of a head, or in front of a gate or register buffer below a copy, until every port register of the clock lies as close as it can to their mean arrival at both the slow and the fast corner.
+On a port branch, buffers go in front of a head, or in front of a gate or register buffer below a copy (below the gate, if it stops in fallback), until every port register of the clock lies as close as it can to their mean arrival at both the slow and the fast corner.
 A chain at the branch buffer then brings the port registers toward the mean arrival of all registers of the clock, since that mean is where the port skew budget is measured from, and paths between port registers and the rest of the domain then see little skew.
 The branch buffer at the clock pin is ``sg13g2_buf_16``, so that the branch can reach that mean without a slow first stage: with ``sg13g2_buf_2`` the ``clk_dec`` port registers arrived 0.9 to 1.7 ns after it at sign-off (r30).
 The tree builder takes the branch buffer for one more sink of the clock pin's net and hangs it on a leaf of the main tree, so the flow moves it back onto the pin's net after the tree: in r31 that leaf and the wire back to the pin put the ``clk_dec`` branch 1.7 ns after the pin at sign-off's slow corner.

@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 set spef_dir $::env(RESULTS_DIR)/eco_spef
 file mkdir $spef_dir
 
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+source $::env(PROJECT_DIR)/flow/clock_fallback.tcl
+
 # EXTRACTION
 # The platform's rules are the kit's nominal set. The slow corner takes its capacitance scaled by 1.12 and the fast
 # corner by 0.88, the spread of the kit's max and min rule sets, as the hand-off views do.
@@ -132,6 +135,23 @@ set_global_routing_layer_adjustment Metal5 0.15
 remove_fillers
 global_route -start_incremental
 
+# STREAM 1'S SUBTREE IN FALLBACK
+# Padding and tree buffers that serve only gates that stop in fallback come out (flow/clock_fallback.tcl). The edits
+# are made on the database inside the bracket, so that global routing sees the changed nets: made before it, with the
+# nets' wiring taken off, incremental routing left three of them without routes in the first trial of r37. Edits on the
+# database alone stop the next repair command (EST-0104), so every net is estimated again, and the extracted
+# parasitics are read again without the changed nets, which keep placement estimates until they are routed.
+::clock_fallback_prepare
+estimate_parasitics -placement
+set file [open $spef_dir/fallback_nets.txt w]
+puts $file [join $::clock_fallback_changed "\n"]
+close $file
+foreach corner {slow fast} {
+  exec python3 $::env(PROJECT_DIR)/scripts/spef_without_nets.py $spef_dir/before_$corner.spef \
+    $spef_dir/before_${corner}_kept.spef $spef_dir/fallback_nets.txt
+  read_spef -corner $corner $spef_dir/before_${corner}_kept.spef
+}
+
 # Far register clock pins first, so that the repair below times the new clock buffers. The 150 ps limit at typical
 # lies between 0.21 and 0.26 ns at the slow corner, depending on the net: on r18 the 37 failing pins were above 0.255 ns there, and after the ECO of r23 five phase
 # detector registers at 0.215 ns failed at 153 ps. The target is 140 ps, so registers get a buffer from 0.18 ns.
@@ -145,9 +165,9 @@ global_route -start_incremental
 # Port branches first, on extracted wires. The east block's SRAMs make the wires between the clk_dec port, the tree's
 # root and the output buffers' readers detour: r31's extraction read them about 2.5 times heavier than the
 # placement estimates that balanced the branches in the clock-tree stage.
-source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+# Below a gate that stops in fallback, the padding goes under the gate (flow/clock_fallback.tcl).
 set start [clock seconds]
-::clock_balance_routed $::clock_pad_step
+::clock_fallback_balance $::clock_pad_step
 puts "ECO port branch balance took [expr {[clock seconds] - $start}] seconds"
 
 # HOLD BELOW THE NEW PADDING
@@ -288,6 +308,13 @@ set start [clock seconds]
   clk_dec {dec0_ready dec1_ready} 0.0 4.8 \
   clk_fab {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start} 0.0 10.0]
 puts "ECO input reference took [expr {[clock seconds] - $start}] seconds"
+# The test modes' scan-input minimum delays above count from the same reference registers, so they move with them.
+set shift [dict get $::eco_reference_shifts clk_sym]
+set_input_delay -clock clk_sym -reference_pin [dict get $::eco_references clk_sym] -min [expr {0.0 - [lindex $shift 0]}] \
+  -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set shift [dict get $::eco_reference_shifts clk_dec]
+set_input_delay -clock clk_dec -reference_pin [dict get $::eco_references clk_dec] -min [expr {0.0 - [lindex $shift 0]}] \
+  -add_delay [get_ports {scan_in[6]}]
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 
@@ -395,6 +422,7 @@ report_eco after
 # The clock-tree stage's check, on the routed database with the extracted parasitics just read, and with the
 # specification's port skew limits.
 ::clock_tree_check {clk_sym 0.5 clk_dec 0.5 clk_fab 0.6} loaded
+::clock_fallback_check
 
 # ROUTING CHECK
 # Every signal net with pins on two or more cells or ports must have wiring and parasitics, and the router's last
