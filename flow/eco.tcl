@@ -318,105 +318,144 @@ set_input_delay -clock clk_dec -reference_pin [dict get $::eco_references clk_de
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 
-# Cells that were there before are locked, so that legalisation moves only new and resized cells.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# A net is routed again when it is new, when its pins changed, or when one of its cells is new, resized or moved.
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq $now)} {
-    dict set changed_cells $name 1
-  }
-}
-set touched {}
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} {
-      break
+# LEGALISATION AND ROUTING OF THE CHANGES
+# Runs at the end of each bracket of incremental global routing; cells_before and pins_before are taken before the
+# bracket opens. Returns the router's last violation report.
+proc ::eco_place_and_route {cells_before pins_before label} {
+  set block [ord::get_db_block]
+  # Cells that were there before are locked, so that legalisation moves only new and resized cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
   }
-  if {!$changed} {
-    continue
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  lappend touched $name
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO cells new, resized or moved: [dict size $changed_cells]; nets changed: [llength $touched];\
-  wires destroyed: $destroyed"
-set file [open $::env(REPORTS_DIR)/5_route_eco_nets.txt w]
-puts $file [join $touched "\n"]
-close $file
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  check_placement -verbose
 
-# DETAILED ROUTING
-# With the flow's own arguments and antenna rounds. The router keeps the wiring of every net that has it for its
-# first three iterations and routes the others from their guides. From the fourth on it also reroutes kept wiring
-# where a violation lies, so the count of violations falls only from then on.
-set wires_before [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    dict set wires_before [$net getName] [list [$wire length] [$wire count]]
+  # WIRES OF CHANGED NETS
+  # A net is routed again when it is new, when its pins changed, or when one of its cells is new, resized or moved.
+  set changed_cells [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq $now)} {
+      dict set changed_cells $name 1
+    }
   }
-}
+  set touched {}
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+    }
+    if {!$changed} {
+      continue
+    }
+    lappend touched $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO cells new, resized or moved: [dict size $changed_cells]; nets changed: [llength $touched];\
+    wires destroyed: $destroyed"
+  set file [open $::env(REPORTS_DIR)/5_route_${label}_nets.txt w]
+  puts $file [join $touched "\n"]
+  close $file
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${label}.rpt
 
-set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-set route_args [list -output_drc $drc_report]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -drc_report_iter_step 5
-log_cmd detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  # DETAILED ROUTING
+  # With the flow's own arguments and antenna rounds. The router keeps the wiring of every net that has it for its
+  # first three iterations and routes the others from their guides. From the fourth on it also reroutes kept wiring
+  # where a violation lies, so the count of violations falls only from then on.
+  set wires_before [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wires_before [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+
+  set drc_report $::env(REPORTS_DIR)/5_route_${label}_drc.rpt
+  set route_args [list -output_drc $drc_report]
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -verbose 1 -drc_report_iter_step 5
   log_cmd detailed_route {*}$route_args
-  incr rounds
-}
-
-set rerouted 0
-dict for {name before} $wires_before {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || $before ne [list [$wire length] [$wire count]]} {
-    incr rerouted
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    log_cmd detailed_route {*}$route_args
+    incr rounds
   }
-}
-puts "ECO kept wiring changed by the router: $rerouted nets; antenna rounds: $rounds"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
+  set rerouted 0
+  dict for {name before} $wires_before {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || $before ne [list [$wire length] [$wire count]]} {
+      incr rerouted
+    }
+  }
+  puts "ECO kept wiring changed by the router: $rerouted nets; antenna rounds: $rounds"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  return $drc_report
+}
+
+set drc_report [::eco_place_and_route $cells_before $pins_before eco]
 extract_corners after
 report_eco after
+
+# SRAM OUTPUTS ON ROUTED WIRES
+# The pin repair above holds the SRAM outputs to 59.5 fF on the estimates of unrouted nets, but detailed routing can
+# still lengthen an output's net: in the third trial of r37 the router rerouted B_DOUT[9] of u_obuf_s0_b1, which then
+# read 68 fF here and 68.23 fF at sign-off, over the SRAMs' limit of 64 fF. An output still over 59.5 fF on the
+# stage's own extraction gets its buffer now, in a second bracket of incremental global routing, and the changed nets
+# are routed again.
+set sram_pins [::bharani_macro_pin_violators]
+puts "ECO SRAM pins over 93% of their limits on routed wires: [llength $sram_pins] [lmap pin $sram_pins { get_full_name $pin }]"
+if {[llength $sram_pins]} {
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  ::bharani_repair_macro_pins
+  set drc_report [::eco_place_and_route $cells_before $pins_before sram]
+  extract_corners after
+  report_eco after
+  set sram_pins [::bharani_macro_pin_violators]
+  if {[llength $sram_pins]} {
+    error "ECO: SRAM pins still over 93% of their limits after their repair on routed wires: [lmap pin $sram_pins { get_full_name $pin }]"
+  }
+}
 
 # CLOCK TREE CHECK ON EXTRACTED WIRES
 # The clock-tree stage's check, on the routed database with the extracted parasitics just read, and with the
