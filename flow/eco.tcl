@@ -423,6 +423,7 @@ proc ::eco_place_and_route {cells_before pins_before label} {
 }
 
 set drc_report [::eco_place_and_route $cells_before $pins_before eco]
+orfs_write_db $::env(RESULTS_DIR)/5_route_eco_first.odb
 extract_corners after
 report_eco after
 
@@ -447,6 +448,12 @@ if {[llength $sram_pins]} {
   }
   remove_fillers
   global_route -start_incremental
+  # Without a fresh estimate here, the first insert_buffer of this bracket stopped with EST-0104 in r38's first
+  # ECO run. The first bracket estimates every net after its clock edits and reads the extracted parasitics again,
+  # and so does this one.
+  estimate_parasitics -placement
+  read_spef -corner slow $spef_dir/after_slow.spef
+  read_spef -corner fast $spef_dir/after_fast.spef
   ::bharani_repair_macro_pins
   set drc_report [::eco_place_and_route $cells_before $pins_before sram]
   extract_corners after
