@@ -46,3 +46,7 @@ r34,bharani (clean checkout of 5c19315; chain-end rule of 56544e5 built),make fi
 r35,bharani (ECO stage of 98074b8 on r34's routed database),make final: hold repair to -0.008 ns against its 0.1 ns margin; stopped in detailed routing when the session ran out of time,,,,,,,r34_input_reference.rst
 r36,bharani (clean checkout of d4a5e99; release 1.1 build),make signoff with --record: SIGNOFF PASS; fallback 59.0% and idle 2.3% (estimate); port skew 0.177/0.413/0.212 ns; clock-pin slew 105.18 ps; views-ports open as in release 1.0,0.085,,0.079,0,0,1687500,r36_release_build.rst
 r36 release,bharani (second clean checkout of bbc28c7 with the build of r36),signoff run --release: SIGNOFF PASS; 31 checks passed,0.085,,0.079,0,0,1687500,r36_release_build.rst
+r37 first,bharani (ECO stage with stream 1's subtree edits before extraction on r36's routed database),ECO trial: hold repair stopped at -0.107 ns against its 0.1 ns margin (dec0_ready into stream 0's reader valid); stopped in detailed routing,,,,,,,r37_fallback_subtree.rst
+r37 second,bharani (the same with the input reference of 3487ee4),ECO trial: routing check failed; three changed clock nets without wiring,,,,,,,r37_fallback_subtree.rst
+r37 third,bharani (ECO stage of 3487ee4 on r36's routed database),ECO trial and signoff --only clocks/slack/electrical: clocks and slack passed; electrical failed on B_DOUT[9] of u_obuf_s0_b1 at 68.23 fF (limit 64); port skew 0.183/0.420/0.212 ns,,,,,,,r37_fallback_subtree.rst
+r38,bharani (clean checkout of d8b2a84 to routing; ECO stage of e6e323a),make signoff: synthesis to routing as r36; ECO stage stopped with EST-0104 at the first buffer of its SRAM-output bracket,,,,,,,r38_release_build.rst

@@ -21,8 +21,8 @@ Release 1.1 builds the clock structure of the specification (section Clock tree)
 - The ECO stage (flow/eco.tcl, flow/input_reference.tcl) places the port branches' last padding on extracted wires, reads the SDC after its extraction and times each input from the register that each corner would choose, keeps nets over the fanout limit only by antenna diodes out of design repair, and gives registers below its new padding more hold uncertainty for its repair.
 - The trials that led there are runs r29 to r35 (runs/r29_clock_trials.rst, r30_clock_structure.rst, r31_branch_drive.rst, r32_branch_at_port.rst, r34_input_reference.rst); the findings of the reviews of the clock plan are in doc/design_review.rst (DR-19 to DR-29).
 - One own check still fails, so `make signoff` exits nonzero, as in release 1.0: the Liberty models disagree with flat timing at every corner (`make views-ports`). It is not a check of the sign-off command; doc/integration.rst gives the figures.
-- A weakness is listed and left as it is: six padding buffers on the `clk_dec` port branch run in fallback above the stopped copy of stream 1's reader gate and serve only it (33 uW, 0.06% of full load, estimate), so stream 1's subtree does not stop whole in the strict sense of the clock plan; the port skew budget rests on them (runs/r36_release_build.rst, section Clock network).
-- The ECO stage's own `read_spef` does not find one clock-gate net of the SPEF that it writes (STA-1650), so that net is timed on placement estimates within the stage; sign-off extracts on its own. The cause was not looked into.
+- Stream 1's subtree does not stop whole in the build of release 1.1: on r36's final database `make clock-power` finds ten cells on `clk_dec` that run in fallback above stream 1's stopped gates and serve only them, two tree buffers and eight padding buffers (75 uW in fallback, 0.08% of full load, estimate). The ECO stage now takes them out (flow/clock_fallback.tcl, plan section Clock tree) and checks that none is left (`make clock-fallback-check`; `make clock-fallback-bad` shows the check naming them on the clock-tree stage's database). Its third trial on r36's routed database passed sign-off's clocks and slack checks with port-register skew 0.183 / 0.420 / 0.212 ns, but failed electrical on one SRAM output that the router had lengthened (runs/r37_fallback_subtree.rst). The stage now buffers such outputs after routing; a release build with that stage (r38, runs/r38_release_build.rst) has not been signed off yet, so release 1.1's figures below remain r36's.
+- The ECO stage's own `read_spef` does not find one clock net and one clock gate of the SPEF that it writes (STA-1650, STA-1648): both are named `clonenet_1_u_obuf/...` and `clone_1_u_obuf/...`, copies that timing repair made of stream 0's writer gate. The database keeps the netlist's 187 module instances, and the timer finds both objects by name, so the likely cause is that the SPEF reader takes the part before the first `/` for a module instance, which does not exist for these names; the reader's source was not read. The net is timed on placement estimates within the stage; sign-off extracts on its own.
 - The pending list is empty.
 
 Release 1.0 is commit 2a15529, tagged v1.0, and stays buildable from that tag. Its runs, r28 and the release run on a second clean checkout, both gave **SIGNOFF PASS** (runs/r22_eco_on_r18.rst); it missed fallback power (60.2%, estimate) and the port timing of the models.
@@ -86,6 +86,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make stream-off`, `stream-off-gates` | BIST and an output-buffer restart with stream 1 switched off, on the RTL and on the final netlist (`make stream-off-bad` shows it failing on two patched copies of the RTL) |
 | `make review-cases` | two cases of the clock plan worked through the RTL: the LMS slot counter's copy in fallback, and the clears of a switch-on (`make review-cases-bad`) |
 | `make clock-tree-check`, `scan-follow-check` | the flow's own checks of the clock tree and of the scan reorder, run again on the tree stage's database (`make clock-tree-bad`, `scan-follow-bad` break each rule once) |
+| `make clock-fallback-check`, `clock-fallback-bad` | the ECO stage's check that no clock buffer serves only gates that stop in fallback, on the final database, and on the tree stage's database, where it must name the buffers that the ECO stage takes out |
 | `make clock-power` | the clock network's power by part of the tree, at full load, in fallback and idle (`make clock-power-bad`) |
 | `make power-vcd-ids` | shows read_vcd stopping on a real variable whose identifier code starts with '#', and reading the dump after the rename that `make power` applies |
 | `make pictures`, `picture-routed`, `ir-map` | the layout, congestion, routed-layout and drop-map pictures |
