@@ -26,4 +26,25 @@ so the run was lost. Commit e887441 estimates every net and reads the extracted 
 the second bracket, as the first bracket does after its clock edits, and writes the database after the first bracket
 (5_route_eco_first.odb), so that a later failure can be looked at.
 
-SECOND_RUN
+**Second run, commit e887441** (``make final`` in the same checkout, 02:02 to 03:17). The first bracket gave the
+same padding, hold repair and routing as the first run. The second bracket buffered ``B_DOUT[9]`` of ``u_obuf_s0_b1``
+(one buffer and its diode) and routed the two changed nets again: 7, 1 and 0 router violations in three passes. On
+the stage's extraction after both brackets: setup +0.097 ns, hold +0.040 ns, no slew or capacitance violator, 0 router
+violations, 151,112 nets wired and extracted; port registers of ``clk_sym``, ``clk_dec`` and ``clk_fab`` at most 0.192,
+0.441 and 0.223 ns from the mean of their clock (clock-tree check passed); the fallback check traced 1,968 clock
+buffers and found none serving only gates that stop in fallback. The finishing report's timing with sign-off's
+extraction scaling read setup +0.009 ns and hold +0.040 ns (r36: +0.013 and +0.079 ns; sign-off then read +0.085 and
++0.079 ns).
+
+``signoff run signoff/bharani.toml --only clocks,slack,electrical --out build/signoff/r38-partial`` on this build
+(SIGNOFF PARTIAL, since the other checks were not run): electrical **passed** (28 of 28; the buffered ``B_DOUT[9]``
+no longer over its limit), clocks **passed** (33 of 33: port-register skew at the slow corner 0.183 / 0.420 / 0.212 ns,
+worst clock-pin slew 105.18 ps at typical), slack **passed** (51 of 51) with setup **+0.009 ns**, ``dec1_ready`` to
+stream 1's reader ``fifo_count[1]`` (func, slow; typical +1.146, fast +1.793 ns), and hold +0.040 ns,
+``u_clock_control/dec_wake_q`` to the ``GATE`` of the ``clk_dec`` root gate's copy (func, fast). The setup figure
+passes sign-off but misses release 1.1's target of +0.05 ns; the stage's own extraction had read +0.097 ns there. The
+cause was not looked into in this session: the registers of that path sit below the copy of stream 1's reader gate,
+whose clock this build moved (its tree buffer and two padding buffers out, four padding buffers below it).
+
+The full ``make signoff`` of this build, the power figures, the clock-power breakdown, the release run and the tag
+were not run in this session; release 1.1's figures remain r36's until they are.

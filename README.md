@@ -21,7 +21,7 @@ Release 1.1 builds the clock structure of the specification (section Clock tree)
 - The ECO stage (flow/eco.tcl, flow/input_reference.tcl) places the port branches' last padding on extracted wires, reads the SDC after its extraction and times each input from the register that each corner would choose, keeps nets over the fanout limit only by antenna diodes out of design repair, and gives registers below its new padding more hold uncertainty for its repair.
 - The trials that led there are runs r29 to r35 (runs/r29_clock_trials.rst, r30_clock_structure.rst, r31_branch_drive.rst, r32_branch_at_port.rst, r34_input_reference.rst); the findings of the reviews of the clock plan are in doc/design_review.rst (DR-19 to DR-29).
 - One own check still fails, so `make signoff` exits nonzero, as in release 1.0: the Liberty models disagree with flat timing at every corner (`make views-ports`). It is not a check of the sign-off command; doc/integration.rst gives the figures.
-- Stream 1's subtree does not stop whole in the build of release 1.1: on r36's final database `make clock-power` finds ten cells on `clk_dec` that run in fallback above stream 1's stopped gates and serve only them, two tree buffers and eight padding buffers (75 uW in fallback, 0.08% of full load, estimate). The ECO stage now takes them out (flow/clock_fallback.tcl, plan section Clock tree) and checks that none is left (`make clock-fallback-check`; `make clock-fallback-bad` shows the check naming them on the clock-tree stage's database). Its third trial on r36's routed database passed sign-off's clocks and slack checks with port-register skew 0.183 / 0.420 / 0.212 ns, but failed electrical on one SRAM output that the router had lengthened (runs/r37_fallback_subtree.rst). The stage now buffers such outputs after routing; a release build with that stage (r38, runs/r38_release_build.rst) has not been signed off yet, so release 1.1's figures below remain r36's.
+- Stream 1's subtree does not stop whole in the build of release 1.1: on r36's final database `make clock-power` finds ten cells on `clk_dec` that run in fallback above stream 1's stopped gates and serve only them, two tree buffers and eight padding buffers (75 uW in fallback, 0.08% of full load, estimate). The ECO stage now takes them out (flow/clock_fallback.tcl, plan section Clock tree) and checks that none is left (`make clock-fallback-check`; `make clock-fallback-bad` shows the check naming them on the clock-tree stage's database). Its third trial on r36's routed database passed sign-off's clocks and slack checks with port-register skew 0.183 / 0.420 / 0.212 ns, but failed electrical on one SRAM output that the router had lengthened (runs/r37_fallback_subtree.rst). The stage now buffers such outputs after routing. With it, build r38 (runs/r38_release_build.rst) passed sign-off's clocks, slack and electrical checks, but with setup at +0.009 ns (`dec1_ready` to stream 1's reader `fifo_count[1]`), short of release 1.1's +0.05 ns; its other checks, power figures and release run were not run, so release 1.1's figures below remain r36's.
 - The ECO stage's own `read_spef` does not find one clock net and one clock gate of the SPEF that it writes (STA-1650, STA-1648): both are named `clonenet_1_u_obuf/...` and `clone_1_u_obuf/...`, copies that timing repair made of stream 0's writer gate. The database keeps the netlist's 187 module instances, and the timer finds both objects by name, so the likely cause is that the SPEF reader takes the part before the first `/` for a module instance, which does not exist for these names; the reader's source was not read. The net is timed on placement estimates within the stage; sign-off extracts on its own.
 - The pending list is empty.
 
