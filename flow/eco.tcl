@@ -176,27 +176,72 @@ puts "ECO port branch balance took [expr {[clock seconds] - $start}] seconds"
 # hold after the repair below and +0.001 ns once routed and extracted, at this stage and at sign-off alike. Each
 # register below new padding therefore gets 15 ps of hold uncertainty for each buffer above it, on top of the SDC's
 # 0.05 ns, so that hold repair leaves it that much more. The stage writes no constraint, so this acts only here.
+# An uncertainty on a pin replaces its clock's for both checks, and a pin given only -hold was timed with no setup
+# uncertainty at all: in r38 the stream 1 reader register fifo_count[1], below four new padding buffers, read +0.249 ns
+# of setup here and +0.009 ns at sign-off, 0.240 ns apart, clk_dec's setup uncertainty. Hold repair, held back only
+# by that setup, had put two delay cells (1.38 ns at the slow corner) on its path from dec1_ready. Each such pin
+# therefore gets its clock's setup uncertainty back, read from the constraints that the session holds.
+
+# {clock setup}: each clock's setup uncertainty in the session's constraints; an error if a clock has none.
+proc ::eco_setup_uncertainties {} {
+  set file [file join $::env(RESULTS_DIR) eco_constraints.sdc]
+  write_sdc -no_timestamp $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set found [dict create]
+  foreach line [split $text \n] {
+    # A line without -setup or -hold sets both.
+    if {[regexp {^set_clock_uncertainty (-setup |-hold )?([0-9.eE+-]+) (?:\[get_clocks \{?)?([A-Za-z0-9_]+)\}?\]?$} $line \
+           -> side value clock] && $side ne "-hold "} {
+      dict set found $clock $value
+    }
+  }
+  foreach clock [lmap object [all_clocks] { get_name $object }] {
+    if {![dict exists $found $clock]} {
+      error "ECO uncertainty: no setup uncertainty for $clock in the session's constraints ($file)"
+    }
+  }
+  return $found
+}
+
 proc ::eco_padding_hold_uncertainty {per_buffer base} {
+  set setup [::eco_setup_uncertainties]
   set block [ord::get_db_block]
   set above [dict create]
   set objects [dict create]
+  set clocks [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {(^|/)eco_clock_pad_} [$inst getName]]} {
       continue
     }
+    # The padding's name carries its clock (eco_clock_pad_<clock>).
+    set clock ""
+    dict for {name value} $setup {
+      if {[regexp "(^|/)eco_clock_pad_${name}\\d*\$" [$inst getName]]} {
+        set clock $name
+      }
+    }
+    if {$clock eq ""} {
+      error "ECO uncertainty: no clock in the padding buffer's name [$inst getName]"
+    }
     foreach iterm [::clock_sinks_below [::clock_output_net $inst]] {
       dict incr above [$iterm getId]
       dict set objects [$iterm getId] $iterm
+      dict set clocks [$iterm getId] $clock
     }
   }
   set groups [dict create]
   dict for {id count} $above {
-    dict lappend groups $count [dict get $objects $id]
+    dict lappend groups [list $count [dict get $clocks $id]] [dict get $objects $id]
   }
-  dict for {count iterms} $groups {
-    set_clock_uncertainty -hold [expr {$base + $per_buffer * $count}] [::clock_sta_pins $iterms]
-    puts [format "ECO hold uncertainty: %d registers below %d new padding buffers at %.3f ns" [llength $iterms] $count \
-      [expr {$base + $per_buffer * $count}]]
+  dict for {key iterms} $groups {
+    lassign $key count clock
+    set pins [::clock_sta_pins $iterms]
+    set_clock_uncertainty -hold [expr {$base + $per_buffer * $count}] $pins
+    set_clock_uncertainty -setup [dict get $setup $clock] $pins
+    puts [format "ECO hold uncertainty: %d %s registers below %d new padding buffers at %.3f ns (setup %.4f ns)" \
+      [llength $iterms] $clock $count [expr {$base + $per_buffer * $count}] [dict get $setup $clock]]
   }
 }
 set start [clock seconds]
