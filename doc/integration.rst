@@ -173,7 +173,7 @@ In the shift and capture modes every port has 10 ns each way against the 40 ns t
 The reset pins are bounded by their own clock's period for the release and have no hold check.
 The block's Liberty model carries its clock insertion delay, which the chip must balance against its own registers at these ports.
 
-The port registers' mean clock arrival is the latency that the chip's tree must balance at each interface. On the final database of r36, release 1.1, sign-off's clocks check reads these means, and the models carry the clock-tree delays beside them (``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, the block's earliest and latest sink); the SRAM clock pins rest on the kit's typical-only SRAM model, so the figures are estimates.
+The port registers' mean clock arrival is the latency that the chip's tree must balance at each interface. On the final database of r39, release 1.1, sign-off's clocks check reads these means, and the models carry the clock-tree delays beside them (``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, the block's earliest and latest sink); the SRAM clock pins rest on the kit's typical-only SRAM model, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -184,17 +184,17 @@ The port registers' mean clock arrival is the latency that the chip's tree must 
      - typ
      - fast
    * - ``clk_sym``
-     - 3.776 / 2.345 / 1.554 ns
-     - 0.887 to 4.306 ns
+     - 3.777 / 2.346 / 1.554 ns
+     - 0.886 to 4.306 ns
      - 0.575 to 2.722 ns
-     - 0.399 to 1.838 ns
+     - 0.398 to 1.838 ns
    * - ``clk_dec``
-     - 2.441 / 1.538 / 1.022 ns
-     - 0.498 to 2.765 ns
-     - 0.321 to 1.814 ns
-     - 0.224 to 1.262 ns
+     - 2.460 / 1.548 / 1.029 ns
+     - 0.505 to 2.831 ns
+     - 0.327 to 1.855 ns
+     - 0.229 to 1.289 ns
    * - ``clk_fab``
-     - 2.237 / 1.382 / 0.899 ns
+     - 2.238 / 1.382 / 0.899 ns
      - 0.378 to 2.248 ns
      - 0.245 to 1.398 ns
      - 0.172 to 0.935 ns
@@ -306,8 +306,8 @@ With the derates left out of the flat run (``PORTS_DERATE=none``), setup and hol
 The 3% lies below the 5% derate, so that a model without derates fails.
 The check takes about 2.5 minutes for the three corners.
 
-The check fails at every corner on the views of r36, release 1.1, as on those of r28, release 1.0.
-On r36 the worst differences, model less flat, are -0.314 ns input setup (``ahb_hwdata[0]``), -0.247 ns input hold (``ant0_q[3]``), -0.497 ns latest and +5.479 ns earliest clock-to-output (``ahb_hrdata[12]``) at slow; -0.194, -0.152, -0.285 and +3.051 ns at typ; -0.127, -0.101, -0.177 and +1.873 ns at fast.
+The check fails at every corner on the views of r39, release 1.1, as on those of r36 and of r28, release 1.0.
+On r39 the worst differences, model less flat, are -0.314 ns input setup (``ahb_hwdata[0]``), -0.248 ns input hold (``ant0_q[3]``), -0.497 ns latest and +5.479 ns earliest clock-to-output (``ahb_hrdata[12]``) at slow; -0.194, -0.153, -0.285 and +3.051 ns at typ; -0.127, -0.101, -0.177 and +1.873 ns at fast.
 The table below is release 1.0's (run r28).
 It compares 222 ports, every input and output except ``scan_en`` and ``scan_mode``, which are held by case analysis, and the unconnected ``ahb_htrans[0]``.
 The worst differences, model less flat, are these:

@@ -607,7 +607,7 @@ In fallback the reader gate's copy stops with the reader gate, but its clock inp
 
 No buffer or padding runs above a gate that stops in fallback and serves only such gates.
 The gates that stop in fallback are stream 1's (instances under ``g_stream[1]`` and the output buffers ``u_obuf_s1_*``) and the BIST's, which stop whenever no BIST runs.
-The tree builder and the clock-tree stage's padding leave some: in release 1.1 (r36) the buffer between the ``clk_dec`` root gate and stream 1's reader and output-buffer gates, the buffer in front of the copy of stream 1's reader gate, and eight padding buffers in front of that copy and of the gate of stream 1's ``valid`` and ``data`` port registers.
+The tree builder and the clock-tree stage's padding leave some: on the clock-tree stage's database of release 1.1 (r36, and r39, which has the same routed database) the buffer between the ``clk_dec`` root gate and stream 1's reader and output-buffer gates, the buffer in front of the copy of stream 1's reader gate, and eight padding buffers in front of that copy and of the gate of stream 1's ``valid`` and ``data`` port registers.
 The ECO stage takes them out on the routed database before it extracts it, and hangs their loads from the net above, within the fanout limit of 8.
 Padding that the registers of such a gate need then goes below the gate, between it and its registers' tree, so that it stops with the gate.
 The gate of stream 1's ``valid`` and ``data`` registers is the one exception to padding below: it runs from the always-on clock, its enable comes from ``dec1_ready`` with 0.49 ns of setup slack at sign-off's slow corner (r36), and the padding in front of it brought its clock 0.82 ns later.
@@ -677,13 +677,13 @@ At the typical corner that model gives a leakage of 0.40 uW for each 1024x32, 0.
      - Placed design, estimate (run r10)
      - Final database, estimate (run r17)
      - Final database, estimate (run r18)
-     - Final database, estimate (run r36, release 1.1)
+     - Final database, estimate (run r39, release 1.1)
    * - idle standard-cell power / full load
      - at most 15%
      - 0.7%
      - 3.2%
      - 4.0%
-     - 2.3%
+     - 2.2%
    * - fallback standard-cell power / full load
      - at most 60%
      - 57.1%
@@ -704,7 +704,7 @@ At the typical corner that model gives a leakage of 0.40 uW for each 1024x32, 0.
      - 1.628 uW, equal to the leakage
 
 The ECO stage's final database of r28, release 1.0, gives idle 4.1%, fallback 60.2%, flops behind clock gates 98.7% (5,493 of 5,568) and idle SRAM power 1.628 uW, equal to the leakage (estimate). On r24 fallback was 60.3%.
-The final database of r36, release 1.1, built with the clock structure of section Clock tree, gives full load 92.553 mW of standard-cell power (r28: 98.007 mW), fallback 54.583 mW (59.0%) and idle 2.085 mW (2.3%), estimates from ``make power``.
+The final database of r39, release 1.1, built with the clock structure of section Clock tree, gives full load 92.502 mW of standard-cell power (r28: 98.007 mW), fallback 54.542 mW (59.0%) and idle 2.067 mW (2.2%), estimates from ``make power``; r36, the first build of release 1.1, gave 92.553 mW, 59.0% and 2.3%.
 
 On the final database of r17 full load takes 114.6 mW, 98.4 mW of it in standard cells.
 The clock tree raises the fallback share from the placed figure, because the tree keeps 68% of its full-load power in fallback, and its levels above the unit gates (6.1 mW) run in every active mode.
@@ -872,6 +872,6 @@ The build of r18 adds wire values fitted to the kit's extraction and timing-driv
 The ECO stage is now the last step of the flow. ``make final`` runs it on the routed database, where it repairs clock-pin slew, the SRAM pins' limits, setup and hold, routes again only the nets whose pins changed, and finishes the design in the flow variant eco, which sign-off reads.
 It ran on r18's routed database as r22 to r28, each followed by sign-off, and each run's misses were fixed in the stage before the next.
 r28 is release 1.0 (commit 2a15529). Its ``make signoff SIGNOFF_ARGS=--record`` and ``signoff run --release`` on clean checkouts both gave SIGNOFF PASS, and two own checks stay open: fallback power and the port timing of the models.
-Release 1.1 builds the clock structure of section Clock tree in the flow, with the RTL unchanged. Its build, r36, is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit d4a5e99: SIGNOFF PASS with setup +0.085 ns, hold +0.079 ns, port-register skew 0.177 / 0.413 / 0.212 ns and clock-pin slew 105.18 ps at typical, and fallback power at 59.0% of full load (estimate). One own check stays open, the port timing of the models.
+Release 1.1 builds the clock structure of section Clock tree in the flow, with the RTL unchanged. Its build, r39, is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit dbf48c9, on the synthesis-to-routing stages that a clean checkout of d8b2a84 built from an empty build (r38): SIGNOFF PASS with setup +0.097 ns, hold +0.042 ns, port-register skew 0.183 / 0.418 / 0.212 ns and clock-pin slew 105.18 ps at typical, fallback power at 59.0% of full load (estimate), and no clock buffer left that serves only gates that stop in fallback. The first build of release 1.1, r36, also signed off, with stream 1's subtree not stopping whole. One own check stays open, the port timing of the models.
 A clean checkout repeated r18's placement, clock tree, global route and detailed route exactly.
 Their results and the items still open are in the run table, the records r13, r14, r16, r17, r18 and r22, and the pending list.

@@ -42,9 +42,26 @@ no longer over its limit), clocks **passed** (33 of 33: port-register skew at th
 worst clock-pin slew 105.18 ps at typical), slack **passed** (51 of 51) with setup **+0.009 ns**, ``dec1_ready`` to
 stream 1's reader ``fifo_count[1]`` (func, slow; typical +1.146, fast +1.793 ns), and hold +0.040 ns,
 ``u_clock_control/dec_wake_q`` to the ``GATE`` of the ``clk_dec`` root gate's copy (func, fast). The setup figure
-passes sign-off but misses release 1.1's target of +0.05 ns; the stage's own extraction had read +0.097 ns there. The
-cause was not looked into in this session: the registers of that path sit below the copy of stream 1's reader gate,
-whose clock this build moved (its tree buffer and two padding buffers out, four padding buffers below it).
+passes sign-off but misses release 1.1's target of +0.05 ns; the stage's own extraction had read +0.097 ns as its
+worst setup.
+
+Cause
+-----
+
+Read afterwards from the stage's log and sign-off's reports of this run. The stage's report after routing times the
+same path with the same cell delays and clock arrivals as sign-off (launch reference 2.522 ns, capture 2.696 ns at
+the slow corner), but without the capture clock's uncertainty: +0.249 ns there against +0.009 ns at sign-off, 0.240 ns
+apart, which is ``clk_dec``'s setup uncertainty. ``fifo_count[1]`` sits below the four new padding buffers under the
+copy of stream 1's reader gate, and the stage gives each register below new padding a hold uncertainty of its own
+(``set_clock_uncertainty -hold`` on the clock pin). In the timer an uncertainty on a pin replaces its clock's for both
+checks, so those 468 registers were timed with no setup uncertainty at all; a one-register test design showed it (slack
++6.65 ns with the clock's uncertainty, +6.89 ns once the pin got a hold uncertainty alone, +6.65 ns again once it got
+the setup one too). Hold repair, held back only by that setup, had put two delay cells on the path from
+``dec1_ready``, ``hold27207`` and ``hold27202`` (0.712 and 0.664 ns at the slow corner), although sign-off's worst
+hold path into ``fifo_count[1]`` then has +0.593 ns at the fast corner. r36 had the same fault; there its stream 1
+reader registers lay under two padding buffers above the gate copy, and its worst setup path came out at +0.085 ns.
+Commit dbf48c9 gives those pins their clock's setup uncertainty back, read from the constraints that the session
+holds (r39).
 
 The full ``make signoff`` of this build, the power figures, the clock-power breakdown, the release run and the tag
 were not run in this session; release 1.1's figures remain r36's until they are.

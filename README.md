@@ -6,22 +6,23 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run r36, release 1.1 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r36 are doc/images/ir_vdd.png and ir_vss.png.
+The picture is the routed design of run r39, release 1.1 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r39 are doc/images/ir_vdd.png and ir_vss.png.
 
 ## Release 1.1
 
-Release 1.1 builds the clock structure of the specification (section Clock tree) in the flow and brings single-stream fallback power under the specification's limit with margin. The RTL is unchanged. The build is run r36 (runs/r36_release_build.rst): `make route` and `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit d4a5e99, whose flow inputs the release commit keeps unchanged; the release commit, bbc28c7 and tagged v1.1, adds the records and documents of that build.
+Release 1.1 builds the clock structure of the specification (section Clock tree) in the flow and brings single-stream fallback power under the specification's limit with margin. The RTL is unchanged. The build is run r39 (runs/r39_release_build.rst): `make route` on a clean checkout of commit d8b2a84 with build/ empty (run r38), then `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit dbf48c9, whose inputs of synthesis to routing are those of d8b2a84, so that the ECO stage, finishing, sign-off and the own checks ran on that build. The release commit adds only the records and documents of r39 to dbf48c9 and is tagged v1.1. The tag first stood on bbc28c7, the build r36, in which stream 1's subtree did not stop whole; it was moved to the release commit of r39.
 
 | run | command | verdict |
 |---|---|---|
-| r36 | `make signoff SIGNOFF_ARGS=--record`, which renewed runs/signoff.csv | SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and record not applicable |
-| r36 release | `signoff run signoff/bharani.toml --release` on a second clean checkout of the release commit, reading r36's build | SIGNOFF PASS, 31 checks passed, frozen, rebuilt and levels not applicable |
+| r39 | `make signoff SIGNOFF_ARGS=--record`, which renewed runs/signoff.csv | SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and record not applicable |
+| r39 release | `signoff run signoff/bharani.toml --release` on a second clean checkout of the release commit, reading r39's build | run after the release commit; its verdict is recorded in the commit that follows it |
+| r36, r36 release | the first build of release 1.1 and its release run (runs/r36_release_build.rst) | SIGNOFF PASS both; stream 1's subtree did not stop whole |
 
 - The structure (flow/pre_cts.tcl, flow/clock_tree.tcl, flow/post_cts.tcl): port branches with copies of the gates in front of port registers, the tree builder's latency balancing off, leaves split at 250 um, padding on the port branches only, scan chains reordered along the tree, and a check of the result that `make clock-tree-check` repeats and `make clock-tree-bad` breaks.
-- The ECO stage (flow/eco.tcl, flow/input_reference.tcl) places the port branches' last padding on extracted wires, reads the SDC after its extraction and times each input from the register that each corner would choose, keeps nets over the fanout limit only by antenna diodes out of design repair, and gives registers below its new padding more hold uncertainty for its repair.
+- The ECO stage (flow/eco.tcl, flow/input_reference.tcl, flow/clock_fallback.tcl) takes out the tree and padding buffers that serve only gates that stop in fallback, places the port branches' last padding on extracted wires (below a gate that stops in fallback), reads the SDC after its extraction and times each input from the register that each corner would choose, keeps nets over the fanout limit only by antenna diodes out of design repair, gives registers below its new padding more hold uncertainty for its repair and keeps their clock's setup uncertainty, and buffers SRAM outputs that routing left near their limit in a second round of routing.
 - The trials that led there are runs r29 to r35 (runs/r29_clock_trials.rst, r30_clock_structure.rst, r31_branch_drive.rst, r32_branch_at_port.rst, r34_input_reference.rst); the findings of the reviews of the clock plan are in doc/design_review.rst (DR-19 to DR-29).
 - One own check still fails, so `make signoff` exits nonzero, as in release 1.0: the Liberty models disagree with flat timing at every corner (`make views-ports`). It is not a check of the sign-off command; doc/integration.rst gives the figures.
-- Stream 1's subtree does not stop whole in the build of release 1.1: on r36's final database `make clock-power` finds ten cells on `clk_dec` that run in fallback above stream 1's stopped gates and serve only them, two tree buffers and eight padding buffers (75 uW in fallback, 0.08% of full load, estimate). The ECO stage now takes them out (flow/clock_fallback.tcl, plan section Clock tree) and checks that none is left (`make clock-fallback-check`; `make clock-fallback-bad` shows the check naming them on the clock-tree stage's database). Its third trial on r36's routed database passed sign-off's clocks and slack checks with port-register skew 0.183 / 0.420 / 0.212 ns, but failed electrical on one SRAM output that the router had lengthened (runs/r37_fallback_subtree.rst). The stage now buffers such outputs after routing. With it, build r38 (runs/r38_release_build.rst) passed sign-off's clocks, slack and electrical checks, but with setup at +0.009 ns (`dec1_ready` to stream 1's reader `fifo_count[1]`), short of release 1.1's +0.05 ns; its other checks, power figures and release run were not run, so release 1.1's figures below remain r36's.
+- Stream 1's subtree stops whole in r39: the ECO stage's check finds no clock buffer on the final database that serves only gates that stop in fallback (`make clock-fallback-check`, 1,968 buffers traced; `make clock-fallback-bad` shows it naming the buffers that the stage takes out on the clock-tree stage's database). In r36 ten cells on `clk_dec`, two tree buffers and eight padding buffers, ran in fallback above stream 1's stopped gates and served only them. The trials on the way were r37 and r38 (runs/r37_fallback_subtree.rst, runs/r38_release_build.rst): r38 signed off clocks, slack and electrical with setup at only +0.009 ns, because the ECO stage had timed the registers below its new padding without their setup uncertainty.
 - The ECO stage's own `read_spef` does not find one clock net and one clock gate of the SPEF that it writes (STA-1650, STA-1648): both are named `clonenet_1_u_obuf/...` and `clone_1_u_obuf/...`, copies that timing repair made of stream 0's writer gate. The database keeps the netlist's 187 module instances, and the timer finds both objects by name, so the likely cause is that the SPEF reader takes the part before the first `/` for a module instance, which does not exist for these names; the reader's source was not read. The net is timed on placement estimates within the stage; sign-off extracts on its own.
 - The pending list is empty.
 
@@ -31,39 +32,39 @@ The RTL of commit 183a0e8 is frozen, and no RTL file has changed since.
 
 ## Targets
 
-Figures are from r36, release 1.1, on the final database of the ECO stage; where release 1.0's figure (r28) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
+Figures are from r39, release 1.1, on the final database of the ECO stage; where release 1.0's figure (r28) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
 
-| target | specification | measured (r36) | run | state | release 1.0 (r28) |
+| target | specification | measured (r39) | run | state | release 1.0 (r28) |
 |---|---|---|---|---|---|
-| setup, every mode and corner | met | +0.085 ns worst (func, slow), `dec1_ready` to stream 1's reader `fifo_count[0]` | r36 | met | +0.089 ns |
-| hold, every mode and corner | met | +0.079 ns worst (func, fast) | r36 | met | +0.047 ns |
-| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r36 | met | |
-| port-register skew | 0.5 ns (func), 1.2 ns (test) | `clk_sym` 0.177 ns, `clk_dec` 0.413 ns, `clk_fab` 0.212 ns, at the slow corner | r36 | met | 0.425 / 0.433 / 0.197 ns |
-| clock-pin slew at typical | 150 ps | 105.18 ps worst; 0 of 5568 pins over | r36 | met | 148.69 ps |
-| slew, capacitance | the kit's and the SRAMs' limits | met | r36 | met | |
-| loop latency | at most 14 cycles | 13 | r36, bench loop run | met | |
-| throughput | 1 symbol per stream per cycle | 1.0 | r36, bench workload run | met | |
-| logic cells, buffers aside | 275,000 | sign-off's size check passes; synthesis gives the same 144,864 cells as release 1.0 | r36 | met | 137,289 |
-| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 59% | r36 | met | |
-| routing | clean | 0 router violations; sign-off's routing and antenna checks pass | r36 | met | |
-| static IR drop at workload power | 1.6% per rail | 0.47% VDD, 0.52% VSS (5.68 and 6.29 mV) | r36 | met | 0.529% / 0.653% |
-| DRC | clean | sign-off's drc check passes (the kit's main rules) | r36 | met | |
-| LVS | clean | sign-off's lvs check passes | r36 | met | |
-| line and branch coverage | 90% each | sign-off's coverage check passes | r36 | met | 98.70% and 97.80% |
-| mutants caught | 26 of 30, 14 of 20 in control | sign-off's mutants check passes (RTL unchanged) | r36 | met | 26 of 30, 15 of 20 |
-| gate-level runs | every run passes on both netlists | 20 of 20 | r36 | met | |
-| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r36, `make scan-shift` | met | |
-| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r36, `make bist-gates`, `bist-gates-faulty` | met | |
-| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r36, `make reset-x` | met | |
-| floorplan and scan rules on the final database | every rule | 158 of 158 | r36, `make check-floorplan-final` | met | |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r36, `make views`, `views-check` | met | |
-| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners; no derates in the models, one clock-to-output table for latest and earliest (estimate) | r36, `make views-ports` | open | 0 of 3 corners |
-| workload power (sign-off) | none | 71.99 mW at typical (estimate) | r36 | - | 76.43 mW |
-| full-load standard-cell power | not above release 1.0's | 92.553 mW (estimate) | r36, `make power` | met | 98.007 mW |
-| idle power / full load | at most 15% | 2.3% (estimate) | r36, `make power` | met | 4.1% |
-| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 59.0% (estimate) | r36, `make power` | met | 60.2%, open |
-| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r36, `make power` | met | |
-| idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r36, `make power` | met | |
+| setup, every mode and corner | met | +0.097 ns worst (func, slow), the symbol slicer's `d_re_booth[2]` to stream 0's phase detector `pe[13]` | r39 | met | +0.089 ns |
+| hold, every mode and corner | met | +0.042 ns worst (func and capture, fast), `dec_wake_q` to the `clk_dec` root gate copy's `GATE` | r39 | met | +0.047 ns |
+| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r39 | met | |
+| port-register skew | 0.5 ns (func), 1.2 ns (test) | `clk_sym` 0.183 ns, `clk_dec` 0.418 ns, `clk_fab` 0.212 ns, at the slow corner | r39 | met | 0.425 / 0.433 / 0.197 ns |
+| clock-pin slew at typical | 150 ps | 105.18 ps worst; 0 of 5568 pins over | r39 | met | 148.69 ps |
+| slew, capacitance | the kit's and the SRAMs' limits | met | r39 | met | |
+| loop latency | at most 14 cycles | 13 | r39, bench loop run | met | |
+| throughput | 1 symbol per stream per cycle | 1.0 | r39, bench workload run | met | |
+| logic cells, buffers aside | 275,000 | sign-off's size check passes; synthesis gives the same 144,864 cells as release 1.0 | r39 | met | 137,289 |
+| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 59% | r39 | met | |
+| routing | clean | 0 router violations; sign-off's routing and antenna checks pass | r39 | met | |
+| static IR drop at workload power | 1.6% per rail | 0.47% VDD, 0.53% VSS (5.68 and 6.30 mV) | r39 | met | 0.529% / 0.653% |
+| DRC | clean | sign-off's drc check passes (the kit's main rules) | r39 | met | |
+| LVS | clean | sign-off's lvs check passes | r39 | met | |
+| line and branch coverage | 90% each | sign-off's coverage check passes | r39 | met | 98.70% and 97.80% |
+| mutants caught | 26 of 30, 14 of 20 in control | sign-off's mutants check passes (RTL unchanged) | r39 | met | 26 of 30, 15 of 20 |
+| gate-level runs | every run passes on both netlists | 20 of 20 | r39 | met | |
+| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r39, `make scan-shift` | met | |
+| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r39, `make bist-gates`, `bist-gates-faulty` | met | |
+| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r39, `make reset-x` | met | |
+| floorplan and scan rules on the final database | every rule | 158 of 158 | r39, `make check-floorplan-final` | met | |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r39, `make views`, `views-check` | met | |
+| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners; no derates in the models, one clock-to-output table for latest and earliest (estimate) | r39, `make views-ports` | open | 0 of 3 corners |
+| workload power (sign-off) | none | 71.95 mW at typical (estimate) | r39 | - | 76.43 mW |
+| full-load standard-cell power | not above release 1.0's | 92.502 mW (estimate) | r39, `make power` | met | 98.007 mW |
+| idle power / full load | at most 15% | 2.2% (estimate) | r39, `make power` | met | 4.1% |
+| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 59.0% (estimate) | r39, `make power` | met | 60.2%, open |
+| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r39, `make power` | met | |
+| idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r39, `make power` | met | |
 
 The timer correlation behind the build is in runs/r18_correlation.rst, the fallback breakdown of release 1.0 in runs/r17_fallback_power.rst and the latency padding trial in runs/r21_padding_trial.rst.
 
