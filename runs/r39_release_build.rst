@@ -41,6 +41,11 @@ ECO stage of r39
 - The fallback check traced 1,968 clock buffers and found none serving only gates that stop in fallback.
 - The stage's report after routing times ``dec1_ready`` to ``fifo_count[1]`` at +0.194 ns, with the capture clock's
   0.240 ns of uncertainty, and sign-off reads +0.194 ns on the same path.
+- The log carries 548 warnings STA-1650 and STA-1648. 360 name the copy of stream 0's writer gate and its net
+  (``clone_1_u_obuf/...``, ``clonenet_1_u_obuf/...``), as in r36. The other 188 name the output nets and pins of the two tree buffers
+  and the two padding buffers that the fallback step took out (``clknet_1_1_0_clk_dec_root``,
+  ``clknet_1_1_0_u_clock_control/u_root_gate_dec/u_icg_port_net``, two ``clock_pad_clk_dec_net`` nets in stream 1's
+  reader): those nets and cells no longer exist when the stage reads the extraction that it made before that step.
 
 Targets of release 1.1
 ----------------------
