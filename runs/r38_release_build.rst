@@ -56,12 +56,13 @@ copy of stream 1's reader gate, and the stage gives each register below new padd
 (``set_clock_uncertainty -hold`` on the clock pin). In the timer an uncertainty on a pin replaces its clock's for both
 checks, so those 468 registers were timed with no setup uncertainty at all; a one-register test design showed it (slack
 +6.65 ns with the clock's uncertainty, +6.89 ns once the pin got a hold uncertainty alone, +6.65 ns again once it got
-the setup one too). Hold repair, held back only by that setup, had put two delay cells on the path from
-``dec1_ready``, ``hold27207`` and ``hold27202`` (0.712 and 0.664 ns at the slow corner), although sign-off's worst
+the setup one too). Hold repair, which weighs the setup slack of a path before it puts a delay cell on it,
+saw 0.240 ns more of it there than there was, and had put two delay cells on the path from ``dec1_ready``, ``hold27207`` and ``hold27202`` (0.712 and 0.664 ns at the slow corner), although sign-off's worst
 hold path into ``fifo_count[1]`` then has +0.593 ns at the fast corner. r36 had the same fault; there its stream 1
 reader registers lay under two padding buffers above the gate copy, and its worst setup path came out at +0.085 ns.
 Commit dbf48c9 gives those pins their clock's setup uncertainty back, read from the constraints that the session
 holds (r39).
 
 The full ``make signoff`` of this build, the power figures, the clock-power breakdown, the release run and the tag
-were not run in this session; release 1.1's figures remain r36's until they are.
+were not run on this build; r39 ran them on the same routed database with the ECO stage of dbf48c9
+(runs/r39_release_build.rst).

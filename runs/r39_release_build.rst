@@ -155,7 +155,9 @@ Hold buffers: 886 from the clock-tree stage, 25 from global routing and 21 from 
 Release run
 -----------
 
-The release commit adds this record, the README, the plan, the integration notes, the run table, runs/signoff.csv,
-the pictures and r38's record to dbf48c9, and is tagged v1.1. ``signoff run signoff/bharani.toml --release`` runs on a
-second clean checkout of it, with build/ linked to r39's build and nothing else running beside it; it had not run when
-this record was written, and its verdict is added in the commit that follows the release commit.
+The release commit is eeeabc7, tagged v1.1; it adds this record, the README, the plan, the integration notes, the run
+table, runs/signoff.csv, the pictures and r38's record to dbf48c9. ``signoff run signoff/bharani.toml --release`` ran
+on a second clean checkout of it, with build/ linked to r39's build and nothing else running beside it: **SIGNOFF
+PASS**, 31 checks passed (record among them: 17 of 17 figures agree with runs/signoff.csv), frozen, rebuilt and levels
+not applicable, in 26 minutes (05:52 to 06:18). The tag v1.1 first stood on bbc28c7, the release commit of r36, and
+was moved to eeeabc7.
