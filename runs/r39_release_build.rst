@@ -47,6 +47,10 @@ ECO stage of r39
   ``clknet_1_1_0_u_clock_control/u_root_gate_dec/u_icg_port_net``, two ``clock_pad_clk_dec_net`` nets in stream 1's
   reader): those nets and cells no longer exist when the stage reads the extraction that it made before that step.
 
+The finishing step's report log (6_report.log) reads setup +0.097 ns and hold +0.042 ns, as the stage and sign-off do,
+but its metrics file (6_report.json) gives ``finish__timing__setup__ws`` +0.541 ns and ``finish__timing__hold__ws``
+-0.034 ns; r36's gave +0.422 and +0.005 ns. Where the flow's metrics take those figures from was not looked into.
+
 Targets of release 1.1
 ----------------------
 
