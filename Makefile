@@ -346,6 +346,27 @@ stream-off-bad:
 	! grep -E '^ +FAIL  (BIST|after BIST|decoder reset)' $(STREAM_OFF_WORK)/bad_restart.txt
 	grep -E '^STREAM OFF FAIL' $(STREAM_OFF_WORK)/bad_restart.txt
 
+# FINAL SLACK BY CONSTRAINTS AND EXTRACTION
+# Three sessions on the final database: the routed SDC with the nominal extraction (the reading of the flow's metrics
+# file), the routed SDC with sign-off's scaling, and the func SDC with that scaling (the reading of
+# flow/final_timing.tcl). The worst slacks go to build/metrics_split/split.txt; a session that fails stops the target.
+SPLIT_WORK ?= $(CURDIR)/build/metrics_split
+
+.PHONY: final-metrics-split
+
+final-metrics-split:
+	@mkdir -p $(SPLIT_WORK)
+	@rm -f $(SPLIT_WORK)/split.txt
+	@for view in routed:nominal routed:scaled func:scaled; do \
+	  sdc=$${view%%:*}; spef=$${view##*:}; \
+	  SPLIT_RESULTS=$(FINAL) SPLIT_SDC=$$sdc SPLIT_SPEF=$$spef PROJECT_DIR=$(CURDIR) \
+	    SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
+	    openroad -no_init -no_splash -threads 4 -exit $(CURDIR)/scripts/final_metrics_split.tcl \
+	    > $(SPLIT_WORK)/$$sdc-$$spef.txt 2>&1 || { tail -n 5 $(SPLIT_WORK)/$$sdc-$$spef.txt; exit 1; }; \
+	  grep -E '^(SPLIT|worst slack)' $(SPLIT_WORK)/$$sdc-$$spef.txt | tee -a $(SPLIT_WORK)/split.txt; \
+	  test $$(grep -cE '^worst slack (max|min) -?[0-9]' $(SPLIT_WORK)/$$sdc-$$spef.txt) -eq 2 || exit 1; \
+	done
+
 # SCAN CHAINS ALONG THE CLOCK TREE
 # These targets run the chain reorder of the CTS stage (flow/scan_follow_tree.tcl) on a clock-tree database in a
 # session with both corners, e.g. make scan-follow-check SCAN_FOLLOW_ODB=/path/to/4_cts.odb

@@ -49,7 +49,37 @@ ECO stage of r39
 
 The finishing step's report log (6_report.log) reads setup +0.097 ns and hold +0.042 ns, as the stage and sign-off do,
 but its metrics file (6_report.json) gives ``finish__timing__setup__ws`` +0.541 ns and ``finish__timing__hold__ws``
--0.034 ns; r36's gave +0.422 and +0.005 ns. Where the flow's metrics take those figures from was not looked into.
+-0.034 ns; r36's gave +0.422 and +0.005 ns. The flow's ``report_metrics`` writes those figures before our hook
+flow/final_timing.tcl runs (the log prints ``Report metrics stage 6`` ahead of it), on the routed SDC (6_1_fill.sdc)
+and the kit's nominal extraction, read once for both corners. ``make final-metrics-split`` (scripts/final_metrics_split.tcl),
+run on r39's final database after the release, times it in three sessions and splits the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - extraction
+     - setup (ns)
+     - hold (ns)
+   * - routed SDC
+     - 6_final.spef, nominal, both corners
+     - +0.541
+     - -0.034, stream 0's reader ``valid``
+   * - routed SDC
+     - 6_final_slow.spef and 6_final_fast.spef, scaled as sign-off scales them
+     - +0.097
+     - +0.011, stream 1's reader ``valid``
+   * - constraints/func.sdc and flow/scan_free.tcl, as the hook reads them
+     - the same scaled files
+     - +0.097 (the hook's figure)
+     - +0.042; stream 1's reader ``valid`` +0.046
+
+Setup differs only by the scaling of the extraction, as on r17 (flow/final_timing.tcl says so). Hold differs by the
+scaling and by the reference of the decoder inputs: constraints/func.sdc times ``dec0_ready`` and ``dec1_ready`` from
+the ``clk_dec`` register at the mean arrival of the tree that it reads, and the routed SDC, written at routing, keeps the
+register chosen there (stream 1's reader ``read_addr[6]``), whose clock arrives 0.035 ns earlier at the fast corner on
+the final database (0.809 against 0.844 ns). The metrics file is therefore not a sign-off figure, and no check of the
+project reads it.
 
 Targets of release 1.1
 ----------------------

@@ -89,6 +89,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make clock-tree-check`, `scan-follow-check` | the flow's own checks of the clock tree and of the scan reorder, run again on the tree stage's database (`make clock-tree-bad`, `scan-follow-bad` break each rule once) |
 | `make clock-fallback-check`, `clock-fallback-bad` | the ECO stage's check that no clock buffer serves only gates that stop in fallback, on the final database, and on the tree stage's database, where it must name the buffers that the ECO stage takes out |
 | `make clock-power` | the clock network's power by part of the tree, at full load, in fallback and idle (`make clock-power-bad`) |
+| `make final-metrics-split` | times the final database with the routed or the func SDC and the nominal or scaled extraction, which splits the flow's metrics file's slack from sign-off's (runs/r39_release_build.rst) |
 | `make power-vcd-ids` | shows read_vcd stopping on a real variable whose identifier code starts with '#', and reading the dump after the rename that `make power` applies |
 | `make pictures`, `picture-routed`, `ir-map` | the layout, congestion, routed-layout and drop-map pictures |
 | `make cases` | regenerates tests/cases from the reference model |
