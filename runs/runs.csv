@@ -53,3 +53,5 @@ r38,bharani (clean checkout of d8b2a84 to routing; ECO stage of e6e323a),make si
 r38 second,bharani (the same build; ECO stage of e887441),make final and signoff --only clocks/slack/electrical: all three passed; setup +0.009 ns (dec1_ready to stream 1's reader fifo_count[1]) misses the release target of +0.05 ns; port skew 0.183/0.420/0.212 ns; fallback check clean,0.009,,0.040,0,0,,r38_release_build.rst
 r39,bharani (clean checkout of dbf48c9 on the stages of r38 to routing; release 1.1 build),make signoff with --record: SIGNOFF PASS; fallback 59.0% and idle 2.2% (estimate); port skew 0.183/0.418/0.212 ns; clock-pin slew 105.18 ps; fallback check clean; views-ports open as in release 1.0,0.097,,0.042,0,0,1687278,r39_release_build.rst
 r39 release,bharani (second clean checkout of eeeabc7 with the build of r39),signoff run --release: SIGNOFF PASS; 31 checks passed,0.097,,0.042,0,0,1687278,r39_release_build.rst
+r40,bharani (clean checkout of eeeabc7 with build/ empty; release 1.1 rebuilt),make signoff with --record: SIGNOFF PASS; every stage log and verdict line equal to r38/r39; runs/signoff.csv unchanged; views-ports open as in release 1.0,0.097,,0.042,0,0,1687278,r40_clean_build.rst
+r40 release,bharani (second clean checkout of eeeabc7 with the build of r40),signoff run --release: SIGNOFF PASS; 31 checks passed,0.097,,0.042,0,0,1687278,r40_clean_build.rst

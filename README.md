@@ -10,12 +10,14 @@ The picture is the routed design of run r39, release 1.1 (die 2,533 x 1,697 um, 
 
 ## Release 1.1
 
-Release 1.1 builds the clock structure of the specification (section Clock tree) in the flow and brings single-stream fallback power under the specification's limit with margin. The RTL is unchanged. The build is run r39 (runs/r39_release_build.rst): `make route` on a clean checkout of commit d8b2a84 with build/ empty (run r38), then `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit dbf48c9, whose inputs of synthesis to routing are those of d8b2a84, so that the ECO stage, finishing, sign-off and the own checks ran on that build. The release commit, eeeabc7, adds only the records and documents of r39 to dbf48c9 and is tagged v1.1. The tag first stood on bbc28c7, the build r36, in which stream 1's subtree did not stop whole; it was moved to the release commit of r39.
+Release 1.1 builds the clock structure of the specification (section Clock tree) in the flow and brings single-stream fallback power under the specification's limit with margin. The RTL is unchanged. The build is run r39 (runs/r39_release_build.rst): `make route` on a clean checkout of commit d8b2a84 with build/ empty (run r38), then `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit dbf48c9, whose inputs of synthesis to routing are those of d8b2a84, so that the ECO stage, finishing, sign-off and the own checks ran on that build. The release commit, eeeabc7, adds only the records and documents of r39 to dbf48c9 and is tagged v1.1. The tag first stood on bbc28c7, the build r36, in which stream 1's subtree did not stop whole; it was moved to the release commit of r39. Run r40 then rebuilt the release commit with build/ empty, synthesis to sign-off in one `make signoff SIGNOFF_ARGS=--record`, and gave the same databases, the same verdicts and an unchanged runs/signoff.csv (runs/r40_clean_build.rst).
 
 | run | command | verdict |
 |---|---|---|
 | r39 | `make signoff SIGNOFF_ARGS=--record`, which renewed runs/signoff.csv | SIGNOFF PASS, 30 checks passed, frozen, rebuilt, levels and record not applicable |
 | r39 release | `signoff run signoff/bharani.toml --release` on a second clean checkout of the release commit, eeeabc7, reading r39's build | SIGNOFF PASS, 31 checks passed (record among them: 17 of 17 figures agree), frozen, rebuilt and levels not applicable |
+| r40 | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of the release commit eeeabc7 with build/ empty, synthesis to sign-off in one command (runs/r40_clean_build.rst) | SIGNOFF PASS, 30 checks passed; every stage log and every verdict line equal to r38's and r39's, runs/signoff.csv unchanged |
+| r40 release | `signoff run signoff/bharani.toml --release` on a second clean checkout of eeeabc7, reading r40's build | SIGNOFF PASS, 31 checks passed (record: 17 of 17 figures agree), frozen, rebuilt and levels not applicable |
 | r36, r36 release | the first build of release 1.1 and its release run (runs/r36_release_build.rst) | SIGNOFF PASS both; stream 1's subtree did not stop whole |
 
 - The structure (flow/pre_cts.tcl, flow/clock_tree.tcl, flow/post_cts.tcl): port branches with copies of the gates in front of port registers, the tree builder's latency balancing off, leaves split at 250 um, padding on the port branches only, scan chains reordered along the tree, and a check of the result that `make clock-tree-check` repeats and `make clock-tree-bad` breaks.
