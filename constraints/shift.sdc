@@ -12,9 +12,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift: every scan flop takes its scan input and every clock gate is held open.
+# Shift: every scan flop takes its scan input and every clock gate is held open while scan_en is set. scan_en itself is
+# left free, because it changes between the last shift edge and the capture edge and back before the next shift edge,
+# and is timed to every scan-enable pin below (SCAN ENABLE); the functional paths that it lets through are those of
+# the capture mode, at the same test clock.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # With scan_mode set a reset pin reaches its flops directly and would clear the chains, so the tester holds every
 # reset released while it shifts.
@@ -52,12 +54,33 @@ set_output_delay {*}$dec -min 0.0 $dec_outputs
 
 # FABRIC DOMAIN PORTS (clk_fab)
 set fab [at_mean_arrival clk_fab]
-set fab_inputs [get_ports {rst_fab_n ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start scan_en scan_mode scan_in[7]}]
+set fab_inputs [get_ports {rst_fab_n ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] bist_start scan_mode scan_in[7]}]
 set fab_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq bist_done bist_fail scan_out[7]}]
 set_input_delay {*}$fab -max 10.0 $fab_inputs
 set_input_delay {*}$fab -min 0.0 $fab_inputs
 set_output_delay {*}$fab -max 10.0 $fab_outputs
 set_output_delay {*}$fab -min 0.0 $fab_outputs
+
+# SCAN ENABLE
+# On the tester the three clock ports take the one test clock, and scan_en changes after one active edge and settles
+# before the next, at every scan-enable pin of the flops and clock gates. Each pin is timed against its own clock:
+# scan_en has an input delay on each test clock, as the other inputs of this mode, so that a pin of a clk_sym or
+# clk_dec register is timed from the clk_sym or clk_dec input delay, setup and hold, and not through a crossing that
+# carries no hold check.
+# Timed as an ordinary input, scan_en would make every flop a register on a port path, which the clock check holds
+# within 1.2 ns of its clock's mean arrival; the clk_sym sinks lie 3.4 ns apart at the slow corner. The bound is
+# therefore a path delay of its own from the port: set_max_delay of one test period and set_min_delay of 0, without
+# -ignore_clock_latency, so that each pin's own clock arrival still counts as the capture edge, as in a clock-relative
+# check of the same period. The launch still counts from the input delays above.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$sym -max 10.0 $scan_enable
+set_input_delay {*}$sym -min 0.0 $scan_enable
+set_input_delay {*}$dec -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$dec -min 0.0 -add_delay $scan_enable
+set_input_delay {*}$fab -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$fab -min 0.0 -add_delay $scan_enable
+set_max_delay 40.0 -from $scan_enable  ;# one test period from the port to each scan-enable pin, at that pin's own clock arrival
+set_min_delay 0.0 -from $scan_enable   ;# hold at the same edge, at that pin's own clock arrival
 
 # CROSSINGS
 # No pattern clocks two domains at once and the chains stay within their domains, so a crossing is never captured in
