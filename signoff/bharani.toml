@@ -87,3 +87,13 @@ reason = "the slave treats SEQ and NONSEQ alike, so only HTRANS[1] is read"
 # not finished after two hours (run r13). The main rules run in full.
 [decks]
 extra_rules = false
+
+# POWER AND IR AT FULL LOAD
+# Power, and the static drop taken at it, come from the full-load window of the workload run: lines 1800 to 2800 of
+# its second capture block, with both streams at 1024-QAM and adaptation, capture and tracing running. It is the
+# window of make power's full-load figure, which the gate-level run reaches at these times. At that power the
+# specification's 2% drop at 1.25 times full load is the locked 1.6%.
+[power]
+workload = "test=workload"
+from_ns = 20589.2
+to_ns = 30113.2
