@@ -60,6 +60,22 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_ECO) do-finish do-gds
 
+# The ECO stage must time every net that it repairs on its own extraction: its log must show the extractions read,
+# no STA-1650 or STA-1648 warning and a clean routing check. The bad log has two such warnings after the first read
+# and stops before the routing check.
+ECO_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/bharani/eco/5_4_eco.log
+
+.PHONY: eco-extraction-check eco-extraction-check-bad
+eco-extraction-check:
+	python3 scripts/eco_log_check.py $(ECO_LOG)
+
+eco-extraction-check-bad:
+	@mkdir -p $(FLOW_WORK)
+	python3 scripts/eco_log_check.py tests/cases/eco_log_bad.log > $(FLOW_WORK)/eco_log_bad.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  3 warnings STA-1648, STA-1650: ' $(FLOW_WORK)/eco_log_bad.txt
+	grep -E '^FAIL  .* has no clean routing check line' $(FLOW_WORK)/eco_log_bad.txt
+	grep -E '^ECO EXTRACTION FAIL' $(FLOW_WORK)/eco_log_bad.txt
+
 # FUNCTION
 # Sign-off's function checks need only the sources. A run empties its own folder, so each gets one.
 function:
@@ -73,7 +89,7 @@ cases:
 
 # CONTINUOUS INTEGRATION
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
-    review-cases review-cases-bad views-check-bad views-ports-bad ir-map-bad early
+    review-cases review-cases-bad views-check-bad views-ports-bad ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -174,8 +190,8 @@ clock-power-bad:
 # Every view comes from the routed database in a session of its own, and each Liberty corner alone. Set VIEWS_ODB,
 # VIEWS_GDS, VIEWS_SDC and VIEWS_OUT to build them from another database, and VIEWS_PARASITICS=placement for one that
 # is not routed yet (no SPEF then).
-.PHONY: views views-gds views-lef views-netlist views-spef views-lib views-sdc views-check views-check-bad views-ports \
-        views-ports-bad
+.PHONY: views views-gds views-lef views-netlist views-spef views-flat views-lib views-lib-late views-sdc views-check \
+        views-check-bad views-ports views-ports-bad
 
 VIEWS_ODB        ?= $(FINAL)/6_final.odb
 VIEWS_GDS        ?= $(FINAL)/6_final.gds
@@ -193,7 +209,7 @@ VIEWS_RUN         = VIEWS_ODB=$(VIEWS_ODB) VIEWS_GDS=$(VIEWS_GDS) VIEWS_SDC=$(VI
 views_step = mkdir -p $(VIEWS_OUT)/logs && echo "views: $(1)" && $(2) $(VIEWS_RUN) > $(VIEWS_OUT)/logs/$(1).log 2>&1 \
              && grep '^views: .* done in' $(VIEWS_OUT)/logs/$(1).log || { tail -n 20 $(VIEWS_OUT)/logs/$(1).log; exit 1; }
 
-views: views-gds views-lef views-netlist views-spef views-lib views-sdc
+views: views-gds views-lef views-netlist views-spef views-sdc views-lib views-lib-late
 
 views-gds:
 	@$(call views_step,gds,VIEWS_STEP=gds)
@@ -211,11 +227,43 @@ else
 	@echo "views: no SPEF, since VIEWS_PARASITICS is $(VIEWS_PARASITICS)"
 endif
 
-views-lib: views-spef
-	@for corner in $(VIEWS_CORNERS); do $(call views_step,lib_$$corner,VIEWS_STEP=lib VIEWS_CORNER=$$corner); done
-
 views-sdc: views-spef
 	@for mode in $(VIEWS_MODES); do $(call views_step,sdc_$$mode,VIEWS_STEP=sdc VIEWS_MODE=$$mode); done
+
+# FLAT PORT TIMING
+# scripts/port_timing.tcl times every port of the views' netlist with its SPEF, one session a corner and mode, on a
+# grid of input slews, output loads and clock slews that the model's tables take as their points. Three sessions run
+# at a time, and a report is removed before its run, so that a failed session cannot leave an old one behind.
+# PORTS_DERATE=none times the netlist without the derates, which shows how far the rest of a model agrees; such a
+# run never passes.
+MODEL_SLEWS       = 0.02 0.2 0.8
+MODEL_LOADS       = 0.002 0.02 0.15
+MODEL_CLOCK_SLEWS = 0.05 0.4
+PORTS_DERATE     ?= func
+
+port_runs = mkdir -p $(1) && printf '%s\n' $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(corner)_$(mode))) | \
+  xargs -P 3 -I{} sh -c 'run={}; rm -f $(1)/$$run.txt; echo "ports: $$run"; \
+    PORTS_CORNER=$${run%_*} PORTS_MODE=$${run\#*_} PORTS_VIEWS=$(VIEWS_OUT) PORTS_REPORT=$(1)/$$run.txt \
+    PORTS_DERATE=$(PORTS_DERATE) PORTS_SLEWS="$(MODEL_SLEWS)" PORTS_LOADS="$(MODEL_LOADS)" \
+    PORTS_CLOCK_SLEWS="$(MODEL_CLOCK_SLEWS)" timeout 2400 openroad -no_init -no_splash -threads 3 -exit \
+    $(CURDIR)/scripts/port_timing.tcl > $(1)/$$run.log 2>&1 || { tail -n 20 $(1)/$$run.log; exit 1; }'
+
+views-flat: views-netlist views-spef views-sdc
+	@$(call port_runs,$(VIEWS_OUT)/flat)
+
+# TIMING MODELS
+# One Liberty file a corner, written from the flat timing of every mode (scripts/flat_model.py), and the late-only
+# model of release 1.1, which only the chip-level timing test reads, as its bad input.
+views-lib: views-flat views-lef
+	@mkdir -p $(VIEWS_OUT)/lib
+	@for corner in $(VIEWS_CORNERS); do \
+	  rm -f $(VIEWS_OUT)/lib/bharani_$$corner.lib; \
+	  python3 scripts/flat_model.py --flat $(VIEWS_OUT)/flat --corner $$corner --lef $(VIEWS_OUT)/bharani.lef \
+	    --out $(VIEWS_OUT)/lib/bharani_$$corner.lib || exit 1; \
+	done
+
+views-lib-late: views-spef
+	@for corner in $(VIEWS_CORNERS); do $(call views_step,lib_late_$$corner,VIEWS_STEP=lib_late VIEWS_CORNER=$$corner); done
 
 views-check:
 	python3 scripts/views_check.py --lef $(VIEWS_OUT)/bharani.lef \
@@ -232,36 +280,86 @@ views-check-bad:
 	grep -E '^FAIL  every delay is longer at typ than at fast' build/views/check_bad.txt
 
 # PORT TIMING OF THE MODELS
-# Each corner's flat timing runs in its own session on the views' netlist and SPEF, and the comparison reads every
-# corner that ran. A report is removed before its run, so that a failed session cannot leave an old one behind.
-# PORTS_DERATE=none times the netlist without the derates, which shows how far the rest of a model agrees; such a
-# run never passes.
-PORTS_OUT    ?= $(CURDIR)/build/ports
-PORTS_DERATE ?= func
+# The flat timing runs again in sessions of its own, and the comparison reads every corner and mode that ran.
+PORTS_OUT ?= $(CURDIR)/build/ports
 
 views-ports:
-	@mkdir -p $(PORTS_OUT)
-	@status=0; \
-	for corner in $(VIEWS_CORNERS); do \
-	  echo "ports: $$corner"; rm -f $(PORTS_OUT)/$$corner.txt; \
-	  PORTS_CORNER=$$corner PORTS_VIEWS=$(VIEWS_OUT) PORTS_REPORT=$(PORTS_OUT)/$$corner.txt PORTS_DERATE=$(PORTS_DERATE) \
-	    timeout 1800 openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/port_timing.tcl \
-	    > $(PORTS_OUT)/$$corner.log 2>&1 || { tail -n 20 $(PORTS_OUT)/$$corner.log; status=1; }; \
-	done; \
-	python3 scripts/port_timing.py --flat $(PORTS_OUT) --lib $(VIEWS_OUT)/lib --corners $(VIEWS_CORNERS) || status=1; \
+	@status=0; $(call port_runs,$(PORTS_OUT)) || status=1; \
+	python3 scripts/port_timing.py --flat $(PORTS_OUT) --lib $(VIEWS_OUT)/lib --corners $(VIEWS_CORNERS) \
+	  --modes $(VIEWS_MODES) || status=1; \
 	exit $$status
 
-# The hand-written typical model has the clock-to-output of irq 0.3 ns later than the flat report beside it, and
-# the fast report stops short of its end line. The check must fail on irq alone and refuse the fast corner.
+# Hand-written reports and models of a few ports. The typical model has the latest clock-to-output of irq 0.3 ns
+# later than the flat report beside it, the fast report stops short of its end line, and the slow model has one
+# clock-to-output arc for irq, so that its earliest equals its latest. The check must fail on irq alone at typical
+# and slow, and refuse the fast corner.
 views-ports-bad:
 	@mkdir -p build/ports
-	python3 scripts/port_timing.py --flat tests/cases/ports_bad --lib tests/cases/ports_bad --corners typ fast \
-	  > build/ports/bad.txt 2>&1; test $$? -eq 1
-	grep -E '^FAIL  typ model agrees' build/ports/bad.txt
-	grep -E '^FAIL  typ irq clock-to-output max rise to clk_fab: .* \+0\.300 ns$$' build/ports/bad.txt
-	! grep -E '^FAIL  typ ' build/ports/bad.txt | grep -v -E '^FAIL  typ (model agrees|irq )'
-	grep -E '^FAIL  fast cannot be compared: .*no end line' build/ports/bad.txt
-	grep -E '^PORT TIMING FAIL  0 of 2 corners agree' build/ports/bad.txt
+	python3 scripts/port_timing.py --flat tests/cases/ports_bad --lib tests/cases/ports_bad --corners slow typ fast \
+	  --modes func > build/ports/bad.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  typ func model agrees' build/ports/bad.txt
+	grep -E '^FAIL  typ func irq latest clock-to-output rise to clk_fab at 0.02 and clock slew 0.05: .* \+0\.300 ns$$' build/ports/bad.txt
+	! grep -E '^FAIL  typ func ' build/ports/bad.txt | grep -v -E '^FAIL  typ func (model agrees|irq )'
+	grep -E '^FAIL  slow func irq (rise|fall) to clk_fab: the model.s earliest clock-to-output equals its latest' build/ports/bad.txt
+	! grep -E '^FAIL  slow func ' build/ports/bad.txt | grep -v -E '^FAIL  slow func (model agrees|irq )'
+	grep -E '^FAIL  fast func cannot be compared: .*no end line' build/ports/bad.txt
+	grep -E '^PORT TIMING FAIL  0 of 3 corners and modes agree' build/ports/bad.txt
+
+# SCAN ENABLE TIMING
+# The worst setup and hold slack from scan_en to each clock's scan-enable pins, in both test modes at every corner,
+# for the run record. Sign-off's slack check judges them; this target only reports, and fails when a session does.
+SCAN_ENABLE_OUT ?= $(CURDIR)/build/scan_enable
+
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	@mkdir -p $(SCAN_ENABLE_OUT) && rm -f $(SCAN_ENABLE_OUT)/*.txt
+	@printf '%s\n' $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,shift capture,$(corner)_$(mode))) | \
+	  xargs -P 3 -I{} sh -c 'run={}; SCAN_ENABLE_CORNER=$${run%_*} SCAN_ENABLE_MODE=$${run\#*_} SCAN_ENABLE_VIEWS=$(VIEWS_OUT) \
+	    SCAN_ENABLE_REPORT=$(SCAN_ENABLE_OUT)/$$run.txt timeout 1800 openroad -no_init -no_splash -threads 2 -exit \
+	    $(CURDIR)/scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_OUT)/$$run.log 2>&1 || { tail -n 20 $(SCAN_ENABLE_OUT)/$$run.log; exit 1; }'
+	@for run in $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,shift capture,$(corner)_$(mode))); do \
+	  grep -q '^end$$' $(SCAN_ENABLE_OUT)/$$run.txt || { echo "scan-enable-timing: $$run stopped short"; exit 1; }; \
+	  sed -n 's/^\(clk_[a-z]*\) \(setup\|hold\) slack \(\S*\) endpoint \(\S*\)$$/'"$$run"' \1 \2 \3 \4/p' $(SCAN_ENABLE_OUT)/$$run.txt; \
+	done
+
+# CHIP-LEVEL TIMING OF THE MODEL
+# A small chip (tests/cases/chip/chip.v) times every signal port of the block against chip registers, with the block
+# read once as its Liberty model of the corner and once as its netlist with SPEF, in the func and shift modes. The
+# comparison reads every report. A report is removed before its run, so that a failed session cannot leave an old one
+# behind. OpenSTA runs the sessions. OpenROAD's link_design flattens the chip, so that read_spef -path finds no block
+# instance, and with -hier it leaves the block's output nets without their parasitics.
+CHIP_MODEL_DIR ?= $(VIEWS_OUT)/lib
+CHIP_VIEWS     ?= $(VIEWS_OUT)
+CHIP_OUT       ?= $(CURDIR)/build/chip
+CHIP_MODES      = func shift
+CHIP_JOBS      ?= 4
+
+chip_runs = mkdir -p $(1) && printf '%s\n' $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(CHIP_MODES),$(corner)_$(mode)_model $(corner)_$(mode)_flat)) | \
+  xargs -P $(CHIP_JOBS) -I{} sh -c 'run={}; rest=$${run\#*_}; rm -f $(1)/$$run.txt; echo "chip: $$run"; \
+    CHIP_CORNER=$${run%%_*} CHIP_MODE=$${rest%_*} CHIP_READING=$${rest\#*_} CHIP_MODEL_DIR=$(2) CHIP_VIEWS=$(CHIP_VIEWS) \
+    CHIP_REPORT=$(1)/$$run.txt PROJECT_DIR=$(CURDIR) timeout 1800 sta -no_init -no_splash -threads 4 -exit \
+    $(CURDIR)/scripts/chip_timing.tcl > $(1)/$$run.log 2>&1 || { tail -n 20 $(1)/$$run.log; exit 1; }'
+
+.PHONY: chip-timing chip-timing-bad
+
+chip-timing:
+	python3 tests/cases/chip/gen_chip.py --check
+	@status=0; $(call chip_runs,$(CHIP_OUT),$(CHIP_MODEL_DIR)) || status=1; \
+	python3 scripts/chip_timing.py --reports $(CHIP_OUT) --corners $(VIEWS_CORNERS) --modes $(CHIP_MODES) || status=1; \
+	exit $$status
+
+# The late-only model of release 1.1 carries no derates, takes the latest clock-to-output as the earliest too and has
+# no scan_en arcs. Every session must run, and the comparison must fail on the hold of ahb_hrdata at the slow corner,
+# which the model makes more than 3 ns too optimistic, and on scan_en, which the model leaves untimed.
+chip-timing-bad:
+	@$(call chip_runs,$(CHIP_OUT)/bad,$(VIEWS_OUT)/lib_late)
+	python3 scripts/chip_timing.py --reports $(CHIP_OUT)/bad --corners $(VIEWS_CORNERS) --modes $(CHIP_MODES) \
+	  > $(CHIP_OUT)/bad.txt 2>&1; test $$? -eq 1
+	! grep -E '^FAIL  .*(cannot be compared|not in the|no port in|no path in the flat)' $(CHIP_OUT)/bad.txt
+	grep -E '^FAIL  slow func host_outputs ahb_hrdata hold: model [0-9.]+ ns, flat [0-9.]+ ns, difference \+[3-9]\.' \
+	  $(CHIP_OUT)/bad.txt
+	grep -E '^FAIL  slow shift scan_enable_clk_sym setup: no path in the model reading$$' $(CHIP_OUT)/bad.txt
+	grep -E '^CHIP TIMING FAIL' $(CHIP_OUT)/bad.txt
 
 # GATE-LEVEL AND RESET SIMULATION
 # The netlists come from the flow's final database unless another is given, e.g. make scan-shift
@@ -489,8 +587,8 @@ review-cases-bad:
 # Every check runs even after a failure, and the target fails if any of them failed.
 .PHONY: signoff signoff-command own-checks check-floorplan-final ir-map ir-map-bad
 
-OWN_CHECKS = check-floorplan-final clock-tree-check clock-tree-bad clock-fallback-check clock-fallback-bad scan-follow-bad scan-shift reset-x power bist-gates \
-             bist-gates-faulty stream-off-gates views-check views-ports
+OWN_CHECKS = eco-extraction-check check-floorplan-final clock-tree-check clock-tree-bad clock-fallback-check clock-fallback-bad scan-follow-bad scan-shift reset-x power bist-gates \
+             bist-gates-faulty stream-off-gates views-check views-ports chip-timing chip-timing-bad scan-enable-timing
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=

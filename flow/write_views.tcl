@@ -78,7 +78,8 @@ switch $step {
 
   netlist {
     # NETLISTS
-    # Fill, taps and antenna diodes stay in the powered netlist only, which is the one LVS reads.
+    # Fill and taps stay in the powered netlist only, which is the one LVS reads. Antenna diodes stay in both, because
+    # the SPEF holds their pins and flat timing at the chip needs their capacitance.
     read_corner typ
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
@@ -88,7 +89,7 @@ switch $step {
         foreach term [$master getMTerms] {
           if {[$term getSigType] ni {POWER GROUND}} { incr signals }
         }
-        if {[string match ENDCAP* $type] || $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || $signals == 0} {
+        if {[string match ENDCAP* $type] || $type in {CORE_SPACER CORE_WELLTAP} || $signals == 0} {
           lappend physical [$master getName]
         }
       }
@@ -125,10 +126,12 @@ switch $step {
     write_spef $out/spef/${design}_fast.spef
   }
 
-  lib {
-    # ONE CORNER A SESSION
-    # With more corners loaded, write_timing_model gives the fast model the slow corner's clock-to-output, which hides
-    # hold misses at the chip.
+  lib_late {
+    # LATE-ONLY MODEL
+    # The model of release 1.1, written by write_timing_model: no derates, and one clock-to-output table an output,
+    # from its latest path, which a chip also takes as the earliest. It is kept as the bad input of the chip-level
+    # timing test. One corner a session, because with more corners loaded write_timing_model gives the fast model the
+    # slow corner's clock-to-output.
     set corner $::env(VIEWS_CORNER)
     append label " $corner"
     if {![dict exists $cell_corner $corner]} {
@@ -161,8 +164,8 @@ switch $step {
     report_parasitic_annotation
 
     # TIMING MODEL
-    file mkdir $out/lib
-    set model $out/lib/${design}_$corner.lib
+    file mkdir $out/lib_late
+    set model $out/lib_late/${design}_$corner.lib
     write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
     # SUPPLY PINS
@@ -214,7 +217,7 @@ switch $step {
   }
 
   default {
-    error "views: VIEWS_STEP is $step, not gds, lef, netlist, spef, lib or sdc"
+    error "views: VIEWS_STEP is $step, not gds, lef, netlist, spef, lib_late or sdc"
   }
 }
 

@@ -175,7 +175,8 @@ def arcs(cell):
     pins = cell.find("pin") + [pin for bus in cell.find("bus") for pin in bus.find("pin")]
     for pin in pins:
         for timing in pin.find("timing"):
-            key = (pin.name, timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", "combinational"))
+            key = (pin.name, timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", "combinational"),
+                   timing.name)
             for table in timing.children:
                 values = numbers(table.attributes.get("values", []))
                 if not values:
@@ -223,7 +224,7 @@ def check_liberty(corner, path, design, lef_pins):
     check(not turned, f"{corner} Liberty pin directions match the LEF"
           + (f" (not {', '.join(f'{name} {pins[name]}/{lef_pins[name]}' for name in turned[:8])})" if turned else ""))
     found = arcs(cell)
-    delays = [key for key in found if key[3] in ORDERED_TABLES]
+    delays = [key for key in found if key[4] in ORDERED_TABLES]
     check(delays, f"{corner} Liberty has {len(delays)} clock-to-output or clock-tree delay tables")
     return found
 
@@ -234,7 +235,7 @@ def check_corners(models):
     for corner, own in keys.items():
         check(own == common, f"{corner} Liberty has the same {len(common)} arcs as the other corners"
               + (f" ({len(own - common)} of its own)" if own != common else ""))
-    delays = sorted(key for key in common if key[3] in ORDERED_TABLES)
+    delays = sorted(key for key in common if key[4] in ORDERED_TABLES)
     if not check(delays, "the corners share delay tables to compare"):
         return
     for slower, faster in (("slow", "typ"), ("typ", "fast")):
@@ -242,7 +243,7 @@ def check_corners(models):
         inverted = [key for key in delays if models[slower][key] <= models[faster][key]]
         median = statistics.median(ratios) if ratios else 0.0
         check(not inverted, f"every delay is longer at {slower} than at {faster} ({len(delays)} tables"
-              + (f"; not {', '.join('/'.join(key[:3]) for key in inverted[:4])}" if inverted else "") + ")")
+              + (f"; not {', '.join('/'.join(filter(None, key[:5])) for key in inverted[:4])}" if inverted else "") + ")")
         check(median >= 1 + LEAST_STEP, f"{slower} delays are {median:.2f} times {faster} in the median table, at least {1 + LEAST_STEP:.2f} expected")
 
 
