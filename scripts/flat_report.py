@@ -42,7 +42,7 @@ def number(text, where):
 
 
 def read_flat(path, corner, mode, design="bharani"):
-    lines = Path(path).read_text().splitlines()
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("# ")]
     header = re.fullmatch(rf"ports {design} corner {corner} mode {mode} derate (func|none)", lines[0]) if lines else None
     if not header:
         raise Unparsed(f"{path}: no header line for {design} at {corner} in {mode}")

@@ -1,5 +1,5 @@
 library (bharani_fast) {
-  comment : "Written by scripts/flat_model.py from flat timing of the final netlist with SPEF, not to be edited";
+  comment : "Written by tests/cases/ports_bad/make_cases.py with flat_model.py, faults added";
   delay_model : table_lookup;
   time_unit : "1ns";
   voltage_unit : "1V";

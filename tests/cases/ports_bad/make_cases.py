@@ -20,7 +20,8 @@ SCALE = {"slow": 1.6, "typ": 1.0, "fast": 0.7}
 def report(corner, mode):
     """A flat report of ahb_hsel and irq on clk_fab, with scan_en held and scan_mode left open."""
     scale, period = SCALE[corner], PERIODS[mode]
-    lines = [f"ports bharani corner {corner} mode {mode} derate func",
+    lines = ["# Written by tests/cases/ports_bad/make_cases.py.",
+             f"ports bharani corner {corner} mode {mode} derate func",
              "input scan_en constant",
              "input scan_mode unconnected",
              f"capacitance ahb_hsel {0.0054 * scale:.6f}",
@@ -63,6 +64,12 @@ def main():
         (HERE / f"{corner}_shift.txt").unlink()
         (HERE / f"{corner}_capture.txt").unlink()
     lef.unlink()
+    for corner in SCALE:
+        model = HERE / f"bharani_{corner}.lib"
+        text = model.read_text()
+        start = text.index("  comment : ")
+        end = text.index("\n", start)
+        model.write_text(text[:start] + '  comment : "Written by tests/cases/ports_bad/make_cases.py with flat_model.py, faults added";' + text[end:])
 
     # IRQ 0.3 NS LATE AT TYPICAL
     model = HERE / "bharani_typ.lib"
