@@ -314,7 +314,7 @@ SCAN_ENABLE_OUT ?= $(CURDIR)/build/scan_enable
 scan-enable-timing:
 	@mkdir -p $(SCAN_ENABLE_OUT) && rm -f $(SCAN_ENABLE_OUT)/*.txt
 	@printf '%s\n' $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,shift capture,$(corner)_$(mode))) | \
-	  xargs -P 3 -I{} sh -c 'run={}; SCAN_ENABLE_CORNER=$${run%_*} SCAN_ENABLE_MODE=$${run\#*_} SCAN_ENABLE_VIEWS=$(VIEWS_OUT) \
+	  xargs -P 3 -I{} sh -c 'run={}; SCAN_ENABLE_CORNER=$${run%_*} SCAN_ENABLE_MODE=$${run#*_} SCAN_ENABLE_VIEWS=$(VIEWS_OUT) \
 	    SCAN_ENABLE_REPORT=$(SCAN_ENABLE_OUT)/$$run.txt timeout 1800 openroad -no_init -no_splash -threads 2 -exit \
 	    $(CURDIR)/scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_OUT)/$$run.log 2>&1 || { tail -n 20 $(SCAN_ENABLE_OUT)/$$run.log; exit 1; }'
 	@for run in $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,shift capture,$(corner)_$(mode))); do \

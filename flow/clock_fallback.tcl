@@ -34,8 +34,10 @@ proc ::clock_fallback_clear {net} {
   }
 }
 
-# Names of the nets that the steps below give new pins or take pins from, and that stay
+# Names of the nets that the steps below give new pins or take pins from, and that stay, and of the nets that they
+# delete. The ECO stage reads its extraction again without both kinds (scripts/spef_without_nets.py).
 set ::clock_fallback_changed {}
+set ::clock_fallback_deleted {}
 
 proc ::clock_fallback_remove {driver} {
   set net [::clock_output_net $driver]
@@ -44,6 +46,7 @@ proc ::clock_fallback_remove {driver} {
     ::clock_move $iterm $above
   }
   ::clock_fallback_clear $net
+  lappend ::clock_fallback_deleted [$net getName]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   lappend ::clock_fallback_changed [$above getName]
@@ -152,6 +155,7 @@ proc ::clock_fallback_rehang {} {
 # Runs on the routed database inside incremental global routing, which routes the changed nets again
 proc ::clock_fallback_prepare {} {
   set ::clock_fallback_changed {}
+  set ::clock_fallback_deleted {}
   set pads [::clock_fallback_unpad]
   set buffers [::clock_fallback_unbuffer]
   set moved [::clock_fallback_rehang]
@@ -163,7 +167,7 @@ proc ::clock_fallback_prepare {} {
   }
   set ::clock_fallback_changed $kept
   puts "Clock fallback: $pads padding buffers and $buffers tree buffers taken out, $moved gates moved, [llength $kept]\
-    nets changed"
+    nets changed, [llength $::clock_fallback_deleted] nets deleted"
 }
 
 # The port balance (::clock_balance_routed) puts each buffer in front of the clock input that ::clock_input names.

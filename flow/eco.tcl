@@ -10,6 +10,51 @@ set block [ord::get_db_block]
 set spef_dir $::env(RESULTS_DIR)/eco_spef
 file mkdir $spef_dir
 
+# NAMES THAT THE PARASITICS READER TAKES FOR HIERARCHY
+# The flow's gate cloning names its copy of a cell and the copy's output net after the original, with the original's
+# slashes left plain: clone_1_u_obuf/g_stream[0].u_stream/u_writer/u_gate/u_icg and its clock net in r39. read_spef
+# takes a plain slash as the hierarchy divider and found no module instance clone_1_u_obuf, so it left both out
+# (360 of the 548 STA-1650 and STA-1648 warnings of r39's ECO log) and the stage timed the two nets on placement
+# estimates. Such a cell or net of the top module, whose name begins with no module instance, takes its slashes
+# escaped, as the clock-tree builder writes the names of its own cells.
+proc ::eco_escape_name {name} {
+  regsub -all {(^|[^\\])/} $name {\1\\/} name
+  # A second pass takes slashes that follow each other.
+  regsub -all {(^|[^\\])/} $name {\1\\/} name
+  return $name
+}
+proc ::eco_plain_top_name {block name} {
+  if {![regexp {^([^/]*[^\\/])/} $name -> first]} {
+    return 0
+  }
+  expr {[$block findModInst $first] eq "NULL"}
+}
+set renamed 0
+set top_module [$block getTopModule]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getModule] eq $top_module && [::eco_plain_top_name $block $name]} {
+    set escaped [::eco_escape_name $name]
+    if {![$inst rename $escaped]} {
+      error "ECO: cell $name could not be renamed $escaped"
+    }
+    puts "ECO renamed cell $name to $escaped"
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[::eco_plain_top_name $block $name]} {
+    set escaped [::eco_escape_name $name]
+    if {![$net rename $escaped]} {
+      error "ECO: net $name could not be renamed $escaped"
+    }
+    puts "ECO renamed net $name to $escaped"
+    incr renamed
+  }
+}
+puts "ECO renamed $renamed cells and nets"
+
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 source $::env(PROJECT_DIR)/flow/clock_fallback.tcl
 
@@ -53,6 +98,7 @@ proc extract_corners {label} {
   estimate_parasitics -placement
   read_spef -corner slow $spef_dir/${label}_slow.spef
   read_spef -corner fast $spef_dir/${label}_fast.spef
+  puts "ECO read extraction ${label}_slow ${label}_fast"
 }
 
 proc report_eco {label} {
@@ -144,12 +190,13 @@ global_route -start_incremental
 ::clock_fallback_prepare
 estimate_parasitics -placement
 set file [open $spef_dir/fallback_nets.txt w]
-puts $file [join $::clock_fallback_changed "\n"]
+puts $file [join [concat $::clock_fallback_changed $::clock_fallback_deleted] "\n"]
 close $file
 foreach corner {slow fast} {
   exec python3 $::env(PROJECT_DIR)/scripts/spef_without_nets.py $spef_dir/before_$corner.spef \
     $spef_dir/before_${corner}_kept.spef $spef_dir/fallback_nets.txt
   read_spef -corner $corner $spef_dir/before_${corner}_kept.spef
+  puts "ECO read extraction before_${corner}_kept"
 }
 
 # Far register clock pins first, so that the repair below times the new clock buffers. The 150 ps limit at typical
@@ -499,6 +546,7 @@ if {[llength $sram_pins]} {
   estimate_parasitics -placement
   read_spef -corner slow $spef_dir/after_slow.spef
   read_spef -corner fast $spef_dir/after_fast.spef
+  puts "ECO read extraction after_slow after_fast"
   ::bharani_repair_macro_pins
   set drc_report [::eco_place_and_route $cells_before $pins_before sram]
   extract_corners after
