@@ -226,3 +226,28 @@ r30 is the first build with the structure (runs/r30_clock_structure.rst).
      - serious
      - Worse than reviewed: sign-off measures each port register from the mean arrival of every register of its clock, and the script measured from the port registers' own mean. r30 passed the script's check (``clk_dec`` 0.145 ns) and failed sign-off at 1.688 ns, with the estimates reading the branch 1.06 ns earlier than sign-off. The check now measures as sign-off does, and the branch buffer is ``sg13g2_buf_16`` (the ``sg13g2_buf_2`` took 0.98 ns at sign-off).
      - sign-off's clocks check on r30 (1.688 ns, failed) and r31 (1.109 ns, failed: the fix is not complete)
+   * - DR-30
+     - The test-mode constraints listed ``scan_en`` among the ``clk_fab`` inputs. With its case analysis taken out, the paths into chains 0 to 6 (5,104 of the 5,568 scan-enable pins) would be ``clk_fab`` to ``clk_sym`` and ``clk_dec`` crossings, which carry a 40 ns bound and no hold check. At the fast corner the input counts from 0.899 ns while the latest ``clk_sym`` sink lies at 1.838 ns, so a short branch could miss hold unseen.
+     - serious
+     - ``scan_en`` is free in both test modes and has an input delay on each test clock, so every scan-enable pin is timed against its own clock, setup and hold.
+     - sign-off's slack check in the shift and capture modes, with the worst ``scan_en`` slack per clock in the run record
+   * - DR-31
+     - Timed as an ordinary input, ``scan_en`` would make every flop a register on a port path, which sign-off's clock check holds within 1.2 ns of its clock's mean arrival in the test modes. The trunk leaves the ``clk_sym`` sinks 0.886 to 4.306 ns at the slow corner, 3.4 ns apart, and no buffering on ``scan_en`` can move clock arrivals.
+     - serious
+     - ``scan_en`` is bounded by ``set_max_delay`` of one test period and ``set_min_delay`` of 0 from the port, without ``-ignore_clock_latency``, so each pin's own clock arrival is the capture edge. The constraints give the reason. The port-register skew keeps release 1.1's scope.
+     - sign-off's clocks and slack checks in the shift and capture modes
+   * - DR-32
+     - A chip's sign-off reads a hardened block as one Liberty file per corner for every mode. A late and early pair read with ``-max`` and ``-min`` would be half read there: the chip would keep the late file alone, which is the +5.479 ns hold optimism of ``ahb_hrdata[12]`` at the slow corner. A model of the functional mode alone leaves ``scan_en`` without arcs in the test modes.
+     - serious
+     - One model per corner, written from flat timing of the final netlist with SPEF: setup arcs from the latest data and the earliest clock, hold arcs from the earliest data and the latest clock, a latest and an earliest clock-to-output arc for each output, the block's 5% derates inside, and the test modes' arcs of ``scan_en``, ``scan_in`` and ``scan_out``.
+     - ``make chip-timing``, which times a small chip netlist with the one model file and flat, and ``make chip-timing-bad``, which must fail on release 1.1's late-only model
+   * - DR-33
+     - OpenROAD's tree builder balances a block's clock pin to its ``max_clock_tree_path``. Release 1.1's models gave the latest sink of the whole clock, 4.306 ns on ``clk_sym`` at the slow corner against a port-register mean of 3.777 ns, and 2.831 against 2.460 ns on ``clk_dec``, so a chip balanced to them would start the antenna inputs 0.5 to 0.7 ns late, 12 to 17% of the 4.3 ns budget. A comparison of the model's arcs with flat timing cannot see it.
+     - serious
+     - The clock-tree paths carry the port registers' mean clock arrival, late in ``max_clock_tree_path`` and early in ``min_clock_tree_path``, and the integration notes say that the chip balances to the late figure.
+     - ``make views-ports``, which compares them with the port registers' arrivals in flat timing
+   * - DR-34
+     - The plan let a missed target stand on the pending list while it still asked for ``signoff run --release``, which fails whenever a sign-off item is open.
+     - serious
+     - A project check may stand on the pending list, as fallback power did in release 1.0. If a sign-off item cannot pass, release 1.1 stays the release and no 1.2 tag is set.
+     - the release run of release 1.2

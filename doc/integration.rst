@@ -170,36 +170,39 @@ Each port is driven by ``sg13g2_buf_4`` and loads 20 fF, and every minimum delay
      - 10 ns each way
 
 In the shift and capture modes every port has 10 ns each way against the 40 ns test clock, on the clock of its domain (``scan_in[n]`` and ``scan_out[n]`` on the clock of chain n).
+``scan_en`` has its 10 ns against each of the three test clocks, and each scan-enable pin is timed against its own clock over one test period, setup and hold, from the port.
 The reset pins are bounded by their own clock's period for the release and have no hold check.
-The block's Liberty model carries its clock insertion delay, which the chip must balance against its own registers at these ports.
+The chip's tree must put each block clock pin where the chip's registers at that interface see the block's port registers clocked together with their own.
+Each model gives that latency as the mean clock arrival at the block's port registers: late in ``max_clock_tree_path``, which OpenROAD's tree builder balances to, and early in ``min_clock_tree_path``.
+The chip balances to the late figure.
+The port registers are the registers and SRAMs that a clock-relative port path of the func mode starts or ends at, and they lie within the port-register skew of the README's targets table of the mean arrival of all of their clock's registers, from which the port budgets count.
 
-The port registers' mean clock arrival is the latency that the chip's tree must balance at each interface. On the final database of r39, release 1.1, sign-off's clocks check reads these means, and the models carry the clock-tree delays beside them (``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, the block's earliest and latest sink); the SRAM clock pins rest on the kit's typical-only SRAM model, so the figures are estimates.
+On r41's final database the models carry these figures, at a clock transition of 0.05 ns (run r41, runs/r41_handoff_trial.rst; the SRAM clock pins rest on the kit's typical-only SRAM model, so the figures are estimates):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Port registers' mean arrival, slow / typ / fast
-     - Model's clock-tree delay, earliest to latest, slow
+     - slow, early to late
      - typ
      - fast
    * - ``clk_sym``
-     - 3.777 / 2.346 / 1.554 ns
-     - 0.886 to 4.306 ns
-     - 0.575 to 2.722 ns
-     - 0.398 to 1.838 ns
+     - 3.366 to 3.720 ns
+     - 2.100 to 2.321 ns
+     - 1.410 to 1.559 ns
    * - ``clk_dec``
-     - 2.460 / 1.548 / 1.029 ns
-     - 0.505 to 2.831 ns
-     - 0.327 to 1.855 ns
-     - 0.229 to 1.289 ns
+     - 2.716 to 3.002 ns
+     - 1.746 to 1.930 ns
+     - 1.195 to 1.320 ns
    * - ``clk_fab``
-     - 2.238 / 1.382 / 0.899 ns
-     - 0.378 to 2.248 ns
-     - 0.245 to 1.398 ns
-     - 0.172 to 0.935 ns
+     - 2.100 to 2.321 ns
+     - 1.310 to 1.447 ns
+     - 0.866 to 0.957 ns
+
+Release 1.1's models gave the latest sink of each clock instead (4.306, 2.831 and 2.248 ns at slow), so a chip balanced to them started the antenna inputs about 0.5 ns late.
 
 Supply
+------Supply
 ------
 
 The block has five taps per rail, all on TopMetal1, with VDD and VSS side by side at each place.
@@ -223,13 +226,34 @@ The chip feeds every tap from its TopMetal2 straps, and it may route TopMetal2 a
 
 The block's static drop limit is 1.6% per rail at full-load power, from the taps inward, which is the requirement of 2% at 1.25 times full load (specification, section Power grid).
 The chip's drop up to the taps is outside this limit and comes from the chip's own share, since the drops of the two levels add.
-On the final database of r17 sign-off gave 0.49% on VDD and 0.68% on VSS at the workload run's average power, about 0.74% and 1.01% when scaled to full load, with the static drop maps in doc/images/ir_vdd.png and ir_vss.png.
+Sign-off takes the power, and the drop at it, over the full-load window of the workload run (20,589.2 to 30,113.2 ns, lines 1,800 to 2,800 of its second capture block, with both streams at 1024-QAM and adaptation, capture and tracing running), which is the window of ``make power``'s full-load figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - at full load, 105.14 mW
+     - at 1.25 times full load
+     - limit
+   * - VDD
+     - 0.624% (7.49 mV)
+     - 0.78%
+     - 1.6% at full load, 2% at 1.25 times
+   * - VSS
+     - 0.664% (7.97 mV)
+     - 0.83%
+     - 1.6% at full load, 2% at 1.25 times
+
+These are sign-off's figures on release 1.1's final database in run r41; the drop at 1.25 times full load is scaled, since static drop is linear in current.
+Sign-off's power over the window is 105.14 mW against ``make power``'s 108.671 mW, because sign-off reads extracted wires where ``make power`` reads placement estimates: the SRAMs agree within 0.3%, and the standard cells' switching power is 8% lower.
+
+``make ir-map`` draws the static drop maps (doc/images/ir_vdd.png and ir_vss.png) from sign-off's voltage files. The committed maps are still those of r39, at the workload run's average power.
 These figures are estimates, because the SRAM part of the power rests on their typical-only Liberty.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database (``6_final.odb`` and ``6_final.gds`` of the flow variant eco, which the ECO stage finishes) and the func SDC into ``build/views``.
+``make views`` builds the views from the final database (``6_final.odb`` and ``6_final.gds`` of the flow variant eco, which the ECO stage finishes) and the mode SDCs into ``build/views``.
 Each step runs in an OpenROAD session of its own on 4 threads and stops with an error when one of its inputs is missing or empty.
 ``VIEWS_ODB``, ``VIEWS_GDS``, ``VIEWS_SDC`` and ``VIEWS_OUT`` point the steps at another database.
 
@@ -244,9 +268,13 @@ Each step runs in an OpenROAD session of its own on 4 threads and stops with an 
    * - ``bharani.lef``
      - abstract from ``write_abstract_lef -bloat_occupied_layers``, signal pins on Metal2 and Metal3, VDD and VSS as five TopMetal1 taps each
    * - ``lib/bharani_slow.lib``, ``_typ``, ``_fast``
-     - timing model of each corner from ``write_timing_model``, with VDD and VSS as pg_pins
+     - timing model of each corner, written from flat timing of the final netlist with SPEF in every mode, with VDD and VSS as pg_pins
+   * - ``lib_late/bharani_slow.lib``, ``_typ``, ``_fast``
+     - release 1.1's late-only model from ``write_timing_model``, kept only as the bad input of ``make chip-timing-bad``
+   * - ``flat/CORNER_MODE.txt``
+     - the flat port timing that the models are written from
    * - ``bharani.v``
-     - final netlist without fill, tap and antenna cells, for simulation and timing
+     - final netlist without fill and tap cells, for simulation and timing
    * - ``bharani_pwr.v``
      - final netlist with supply pins and every cell, for LVS
    * - ``spef/bharani_slow.spef``, ``_typ``, ``_fast``
@@ -283,75 +311,46 @@ Wire resistance stays nominal at every corner.
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner's model is written in a session with only that corner's Liberty and SPEF loaded.
-With several corners in one session, the fast model takes the slow corner's clock-to-output, which would hide hold misses at the chip.
-The models are written from the func mode's SDC with every ``set_driving_cell`` left out, because ``write_timing_model`` counts the clock port's driver into every arc.
-Clocks are propagated and their source latency is 0, so each model carries the block's own insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), which the chip's tree must balance.
-The arcs carry none of the block's 5% derates, because ``write_timing_model`` sets the SDC's derates aside while it writes a model, as the comparison below shows.
-On the database of r18, a typical model written with derates of 0.5 and 1.5 is identical to one written with 0.95 and 1.05.
-A derate on the block instance at the chip can cover the latest clock-to-output, but not the setup and hold figures, which are differences of data and clock delays.
-``scan_en`` and ``scan_mode`` carry no arcs, since the func SDC holds both at 0.
-The scan inputs keep their setup and hold arcs to the registers at the head of each chain.
-Up to r18 the models were written from the flow's final SDC, which cuts the setup of ``scan_in``, so those models had no setup arcs on the scan inputs.
-SRAM timing in the models rests on the kit's SRAM Liberty, so it is an estimate.
+A chip reads the block as one Liberty file per corner, with a plain ``read_liberty`` and no ``-min`` or ``-max``.
+Each file carries every mode's arcs and the block's 5% early and late derates on cells and nets, and no uncertainty:
 
-``make views-ports`` compares the models with flat timing of the views' netlist and SPEF.
-Each corner is timed in a session of its own with only that corner's Liberty (standard cells and SRAMs) and SPEF.
-The flat run keeps the clocks, case analysis, output loads (0.02 pF), false paths and derates of the func SDC, propagates the clocks from the clock ports with source latency 0, and sets every input and output delay to 0 from the clock port's edge, one clock at a time.
-Uncertainty and the ``set_max_delay`` budgets are left out, since the arcs carry neither.
-Setup and hold are taken at the ideal input edge at which the models' scalar checks were written, and the clock-to-output at 0.02 pF from the models' load tables, with interpolation.
-The earliest flat clock-to-output is compared with the same table as the latest, because a model has one table for both.
-A figure fails when it differs by more than 20 ps or 3% of the flat figure, whichever is larger, and so does an arc on one side only or a report line or table that cannot be read.
-With the derates left out of the flat run (``PORTS_DERATE=none``), setup and hold agreed within 11 ps and the latest clock-to-output within 42 ps (1.4%) at every corner on the views of r18, so the tolerance is about twice what the models otherwise reach.
-The 3% lies below the 5% derate, so that a model without derates fails.
-The check takes about 2.5 minutes for the three corners.
+- ``setup_rising`` arcs from the latest data and the earliest clock, and ``hold_rising`` arcs from the earliest data and the latest clock, as tables over the clock pin's and the input's transition,
+- two ``rising_edge`` arcs on each output, ``latest`` and ``earliest``, as tables over the clock pin's transition and the output load, so that one read gives the timer the larger delay for setup and the smaller for hold,
+- the ``scan_en`` arcs to each clock from the shift and capture modes, where the func mode holds ``scan_en`` at 0,
+- the port registers' clock arrival on each clock pin, as above.
 
-The check fails at every corner on the views of r39, release 1.1, as on those of r36 and of r28, release 1.0.
-On r39 the worst differences, model less flat, are -0.314 ns input setup (``ahb_hwdata[0]``), -0.248 ns input hold (``ant0_q[3]``), -0.497 ns latest and +5.479 ns earliest clock-to-output (``ahb_hrdata[12]``) at slow; -0.194, -0.153, -0.285 and +3.051 ns at typ; -0.127, -0.101, -0.177 and +1.873 ns at fast.
-The table below is release 1.0's (run r28).
-It compares 222 ports, every input and output except ``scan_en`` and ``scan_mode``, which are held by case analysis, and the unconnected ``ahb_htrans[0]``.
-The worst differences, model less flat, are these:
+The earliest arc carries ``sdf_cond : "earliest"``, because OpenSTA takes two arcs of one pin pair, type and condition for the same arc and reads the first one's tables for both, which would give the chip the latest clock-to-output for hold.
+An SDF written from the model therefore carries that condition on the earliest arc.
 
-.. list-table::
-   :header-rows: 1
+The chip must keep its own derates off the model's arcs, because they already hold the block's.
+In OpenSTA a derate on an instance overrides the global one, so a chip with the block instance ``u_block`` sets:
 
-   * - Corner
-     - Ports
-     - Input setup
-     - Input hold
-     - Clock-to-output, latest
-     - Clock-to-output, earliest
-   * - slow
-     - 222
-     - -0.349 ns (``scan_in[2]``)
-     - -0.374 ns (``scan_in[2]``)
-     - -0.489 ns (``ahb_hrdata[12]``)
-     - +5.539 ns (``ahb_hrdata[12]``)
-   * - typ
-     - 222
-     - -0.219 ns (``scan_in[2]``)
-     - -0.233 ns (``scan_in[2]``)
-     - -0.282 ns (``ahb_hrdata[12]``)
-     - +3.170 ns (``ahb_hrdata[7]``)
-   * - fast
-     - 222
-     - -0.149 ns (``scan_in[2]``)
-     - -0.156 ns (``scan_in[2]``)
-     - -0.175 ns (``ahb_hrdata[12]``)
-     - +1.918 ns (``ahb_hrdata[12]``)
+.. code-block:: tcl
 
-Every difference in the table lies on the optimistic side for the chip.
-Paths through the SRAMs rest on the kit's typical-only SRAM model, so these figures are estimates.
-Two faults account for every failure:
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+   set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
 
-- The models carry no derates, so every arc is off by about 5% of the paths behind it. OpenROAD's write_timing_model leaves derates out on purpose (the OpenROAD change "write_timing_model ignore derating").
-- An output has one clock-to-output table, written from its latest path, which the chip also takes as its earliest. For ``ahb_hrdata`` the table is over 5 ns later than the earliest flat path at slow, and 35 outputs (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``) fail on it even without the derates (views of r18).
+The chip's derates then still apply to its own cells and to its wires up to the block pins.
+A chip that also derates timing checks (``-cell_check``) must hold those at 1.0 on the instance in the same way.
 
-The views of r18 also had no setup arcs on ``scan_in``, because they were written from the flow's final SDC. The models are now written from the func SDC, and the scan inputs have both arcs.
+``make views-flat`` times every port of the views' netlist with its SPEF (``scripts/port_timing.tcl``), one OpenROAD session for each corner and mode with only that corner's Liberty (standard cells and SRAMs) and SPEF loaded.
+The session keeps the mode SDC's clocks, case analysis, false paths and derates, propagates the clocks from the clock ports with source latency 0, and sets every input and output delay to 0 from the clock edge at the port, one clock at a time with every other clock pair cut.
+Port delays, driving cells, uncertainty and the path delay bounds are left out, because an arc counts from the clock pin with an ideal edge and carries none of them.
+Each port is timed on a grid of input transitions (0.02, 0.2 and 0.8 ns), output loads (0.002, 0.02 and 0.15 pF) and clock transitions (0.05 and 0.4 ns), which are the points of the model's tables.
+``scripts/flat_model.py`` writes each corner's model from the three modes' reports: an arc comes from the func mode where that mode times it, and otherwise from the worse of the two test modes.
+The functional ports agree between the func and capture modes within 8 ps, so their func arcs serve the test modes too.
+SRAM timing rests on the kit's SRAM Liberty, so the arcs through the SRAMs are estimates.
 
-The check does not cover the shift and capture modes, the ``set_max_delay`` budgets of the func mode (resets, scan ports and clock crossings), the clock-tree delays on the clock pins, the output transition tables or the pin capacitances.
-Only the ideal input edge and the 0.02 pF load are compared, not the rest of each table.
-The views' netlist leaves out the antenna diodes that the SPEF still names, so the flat run lacks their pin capacitance and has 192 partly annotated drivers, where the models' sessions on the database had 3.
+Two checks hold the models to flat timing:
+
+- ``make views-ports`` times the views again in sessions of its own and compares each model with flat timing of every mode at the smallest and largest point of each table axis and at 0.02 pF: setup, hold, latest and earliest clock-to-output, and the port registers' late and early arrival on each clock pin. A figure fails when it differs by more than 20 ps or 3% of the flat figure, whichever is larger, and so does an arc on one side only, a point that the flat run lacks, or a report line or table that cannot be read. The comparison reads each model as a timer does, taking the larger of two clock-to-output arcs for the latest and the smaller for the earliest. Its flat sessions run the same script on the same views as those that the models are written from, so it holds the written tables, their points and their reading to flat timing, and a fault of the flat timing itself would reach both sides.
+- ``make chip-timing`` times a small chip of our own (``tests/cases/chip``) at each corner in the func and shift modes, once with the block as its one model file, read as above with the chip's derates held off it, and once with the block's netlist and SPEF. Chip registers of each clock launch every block input through an ``sg13g2_buf_4`` and capture every block output, which loads 20 fF. The worst setup and hold slack of each port group, and of each bus within it, must agree within the same tolerance. The sessions run in OpenSTA (``sta``), because OpenROAD's ``link_design`` flattens the chip. Each flat session first reads a SPEF net of its own, with ideal wires, for every chip net on a block pin, because OpenSTA otherwise keeps the block's input and clock port nets apart from their chip drivers and times them without their wires.
+
+Neither check covers the reset pins' recovery arcs against their asynchronous bounds, the output transition tables or the pin capacitances, and the chip's clocks reach the block pins with an ideal transition, below the tables' lowest clock point.
+
+``make views-ports-bad`` runs the comparison on hand-written reports and models in ``tests/cases/ports_bad`` (``make_cases.py`` writes them): the typical model has the latest clock-to-output of ``irq`` 0.3 ns late, the slow model has one clock-to-output arc for ``irq``, so that its earliest equals its latest, and the fast report stops short of its end line.
+It passes only if the comparison fails on ``irq`` alone at typical and slow and refuses the fast corner.
+``make chip-timing-bad`` runs the chip test with release 1.1's late-only model (``lib_late``), which carries no derates, takes the latest clock-to-output for the earliest and has no ``scan_en`` arcs, and passes only if the comparison fails on the hold of ``ahb_hrdata`` at the slow corner by more than 3 ns and on ``scan_en``.
 
 Mode constraints
 ~~~~~~~~~~~~~~~~
@@ -373,13 +372,6 @@ Checks
 - the three models have the same arcs, every clock-to-output and clock-tree delay is longer at slow than at typ and at typ than at fast, and the median table grows by at least 5% from one corner to the next.
 
 ``make views-check-bad`` runs the check on the hand-written views in ``tests/cases/views_bad`` and passes only if the check rejects the signal pin on Metal1, the turned pin direction and the fast model that repeats the typical delays.
-``make views-ports-bad`` runs the port comparison on the hand-written typical model and flat report in ``tests/cases/ports_bad``, in which ``irq`` is 0.3 ns later in the model, and on a fast report that stops short of its end line.
-It passes only if the comparison fails on ``irq`` alone and refuses the fast corner.
-
-The views of r17 were built from the flow's own final database with ``make views``, every step including GDS and SPEF, and ``make views-check`` passed on them (run r17).
-Their abstract has 228 signal pins, 114 on Metal2 and 114 on Metal3, and the five taps of each rail.
-The ECO stage's database of r17 is not the final database, so no views were built from it.
-The design is not signed off, and the views must be built again from whichever database is signed off.
 
 Scan and BIST access
 --------------------
@@ -444,8 +436,10 @@ What the chip provides
 ----------------------
 
 - The three clocks at their periods, running whenever the block is in use, with their jitter and skew within the uncertainty above and ``clk_fab`` above about 26 MHz.
-- A clock tree that balances the insertion delays of the Liberty models against the chip's registers at the ports.
+- A clock tree that puts each block clock pin at the models' ``max_clock_tree_path`` before the chip's registers at that interface.
+- Its own derates held off the block's model arcs, as under Timing models.
 - Each reset pin driven so that it can be asserted alone, and released while its clock runs.
 - TopMetal2 straps over the ten supply taps, and no routing of its own on TopMetal1 or below over the block.
 - ``scan_en`` and ``scan_mode`` held at 0 in functional operation, and the reset pins held high in the test modes.
+- ``scan_en`` switched within the 10 ns of each test clock edge that its input delay allows, since the shift and capture modes time it to every scan-enable pin against that pin's own clock.
 - An AHB-Lite interconnect that returns ``ahb_hreadyout`` on ``ahb_hready``, as AHB-Lite has it, and a decoder that meets the 4.8 ns ready budget.

@@ -8,6 +8,16 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 The picture is the routed design of run r39, release 1.1 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r39 are doc/images/ir_vdd.png and ir_vss.png.
 
+## Release 1.2, in progress
+
+Release 1.2 makes the hand-off views fit for chip integration. The RTL, floorplan, clock structure and testbench are those of release 1.1. Its changes were tried on release 1.1's layout in run r41 (runs/r41_handoff_trial.rst), and the release build has not yet been recorded, so the targets table below is still release 1.1's.
+
+- One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). In r41 `make views-ports` passes at 9 of 9 corners and modes, and `make chip-timing` at 432 of 432 comparisons; `make chip-timing-bad` fails on release 1.1's model as it must.
+- `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. The worst slack in r41 is +14.843 ns setup (slow, `clk_dec`) and +0.454 ns hold (fast, `clk_sym`).
+- Sign-off takes power and IR over the full-load window of the workload run: 105.14 mW, 0.624% on VDD and 0.664% on VSS in r41 (estimates), against the locked 1.6%.
+- The ECO stage reads its own extraction whole: 0 STA-1650 or STA-1648 warnings in r41, against 548 in r39 and r40.
+- Release tags are not moved. v1.1 was moved once, from bbc28c7 to eeeabc7, before this rule; a correction after a release gets a new release number.
+
 ## Release 1.1
 
 Release 1.1 builds the clock structure of the specification (section Clock tree) in the flow and brings single-stream fallback power under the specification's limit with margin. The RTL is unchanged. The build is run r39 (runs/r39_release_build.rst): `make route` on a clean checkout of commit d8b2a84 with build/ empty (run r38), then `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit dbf48c9, whose inputs of synthesis to routing are those of d8b2a84, so that the ECO stage, finishing, sign-off and the own checks ran on that build. The release commit, eeeabc7, adds only the records and documents of r39 to dbf48c9 and is tagged v1.1. The tag first stood on bbc28c7, the build r36, in which stream 1's subtree did not stop whole; it was moved to the release commit of r39. Run r40 then rebuilt the release commit with build/ empty, synthesis to sign-off in one `make signoff SIGNOFF_ARGS=--record`, and gave the same databases, the same verdicts and an unchanged runs/signoff.csv (runs/r40_clean_build.rst).
@@ -83,7 +93,11 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`make check-floorplan-bad` shows it failing; `check-floorplan-final` reads the final database) |
 | `make eco` | the ECO stage on a copy of the routed database (flow/eco.tcl), which `make final` runs: repairs inside incremental global routing, reroutes only changed nets and finishes in the flow variant eco |
-| `make views` | the hand-off views from the final database: GDS, abstract LEF, Liberty for each corner, netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together, `make views-ports` holds the Liberty arcs to flat timing) |
+| `make views` | the hand-off views from the final database: GDS, abstract LEF, one Liberty model for each corner written from flat timing in every mode (`make views-flat`, `scripts/flat_model.py`), netlists, SPEF and the mode SDCs (`make views-check` holds LEF and Liberty together) |
+| `make views-ports` | holds every model to flat timing of every mode at the ends of each table axis and at 0.02 pF: setup, hold, latest and earliest clock-to-output, the port registers' clock arrival (`make views-ports-bad`) |
+| `make chip-timing` | times a small chip netlist of our own with the block as its one model file and as its netlist with SPEF, at every corner in the func and shift modes, and compares each port group's worst slack (`make chip-timing-bad` must fail on release 1.1's late-only model) |
+| `make scan-enable-timing` | the worst setup and hold slack from `scan_en` to each clock's scan-enable pins, in both test modes at every corner |
+| `make eco-extraction-check` | holds the ECO stage's log to reading its own extractions with no STA-1650 or STA-1648 warning (`make eco-extraction-check-bad`) |
 | `make signoff` | builds the design, runs `signoff run signoff/bharani.toml` beside the views and every own check on the final database and netlist, then draws the drop maps; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
 | `make stream-off`, `stream-off-gates` | BIST and an output-buffer restart with stream 1 switched off, on the RTL and on the final netlist (`make stream-off-bad` shows it failing on two patched copies of the RTL) |
