@@ -82,7 +82,7 @@ The timer correlation behind the build is in runs/r18_correlation.rst, the fallb
 
 ## Using it
 
-The project needs the machine's installed tools: `signoff` (the sign-off command, version 1.6), OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and pytest.
+The project needs the machine's installed tools: `signoff` (the sign-off command, version 1.6), OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA (`sta`, for `make chip-timing`), Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and pytest.
 The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 
 | command | what it does |
