@@ -109,7 +109,15 @@ foreach instance [get_cells *] {
   set unit [unit_of $name]
   set kind [kind_of $instance]
   if {$kind eq "clock" && $unit eq "(top)"} {
-    set source [clock_source [get_pins -of_objects $instance -filter "direction == input"]]
+    # A clock gate of the top module (the ECO stage's renamed copy of a unit's gate) is followed from its clock pin.
+    set inputs [get_pins -of_objects $instance -filter "direction == input"]
+    if {[llength $inputs] > 1} {
+      set inputs [lmap pin [get_pins -of_objects $instance -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} continue
+        set pin
+      }]
+    }
+    set source [clock_source $inputs]
     if {[string match "port *" $source]} {
       set unit "(clock tree [lindex $source 1] always on)"
     } elseif {[string match "gate *" $source]} {
