@@ -10,7 +10,7 @@ The picture is the routed design of run r39, release 1.1 (die 2,533 x 1,697 um, 
 
 ## Release 1.2, in progress
 
-Release 1.2 makes the hand-off views fit for chip integration. The RTL, floorplan, clock structure and testbench are those of release 1.1. Its changes were tried on release 1.1's layout in run r41 (runs/r41_handoff_trial.rst), and the release build has not yet been recorded, so the targets table below is still release 1.1's.
+Release 1.2 makes the hand-off views fit for chip integration. The RTL, floorplan, clock structure and testbench are those of release 1.1. Its changes were tried on release 1.1's layout in run r41 (runs/r41_handoff_trial.rst). The first release build, r42 (runs/r42_release_build.rst), gives SIGNOFF PASS and a final database bit-identical to r41's, but its `make power` stopped on the ECO stage's renamed gate, which 98f7307 fixes, so the release build must run again. The targets table below is still release 1.1's.
 
 - One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). In r41 `make views-ports` passes at 9 of 9 corners and modes, and `make chip-timing` at 432 of 432 comparisons; `make chip-timing-bad` fails on release 1.1's model as it must.
 - `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. The worst slack in r41 is +14.843 ns setup (slow, `clk_dec`) and +0.454 ns hold (fast, `clk_sym`).
