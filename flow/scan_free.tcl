@@ -1,5 +1,5 @@
-# The flow times scan_en as free, so that shift paths get hold repair beside the functional ones. The sign-off modes
-# hold it by case analysis instead.
+# The flow times scan_en as free, so that shift paths get hold repair beside the functional ones. The sign-off func
+# mode holds it at 0 by case analysis; shift and capture time it from its input delays with a path bound.
 unset_case_analysis [get_ports scan_en]
 
 # The enable itself settles within the 40 ns test clock and is timed in the shift and capture modes.

@@ -2,9 +2,8 @@
 # Values per um and per cut, fitted to the kit's extraction rules on the routed nets of r17 (runs/r18_correlation.rst).
 # The platform's own table has Metal5 at half the extracted capacitance and its vias at a tenth of the technology
 # LEF's 20 ohm, so long nets on Metal5 came out up to three times heavier after routing than the repair saw.
-# Setup is repaired at the slow corner with the capacitance 10% high and hold at the fast corner with it 10% low,
-# about the spread between the 25th and 75th percentiles of extracted over fitted capacitance on nets over
-# 100 um (0.91 and 1.09).
+# Setup is repaired at the slow corner with the capacitance 12% high and hold at the fast corner with it 12% low,
+# the factors by which sign-off's slow and fast extractions scale the kit's nominal capacitance (1.12 and 0.88).
 set wire_layers {
   Metal2 0.424e-3 0.1535e-3
   Metal3 0.444e-3 0.1504e-3

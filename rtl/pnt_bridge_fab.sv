@@ -56,9 +56,6 @@ module pnt_bridge_fab (
   always_ff @(posedge clk_root or negedge rst_n) begin
     if (!rst_n) begin
       req        <= 1'b0;
-      req_addr   <= 16'd0;
-      req_write  <= 1'b0;
-      req_wdata  <= 32'd0;
       launched   <= 1'b0;
       live       <= 1'b0;
       wait_count <= 6'd0;
@@ -72,9 +69,6 @@ module pnt_bridge_fab (
         live <= 1'b0;
       end else if (launch) begin
         req       <= 1'b1;
-        req_addr  <= access_addr;
-        req_write <= access_write;
-        req_wdata <= access_wdata;
         live      <= 1'b1;
       end
 
@@ -92,6 +86,18 @@ module pnt_bridge_fab (
       if (answer) begin
         rdata <= ack_rdata;
       end
+    end
+  end
+
+  // HELD REQUEST
+  // The request words are held data of the crossing: a fabric reset leaves
+  // them as they are, since the symbol side may still be taking them on a
+  // request that the reset has cleared, and only a new launch changes them.
+  always_ff @(posedge clk_root) begin
+    if (launch) begin
+      req_addr  <= access_addr;
+      req_write <= access_write;
+      req_wdata <= access_wdata;
     end
   end
 

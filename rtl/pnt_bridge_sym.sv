@@ -116,8 +116,6 @@ module pnt_bridge_sym (
       state     <= BRIDGE_IDLE;
       armed     <= 1'b0;
       ack       <= 1'b0;
-      ack_error <= 1'b0;
-      ack_rdata <= 32'd0;
       to_trace  <= 1'b0;
       cap_req   <= 1'b0;
       trace_req <= 1'b0;
@@ -138,8 +136,6 @@ module pnt_bridge_sym (
               state     <= BRIDGE_TARGET;
             end else begin
               ack       <= 1'b1;
-              ack_error <= ~local_hit | hold;
-              ack_rdata <= local_word;
               state     <= BRIDGE_ACK;
             end
           end
@@ -147,8 +143,6 @@ module pnt_bridge_sym (
         BRIDGE_TARGET: begin
           if (target_ack) begin
             ack       <= 1'b1;
-            ack_error <= to_trace ? trace_err : cap_err;
-            ack_rdata <= to_trace ? trace_rdata : cap_rdata;
             state     <= BRIDGE_ACK;
           end
         end
@@ -159,6 +153,20 @@ module pnt_bridge_sym (
           end
         end
       endcase
+    end
+  end
+
+  // HELD ANSWER
+  // The answer words are held data of the crossing: a symbol reset leaves
+  // them as they are, since the fabric side may still be taking them on an
+  // acknowledge that the reset has cleared, and only a new answer changes them.
+  always_ff @(posedge clk_root) begin
+    if ((state == BRIDGE_IDLE) && start && !((cap_hit || trace_hit) && !hold)) begin
+      ack_error <= ~local_hit | hold;
+      ack_rdata <= local_word;
+    end else if ((state == BRIDGE_TARGET) && target_ack) begin
+      ack_error <= to_trace ? trace_err : cap_err;
+      ack_rdata <= to_trace ? trace_rdata : cap_rdata;
     end
   end
 

@@ -27,6 +27,9 @@ module pnt_irq (
   // SYMBOL SIDE
   // Events collect in pending bits while a report is in flight. The lock
   // levels are sent again after a fabric reset, which cleared their copy.
+  // The report words are held data of the crossing: a symbol reset leaves
+  // them as they are, since the fabric side may still be taking them on a
+  // request that the reset has cleared, and only a new report changes them.
   logic [1:0] pending;
   logic [1:0] events;
   logic [1:0] report_events;
@@ -52,14 +55,10 @@ module pnt_irq (
   always_ff @(posedge clk_sym_root or negedge sym_rst_n) begin
     if (!sym_rst_n) begin
       pending       <= 2'b00;
-      report_events <= 2'b00;
-      report_lock   <= 2'b00;
       report_req    <= 1'b0;
       report_valid  <= 1'b0;
     end else begin
       if (send) begin
-        report_events <= pending;
-        report_lock   <= lock_sym;
         report_req    <= 1'b1;
         report_valid  <= 1'b1;
         pending       <= events;
@@ -72,6 +71,13 @@ module pnt_irq (
           report_valid <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk_sym_root) begin
+    if (send) begin
+      report_events <= pending;
+      report_lock   <= lock_sym;
     end
   end
 

@@ -318,10 +318,11 @@ module pnt_mbist (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_sym_n) begin
-    if (!rst_sym_n) begin
-      fail <= 10'd0;
-    end else if ((step == STEP_IDLE) & start) begin
+  // The fail bits are the held result of the BIST crossing. A symbol reset
+  // leaves them as they are, since the fabric side may still be taking them on
+  // an acknowledge that the reset has cleared; a start clears them.
+  always_ff @(posedge gated_clk) begin
+    if ((step == STEP_IDLE) & start) begin
       fail <= 10'd0;
     end else begin
       for (int m = 0; m < 2; m++) begin

@@ -60,14 +60,22 @@ modes = ["func"]
 reason = "each domain's reset pin asserts at once and is released through its own two-flop synchronizer"
 
 # Words held by the sending side until the synchronized request or acknowledgement tells the receiver to take them.
+# They have no reset, so a reset of the sending side cannot clear them while the receiver still sees the qualifier.
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge_fab.req_addr", "u_bridge_fab.req_wdata", "u_bridge_fab.req_write", "u_bridge_sym.ack_rdata",
-        "u_bridge_sym.ack_error", "u_regfile.cfg", "u_regfile.lms_en", "u_regfile.lock_thr", "u_regfile.loop_en",
-        "u_regfile.loop_gain", "u_regfile.mu", "u_regfile.qam0", "u_regfile.qam1", "u_regfile.stream_en",
-        "u_commit_fab.restart", "u_irq.report_events", "u_irq.report_lock", "u_mbist.fail",
+        "u_bridge_sym.ack_error", "u_irq.report_events", "u_irq.report_lock", "u_mbist.fail",
         "u_mbist.u_request.dst_data", "u_mbist.u_result.dst_data", "u_obuf.g_stream[*].u_stream.u_writer.last"]
-reason = "bus request and response words, the configuration copy, interrupt reports, BIST requests and results, and the last-word flag of a handed-over bank"
+reason = "bus request and response words, interrupt reports, BIST requests and results, and the last-word flag of a handed-over bank, none of them cleared by a reset"
+
+# The configuration is held with the commit request. A fabric reset clears it together with the request, and the
+# symbol side makes its copy active only after 4 clk_sym cycles with the request still seen and the fabric reset
+# export clear, so a copy that met the reset is discarded.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.cfg", "u_regfile.lms_en", "u_regfile.lock_thr", "u_regfile.loop_en", "u_regfile.loop_gain",
+        "u_regfile.mu", "u_regfile.qam0", "u_regfile.qam1", "u_regfile.stream_en", "u_commit_fab.restart"]
+reason = "the configuration copy, taken on the synchronized commit request and discarded when a fabric reset meets it"
 
 # scan_out carries a chain's last flop and is read only in shift mode, where every chain runs on the scan clock.
 [[crossing]]
