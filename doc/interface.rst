@@ -553,13 +553,15 @@ Commit and configuration
    * - Fabric reset during a commit
      - The running set is either the old one or the whole new one, never a mix. The new set becomes active only if the synchronized fabric reset export stays clear for 4 ``clk_sym`` cycles after the copy. The register file, ``STATUS[0]`` and ``IRQ_STATUS`` return to 0 either way.
    * - Fabric reset during a bridge access
-     - The transfer ends with OKAY and read data 0 as the slave is reset, and a late answer is discarded. The fabric reset clears the request together with its held address, write bit and data. An access that the symbol side has already passed to capture or trace is carried out, and one that it has not yet started is either not started or started as a read of address 0x0000, which gets ERROR and changes nothing. Note that the held values are cleared asynchronously to ``clk_sym``, so an access whose first target cycle meets the reset at a ``clk_sym`` edge can see part of its address or data cleared.
+     - The transfer ends with OKAY and read data 0 as the slave is reset, and a late answer is discarded. The fabric reset clears the request, but not its held address, write bit and data. An access that the symbol side has already started is carried out, and one that it has not yet started is either not started or carried out whole (order free).
    * - Symbol reset during a bridge access
-     - ERROR, or OKAY if the answer crossed before the reset was seen (order free). A read that is answered OKAY in the two ``clk_fab`` cycles after the reset can return 0 instead of the value, because the symbol reset clears the held answer. A write may or may not have taken effect before the reset cleared it.
+     - ERROR, or OKAY if the answer crossed before the reset was seen (order free). A read answered OKAY returns the value read. A write may or may not have taken effect before the reset cleared it.
    * - Event and clear on one ``IRQ_STATUS`` bit in one cycle
      - The bit stays set.
    * - Event from another domain while the fabric domain is in reset
      - A capture done or drop event that occurs during the fabric reset is held on the symbol side and sets its ``IRQ_STATUS`` bit after the reset export ends. An event recorded just before the reset is cleared with ``IRQ_STATUS``, or, if its report had not been acknowledged, recorded again after the reset (order free). A BIST run that ends during the reset sets no bit (see BIST). The lock bits of ``STATUS`` are sent again after every fabric reset.
+   * - Event from the symbol domain against a symbol reset
+     - A report that is crossing when the reset arrives is either taken with the events and lock bits that were sent or lost whole (order free). Events not yet reported are lost.
 
 BIST
 ~~~~
@@ -585,7 +587,7 @@ BIST
    * - Start while BIST runs
      - ``BIST_START`` and a rise of ``bist_start`` are ignored.
    * - Symbol reset during BIST
-     - The run is aborted, and busy, done and the fail bits are cleared.
+     - The run is aborted, and busy, done and the fail bits are cleared. A reset in the last cycles of a run either aborts it or lets it end with its whole result, and which of the two happens is free.
    * - Decoder reset during BIST
      - A reset whose export the symbol side sees while it waits for a port-B pass ends the run with the fail bits of the four buffers set. A decoder reset at any other time in a run does not change its result. A decoder reset while the run waits for the writers to restart at its end ends that wait, and the writers then restart under the decoder reset's rules.
    * - Decoder ready held low at a BIST start
