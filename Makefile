@@ -89,7 +89,7 @@ cases:
 
 # CONTINUOUS INTEGRATION
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
-    review-cases review-cases-bad views-check-bad views-ports-bad ir-map-bad eco-extraction-check-bad early
+    review-cases review-cases-bad bist-reset bist-reset-bad views-check-bad views-ports-bad ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -580,6 +580,27 @@ review-cases-bad:
 	python3 tests/review/run_review.py --work $(REVIEW_WORK)/switch_on --patch tests/cases/review_switch_on_gated.patch \
 	  > $(REVIEW_WORK)/switch_on.txt 2>&1; test $$? -eq 1
 	grep -E '^PRESENT +switch-on clears missed without a sample' $(REVIEW_WORK)/switch_on.txt
+
+# SYMBOL RESET AT THE END OF BIST
+# A decoder reset in the first port-B wait fails the run, and a 1 ns symbol reset then lands at offsets from
+# 200 ns before to 40 ns after the rise of bist_done. Each run must be aborted or finish with BIST_RESULT 0x03C.
+# The patch makes the symbol reset clear the fail bits, so a pulse in the last two clk_fab cycles before bist_done
+# gives a done run without them.
+BIST_RESET_WORK = $(SIM_WORK)/bist_reset
+
+.PHONY: bist-reset bist-reset-bad
+
+bist-reset:
+	python3 tests/bist_reset/run_bist_reset.py --work $(BIST_RESET_WORK)/good --jobs $(SIM_THREADS)
+
+bist-reset-bad:
+	@mkdir -p $(BIST_RESET_WORK)
+	python3 tests/bist_reset/run_bist_reset.py --work $(BIST_RESET_WORK)/unmended \
+	  --patch tests/cases/bist_reset_unmended.patch --jobs $(SIM_THREADS) > $(BIST_RESET_WORK)/unmended.txt 2>&1; \
+	  test $$? -eq 1
+	grep -E '^FAIL  phase [0-9]+, pulse +[0-9.]+ ns before bist_done: done with the fail bits lost .*bist_done 1, bist_fail 0, STATUS\[10:8\] 010, BIST_RESULT 0x000, IRQ_STATUS\[2\] 1$$' \
+	  $(BIST_RESET_WORK)/unmended.txt
+	grep -E '^BIST RESET FAIL' $(BIST_RESET_WORK)/unmended.txt
 
 # SIGN-OFF
 # The whole sign-off rebuilds the design, then runs the command in every mode and corner beside the views and the
