@@ -7,6 +7,9 @@ The numbers below are those of this draw, so the mutants that an earlier record 
 Coverage with the extended bench was 98.70% of lines and 97.80% of branches, and the ten runs took 3.3 s of simulation.
 The extended bench also passed sign-off's gatesim check on the synthesized and the final netlist of r17, from three random starts and from all ones, run with a copy of the configuration that names that build.
 
+On the RTL of commit f6e8a96, in which the held words of four crossings lost their reset, the same check (``make function``, before run r43) again caught 26 of 30 and 15 of 20, with 98.70% of lines and 97.81% of branches.
+Its survivors are the same changes as below. The draw shifted with the RTL, so survivors 100, 102 and 103 below are numbered 101, 104 and 105 in it, and survivor 96 sits at pnt_irq.sv:71.
+
 New checks
 ----------
 
