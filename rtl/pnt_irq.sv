@@ -30,6 +30,8 @@ module pnt_irq (
   // The report words are held data of the crossing: a symbol reset leaves
   // them as they are, since the fabric side may still be taking them on a
   // request that the reset has cleared, and only a new report changes them.
+  // The first report after either reset is sent twice, because a request cut
+  // short by a symbol reset can merge with it on the fabric side.
   logic [1:0] pending;
   logic [1:0] events;
   logic [1:0] report_events;
@@ -38,10 +40,13 @@ module pnt_irq (
   logic       report_ack_sym;
   logic       report_ack;
   logic       report_valid;
+  logic       report_repeat;
   logic       want;
   logic       send;
 
-  pnt_sync2 u_sync_ack (
+  // The acknowledge synchronizer resets to 1, so a symbol side that leaves a
+  // short reset first waits for the acknowledge of its last report to clear.
+  pnt_sync2 #(.RESET_VALUE(1'b1)) u_sync_ack (
     .clk   (clk_sym),
     .rst_n (sym_rst_n),
     .d     (report_ack),
@@ -49,7 +54,7 @@ module pnt_irq (
   );
 
   assign events = {|drop_pulse, capture_done};
-  assign want   = (|pending) | ~report_valid | (lock_sym != report_lock);
+  assign want   = (|pending) | ~report_valid | report_repeat | (lock_sym != report_lock);
   assign send   = want & ~report_req & ~report_ack_sym & ~fab_export_sym;
 
   always_ff @(posedge clk_sym_root or negedge sym_rst_n) begin
@@ -57,10 +62,12 @@ module pnt_irq (
       pending       <= 2'b00;
       report_req    <= 1'b0;
       report_valid  <= 1'b0;
+      report_repeat <= 1'b0;
     end else begin
       if (send) begin
         report_req    <= 1'b1;
         report_valid  <= 1'b1;
+        report_repeat <= ~report_valid;
         pending       <= events;
       end else begin
         pending <= pending | events;
