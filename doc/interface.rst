@@ -303,7 +303,7 @@ Unlisted addresses up to 0x00FF, and all addresses from 0x0200 to 0x3FFF and fro
      - Writing 1 starts a commit of the configuration. Reads 1 while the commit is pending.
    * - 1
      - ``RESTART``
-     - Sent with a commit, which then also restarts every loop, the LMS accumulators, the lock counters and the slot counter. Reads the value sent with the pending commit, else 0. Ignored without ``COMMIT``.
+     - Sent with a commit, which then also restarts every loop, the LMS accumulators, the lock counters and the slot counter. Reads the value sent with the pending commit, else 0. A commit that a symbol reset turns into a restart still reads the value sent. The configuration load after a symbol reset reads 1. Ignored without ``COMMIT``.
    * - 8
      - ``BIST_START``
      - Writing 1 starts memory BIST. Reads 0.
@@ -321,7 +321,7 @@ Unlisted addresses up to 0x00FF, and all addresses from 0x0200 to 0x3FFF and fro
    * - 2
      - decoder domain in reset (its synchronized reset export)
    * - 4, 5
-     - lock of stream 0 and 1, synchronized, a few cycles behind the words
+     - lock of stream 0 and 1, synchronized. A change of lock reaches these bits within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that updates the lock detector. During a symbol reset they keep their last value, and they read 0 within the same bound after it has ended.
    * - 8
      - BIST busy
    * - 9
@@ -331,18 +331,23 @@ Unlisted addresses up to 0x00FF, and all addresses from 0x0200 to 0x3FFF and fro
 
 .. list-table:: IRQ_STATUS (0x00C, write 1 to clear) and IRQ_ENABLE (0x010)
    :header-rows: 1
-   :widths: 10 90
+   :widths: 10 45 45
 
    * - Bits
      - Source
+     - Set
    * - 0
      - capture done (capture entered HELD)
+     - within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that enters HELD
    * - 1
      - commit done (a commit, or the configuration load after a symbol reset, has ended)
+     - one ``clk_fab`` cycle after ``STATUS[0]`` falls
    * - 2
      - BIST done (``bist_done`` rose)
+     - one ``clk_fab`` cycle after ``bist_done`` rises
    * - 3
      - words dropped (a word of either stream was dropped)
+     - within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that drops the word
 
 .. list-table:: BIST_RESULT (0x014)
    :header-rows: 1
@@ -549,7 +554,7 @@ Commit and configuration
    * - Symbol reset during a pending commit
      - The commit is carried out after the reset, with a restart, or was acknowledged before it and the symbol side then loads the configuration again after the reset. Either way the register file is active after the reset and commit done is set.
    * - Configuration load after a symbol reset
-     - It loads the register file as it stands when the load starts, including writes made since the last commit. It shows as a pending commit with ``RESTART`` (``STATUS[0]``, ``CTRL``), so configuration writes get ERROR meanwhile, and ends with commit done. Samples are taken from its activation on.
+     - It loads the register file as it stands when the load starts, including writes made since the last commit. It shows as a pending commit with ``RESTART`` (``STATUS[0]``, ``CTRL``), so configuration writes get ERROR meanwhile, and ends with commit done. Samples are taken from the edge after its activation edge, so its ``CFG_STAMP`` reads 0.
    * - Fabric reset during a commit
      - The running set is either the old one or the whole new one, never a mix. The new set becomes active only if the synchronized fabric reset export stays clear for 4 ``clk_sym`` cycles after the copy. The register file, ``STATUS[0]`` and ``IRQ_STATUS`` return to 0 either way.
    * - Fabric reset during a bridge access
@@ -579,13 +584,15 @@ BIST
    * - Reader or writer against BIST on an output buffer
      - Cannot meet. BIST writes through port A only after both writers are held, and reads through port B only after the readers have returned their banks. During the port-B pass the readers take no bank and acknowledge no restart.
    * - After a BIST run
-     - Capture is IDLE, ``RUN`` is 0, memory contents are undefined, and the buffers restart through the reset restart handshake before the first word. The loops and the configuration are unchanged.
+     - Capture is IDLE, ``RUN`` is 0, memory contents are undefined, and the buffers restart through the reset restart handshake before the first word. The loops and the configuration are unchanged. K, the trace pointer and WRAPPED keep their values.
    * - Bridge access while BIST runs
      - ERROR at every bridge address while ``STATUS[8]`` is set, and after a fabric reset in a run until that run has ended.
    * - Fabric reset during BIST
      - The run goes on to its end and its result is lost. ``STATUS[8]``, ``STATUS[9]``, ``STATUS[10]``, ``BIST_RESULT``, ``bist_done`` and ``bist_fail`` read 0 from the reset on, and the run sets no BIST done interrupt. A start after the reset is taken, and its run begins when the old run has ended.
    * - Start while BIST runs
      - ``BIST_START`` and a rise of ``bist_start`` are ignored.
+   * - Start while the symbol domain is in reset
+     - Taken (``STATUS[8]`` is set at once), and the run begins when the symbol reset export has ended.
    * - Symbol reset during BIST
      - The run is aborted, and busy, done and the fail bits are cleared. A reset in the last cycles of a run either aborts it or lets it end with its whole result, and which of the two happens is free.
    * - Decoder reset during BIST
@@ -611,7 +618,7 @@ Resets
    * - First transfer after a fabric reset
      - A transfer whose address phase is in the first ``clk_fab`` cycle after the reset ends is served (``ID`` reads 0x424E5431). A bridge access or a ``BIST_RESULT`` read in that cycle gets ERROR, because ``STATUS[1]`` reads 1 in its data phase (``STATUS[2]`` reads 1 too). A ``COMMIT`` in that cycle is taken and crosses once the fabric reset export has ended. A bridge access in the second cycle is served.
    * - First accesses after a symbol reset
-     - A sample in the first ``clk_sym`` cycle after the reset ends is ignored. Samples are taken from the configuration load on, which is active within 64 ``clk_sym`` cycles after the reset export ends, with ``clk_fab`` running and the fabric domain out of reset. Bridge accesses are served from the first cycle in which ``STATUS[1]`` reads 0.
+     - A sample in the first ``clk_sym`` cycle after the reset ends is ignored. Samples are taken from the configuration load on, which is active within 64 ``clk_sym`` cycles after the reset export ends, with ``clk_fab`` running and the fabric domain out of reset. Bridge accesses are served from the first cycle in which ``STATUS[1]`` reads 0. ``STATUS[0]`` rises up to 3 ``clk_fab`` cycles after ``STATUS[1]`` falls, so the end of the load is shown by commit done (``IRQ_STATUS[1]``), not by ``STATUS[1:0]`` = 0.
    * - First cycle after a decoder reset
      - ``decN_ready`` may be high, and ``decN_valid`` stays 0 until a bank has been handed over after the restart.
    * - Pulse of 1 ns on a reset pin

@@ -244,10 +244,13 @@ The recursion w(k+1) = w(k) - b w(k-D) is stable for b < 2 sin(pi / (4D + 2)), w
 Both coefficients of a row act on one error, so we keep b at or below 1/8 (mu of 3 or more at the reference level).
 
 Convergence bar.
-The workload run starts both streams at 1024-QAM from a W_INIT with a random error of 3% on each coefficient of the channel inverse, with mu set for b of about 1/64.
+The workload run starts both streams at 1024-QAM with kp = 8 and ki = 0 on every loop and mu set for b of about 1/64 (mu = 5), on the line-of-sight channel [1, -j; -j, 1] / sqrt(2) with a complex Gaussian error of 7% rms on each entry and noise 40 dB below the signal (1.4 LSB rms per axis).
+Its W_INIT is the channel inverse with a complex Gaussian error of 3% rms on each coefficient, drawn with the channel and the data from seed 11 of the reference model's case generator.
 The slicer error power of a stream is the mean of (256 d - z)^2 over its words, re and im summed, divided by 65536 (symbol units squared).
-Over the last 250 words of each stream it must be below 0.12 and below 0.6 times the power over the first 250 words.
+Over the last 250 words of each stream of the workload case it must be below 0.12 and below 0.6 times the power over the first 250 words.
 The reference model gives 0.509 to 0.088 and 0.301 to 0.083 for streams 0 and 1 with one engine, and 0.245 to 0.084 and 0.187 to 0.074 with two.
+Over 1000 seeds of the same draw the reference model ends below 0.15 on both streams in 873 runs with one engine and 910 with two.
+The other runs stay above 0.55, mostly those whose largest coefficient error exceeds 4.5%, so the bar holds for the workload seed and not for every draw.
 
 The engine count is chosen after first synthesis as the value whose logic cell count, buffers and ties aside, lies nearest 32,000.
 The reference model carries the same parameter.
