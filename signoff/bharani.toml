@@ -40,6 +40,13 @@ reason = "scan flops replace the flip-flops at the floorplan and the chains are 
 patch = "tests/faults/obuf_port_b_stuck.patch"
 fails = "bench:run/test=bist"
 
+# irq rises within 1 clk_sym and 5 clk_fab cycles of the edge that enters HELD when no interrupt report is in flight
+[[extra_bench]]
+top = "irq_latency_tb"
+files = ["tests/irq_latency/irq_latency_tb.sv"]
+plusargs = ["+phases=21"]
+timescale = "1ns/1ps"
+
 # CROSSINGS
 # Handshake requests, acknowledgements and the domain-export levels, each into its own two-flop synchronizer.
 [[crossing]]
@@ -64,9 +71,17 @@ reason = "each domain's reset pin asserts at once and is released through its ow
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge_fab.req_addr", "u_bridge_fab.req_wdata", "u_bridge_fab.req_write", "u_bridge_sym.ack_rdata",
-        "u_bridge_sym.ack_error", "u_irq.report_events", "u_irq.report_lock", "u_mbist.fail",
-        "u_mbist.u_request.dst_data", "u_mbist.u_result.dst_data", "u_obuf.g_stream[*].u_stream.u_writer.last"]
-reason = "bus request and response words, interrupt reports, BIST requests and results, and the last-word flag of a handed-over bank, none of them cleared by a reset"
+        "u_bridge_sym.ack_error", "u_mbist.fail", "u_mbist.u_request.dst_data", "u_mbist.u_result.dst_data",
+        "u_obuf.g_stream[*].u_stream.u_writer.last"]
+reason = "bus request and response words, BIST requests and results, and the last-word flag of a handed-over bank, none of them cleared by a reset"
+
+# The report words have no reset either. A symbol reset of a few ns can cut a request short, and the fabric side can
+# then merge it with the first report after the reset and take that report's words as they change. That report is
+# sent twice, and the repeat carries the same lock bits.
+[[crossing]]
+scheme = "qualified"
+from = ["u_irq.report_events", "u_irq.report_lock"]
+reason = "interrupt and lock reports, held from the send to the acknowledge; after a short symbol reset the first one is repeated"
 
 # The configuration is held with the commit request. A fabric reset clears it together with the request, and the
 # symbol side makes its copy active only after 4 clk_sym cycles with the request still seen and the fabric reset
