@@ -89,7 +89,8 @@ cases:
 
 # CONTINUOUS INTEGRATION
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
-    review-cases review-cases-bad bist-reset bist-reset-bad views-check-bad views-ports-bad ir-map-bad eco-extraction-check-bad early
+    review-cases review-cases-bad bist-reset bist-reset-bad irq-reset-bad views-check-bad views-ports-bad \
+    ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -601,6 +602,31 @@ bist-reset-bad:
 	grep -E '^FAIL  phase [0-9]+, pulse +[0-9.]+ ns before bist_done: done with the fail bits lost .*bist_done 1, bist_fail 0, STATUS\[10:8\] 010, BIST_RESULT 0x000, IRQ_STATUS\[2\] 1$$' \
 	  $(BIST_RESET_WORK)/unmended.txt
 	grep -E '^BIST RESET FAIL' $(BIST_RESET_WORK)/unmended.txt
+
+# IRQ REPORT AFTER A SYMBOL RESET
+# pnt_irq alone, with a symbol reset of 1 to 10 ns at 0 to 60 ns after a report leaves, at 20 clk_fab phases and
+# once with clk_fab at 32 MHz. The lock copy must read 00 within the bench's bound for ungated clocks after the reset
+# and stay there, and a capture done in the first 32 clk_sym cycles after it must set IRQ_STATUS[0] exactly once. The
+# patch gives back the acknowledge synchronizer's reset to 0 and the single first report, so a request cut short by
+# the reset can merge with the first report and leave the lock copy at 11.
+# irq-reset fails on the current RTL: after a merge the handshake runs one phase out of step for a few reports, and a
+# capture done in the first 17 clk_sym cycles after the reset is lost or taken twice. It is a listed miss, so CI runs
+# only the bad input.
+IRQ_RESET_WORK = $(SIM_WORK)/irq_reset
+
+.PHONY: irq-reset irq-reset-bad
+
+irq-reset:
+	python3 tests/irq_reset/run_irq_reset.py --work $(IRQ_RESET_WORK)/good --jobs $(SIM_THREADS)
+
+irq-reset-bad:
+	@mkdir -p $(IRQ_RESET_WORK)
+	python3 tests/irq_reset/run_irq_reset.py --work $(IRQ_RESET_WORK)/unmended \
+	  --patch tests/cases/irq_reset_unmended.patch --jobs $(SIM_THREADS) > $(IRQ_RESET_WORK)/unmended.txt 2>&1; \
+	  test $$? -eq 1
+	grep -E '^FAIL  fab [0-9.]+ ns offset [0-9.]+ ns, pulse +[0-9.]+ ns at +[0-9.]+ ns, no event, lock 11 at [0-9.]+ ns after the reset' \
+	  $(IRQ_RESET_WORK)/unmended.txt
+	grep -E '^IRQ RESET FAIL' $(IRQ_RESET_WORK)/unmended.txt
 
 # SIGN-OFF
 # The whole sign-off rebuilds the design, then runs the command in every mode and corner beside the views and the

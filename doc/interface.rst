@@ -321,7 +321,7 @@ Unlisted addresses up to 0x00FF, and all addresses from 0x0200 to 0x3FFF and fro
    * - 2
      - decoder domain in reset (its synchronized reset export)
    * - 4, 5
-     - lock of stream 0 and 1, synchronized. A change of lock reaches these bits within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that updates the lock detector. During a symbol reset they keep their last value, and they read 0 within the same bound after it has ended.
+     - lock of stream 0 and 1, synchronized. A change of lock reaches these bits within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that updates the lock detector. During a symbol reset they keep their last value, and they read 0 within 9 ``clk_sym`` and 16 ``clk_fab`` cycles after ``rst_sym_n`` rises. That bound covers the acknowledge of the last report clearing and two handshakes, because the first report after the reset is sent twice.
    * - 8
      - BIST busy
    * - 9
@@ -338,7 +338,7 @@ Unlisted addresses up to 0x00FF, and all addresses from 0x0200 to 0x3FFF and fro
      - Set
    * - 0
      - capture done (capture entered HELD)
-     - within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that enters HELD
+     - within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that enters HELD. With no report in flight, within 1 ``clk_sym`` and 5 ``clk_fab`` cycles.
    * - 1
      - commit done (a commit, or the configuration load after a symbol reset, has ended)
      - one ``clk_fab`` cycle after ``STATUS[0]`` falls
@@ -347,7 +347,7 @@ Unlisted addresses up to 0x00FF, and all addresses from 0x0200 to 0x3FFF and fro
      - one ``clk_fab`` cycle after ``bist_done`` rises
    * - 3
      - words dropped (a word of either stream was dropped)
-     - within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that drops the word
+     - within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that drops the word. With no report in flight, within 1 ``clk_sym`` and 5 ``clk_fab`` cycles.
 
 .. list-table:: BIST_RESULT (0x014)
    :header-rows: 1
@@ -566,7 +566,7 @@ Commit and configuration
    * - Event from another domain while the fabric domain is in reset
      - A capture done or drop event that occurs during the fabric reset is held on the symbol side and sets its ``IRQ_STATUS`` bit after the reset export ends. An event recorded just before the reset is cleared with ``IRQ_STATUS``, or, if its report had not been acknowledged, recorded again after the reset (order free). A BIST run that ends during the reset sets no bit (see BIST). The lock bits of ``STATUS`` are sent again after every fabric reset.
    * - Event from the symbol domain against a symbol reset
-     - A report that is crossing when the reset arrives is either taken with the events and lock bits that were sent or lost whole (order free). Events not yet reported are lost.
+     - A report that is crossing when the reset arrives can be lost, whole or in part. Events not yet reported are lost.
 
 BIST
 ~~~~
