@@ -863,8 +863,8 @@ Both powers rest in part on the SRAMs' typical-only Liberty, so these drops are 
 Status
 ------
 
-The RTL of commit 183a0e8 is frozen.
-A later RTL change needs a reason from a report, a review or a failing test, and its record names that reason.
+The RTL of commit 183a0e8 was frozen, and a later RTL change needs a reason from a report, a review or a failing test, which its record names.
+Commits f6e8a96 and 833d94a are the one such change, for a symbol reset at the end of a BIST run and for the interrupt report after a short symbol reset (run r43).
 The build of r14 was made from 35d61a6, whose logic is the same: 183a0e8 only connects the LMS engine's operands through arrays that Icarus can elaborate.
 At the freeze the testbench passes all ten runs on the RTL, with 98.7% of lines and 97.7% of branches covered, and coverage runs in CI.
 

@@ -8,15 +8,19 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 The picture is the routed design of run r39, release 1.1 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r39 are doc/images/ir_vdd.png and ir_vss.png.
 
-## Release 1.2, in progress
+## Since release 1.1
 
-Release 1.2 makes the hand-off views fit for chip integration. The RTL, floorplan, clock structure and testbench are those of release 1.1. Its changes were tried on release 1.1's layout in run r41 (runs/r41_handoff_trial.rst). The first release build, r42 (runs/r42_release_build.rst), gives SIGNOFF PASS and a final database bit-identical to r41's, but its `make power` stopped on the ECO stage's renamed gate, which 98f7307 fixes, so the release build must run again. The targets table below is still release 1.1's.
+Two changes follow release 1.1. Neither is released, and no figure in the targets table below is of them yet.
 
-- One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). In r41 `make views-ports` passes at 9 of 9 corners and modes, and `make chip-timing` at 432 of 432 comparisons; `make chip-timing-bad` fails on release 1.1's model as it must.
-- `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. The worst slack in r41 is +14.843 ns setup (slow, `clk_dec`) and +0.454 ns hold (fast, `clk_sym`).
-- Sign-off takes power and IR over the full-load window of the workload run: 105.14 mW, 0.624% on VDD and 0.664% on VSS in r41 (estimates), against the locked 1.6%.
-- The ECO stage reads its own extraction whole: 0 STA-1650 or STA-1648 warnings in r41, against 548 in r39 and r40.
-- Release tags are not moved. v1.1 was moved once, from bbc28c7 to eeeabc7, before this rule; a correction after a release gets a new release number.
+- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The held words of the BIST result, the interrupt report and both bridge directions now have no reset and change only when a new word is sent (commit f6e8a96), so a reset in those cycles aborts the run or lets it end with its whole result. The first interrupt report after a reset is sent twice, and its acknowledge synchronizer resets to 1 (commit 833d94a), so a short symbol reset no longer leaves the lock bits at their old value. `make bist-reset-bad` and `make irq-reset-bad` show both faults on the RTL before the change. The new layout of this RTL is run r43 (runs/r43_crossing_build.rst), which had not finished when this was written.
+- **Hand-off views.** One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. Sign-off takes power and IR over the full-load window of the workload run, and the ECO stage reads its own extraction whole. On release 1.1's RTL these gave SIGNOFF PASS in r42 (runs/r42_release_build.rst), with `make views-ports` at 9 of 9 corners and modes and `make chip-timing` at 432 of 432 comparisons in r41.
+
+Known misses of the current RTL:
+
+- `make irq-reset` fails: after a short symbol reset the report handshake can run one phase out of step for a few reports, so a capture done or drop event in the first 17 `clk_sym` cycles after the reset is lost or taken twice (295 of 20,328 trials). In the block no such event can arise that early, since capture and the output buffers start only after the configuration load. In silicon the fabric side can also take the first report's words while they change, which the repeat corrects.
+- The mutants check reaches 26 of 30 only with the interrupt latency bench (tests/irq_latency), which sign-off counts as an extra bench. A release run counts the locked testbench alone, which catches 25 of 30, below the bar of 26.
+
+Release tags are not moved. v1.1 was moved once, from bbc28c7 to eeeabc7, before this rule, and a correction after a release gets a new release number.
 
 ## Release 1.1
 
@@ -40,7 +44,7 @@ Release 1.1 builds the clock structure of the specification (section Clock tree)
 
 Release 1.0 is commit 2a15529, tagged v1.0, and stays buildable from that tag. Its runs, r28 and the release run on a second clean checkout, both gave **SIGNOFF PASS** (runs/r22_eco_on_r18.rst); it missed fallback power (60.2%, estimate) and the port timing of the models.
 
-The RTL of commit 183a0e8 is frozen, and no RTL file has changed since.
+The RTL of commit 183a0e8 was frozen for releases 1.0 and 1.1. Commits f6e8a96 and 833d94a are the only RTL changes since.
 
 ## Targets
 
@@ -87,7 +91,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the stream-off and review-case runs on the RTL, the bad-input runs of the own checks and the early sign-off run |
+| `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the stream-off, review-case and BIST reset runs on the RTL, the bad-input runs of the own checks and the early sign-off run |
 | `make function` | `signoff run signoff/bharani.toml --only lock,design,bench,coverage,mutants,faults` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow; `final` runs the ECO stage on the routed database and finishes the design in the flow variant eco, whose final files sign-off, the views and the own checks read |
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
@@ -102,6 +106,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
 | `make stream-off`, `stream-off-gates` | BIST and an output-buffer restart with stream 1 switched off, on the RTL and on the final netlist (`make stream-off-bad` shows it failing on two patched copies of the RTL) |
 | `make review-cases` | two cases of the clock plan worked through the RTL: the LMS slot counter's copy in fallback, and the clears of a switch-on (`make review-cases-bad`) |
+| `make bist-reset` | a failing BIST run with a 1 ns symbol reset swept from 200 ns before to 40 ns after the rise of `bist_done`, on the RTL; each trial must abort or end with its whole result (`make bist-reset-bad`) |
+| `make irq-reset` | the interrupt report crossing alone, with 1 to 10 ns symbol resets swept over the first 60 ns of a report: the lock copy must read 00 within its bound, and early events must be taken once (a listed miss, see above; `make irq-reset-bad`) |
 | `make clock-tree-check`, `scan-follow-check` | the flow's own checks of the clock tree and of the scan reorder, run again on the tree stage's database (`make clock-tree-bad`, `scan-follow-bad` break each rule once) |
 | `make clock-fallback-check`, `clock-fallback-bad` | the ECO stage's check that no clock buffer serves only gates that stop in fallback, on the final database, and on the tree stage's database, where it must name the buffers that the ECO stage takes out |
 | `make clock-power` | the clock network's power by part of the tree, at full load, in fallback and idle (`make clock-power-bad`) |
