@@ -18,6 +18,8 @@ Two changes follow release 1.1. Neither is released, and no figure in the target
 Known misses of the current RTL:
 
 - `make irq-reset` fails: after a short symbol reset the report handshake can run one phase out of step for a few reports, so a capture done or drop event in the first 17 `clk_sym` cycles after the reset is lost or taken twice (295 of 20,328 trials). In the block no such event can arise that early, since capture and the output buffers start only after the configuration load. In silicon the fabric side can also take the first report's words while they change, which the repeat corrects.
+- A commit copy that the symbol side discards after a short symbol reset is still acknowledged. A host `COMMIT` launched in the first `clk_fab` cycle after `STATUS[0]` falls can then complete without being activated, and commit done no longer marks the end of the configuration load (15 of 360 scratch trials with back-to-back commits, 0 with a host that waits for `STATUS[0]`). This contradicts the rows "Commit while the symbol domain is in reset" and "First accesses after a symbol reset" of the interface specification.
+- A decoder reset within about 60 ns of a port-B request runs a second, stale port-B pass after `bist_done`, which holds the readers for about 2.1 us, so the writers drop and count words. A symbol reset during a port-B pass delays the output-buffer restart the same way. Neither is stated in the interface specification.
 - The mutants check reaches 26 of 30 only with the interrupt latency bench (tests/irq_latency), which sign-off counts as an extra bench. A release run counts the locked testbench alone, which catches 25 of 30, below the bar of 26.
 
 Release tags are not moved. v1.1 was moved once, from bbc28c7 to eeeabc7, before this rule, and a correction after a release gets a new release number.
