@@ -3,7 +3,7 @@ New layout for the crossing fix (r43)
 
 r43 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 833d94a with build/ empty, started at 04:52 on
 six flow threads. It lays out the RTL of f6e8a96 and 833d94a, the first RTL change since 183a0e8. This record was
-written while detailed routing ran; the stages after it had not run.
+written while detailed routing was in its antenna rounds; the stages after it had not run, and the stop ended the run.
 
 Cause and fix
 -------------
@@ -74,14 +74,21 @@ Flow so far
    * - global route
      - 06:54 (48 minutes)
      - 16 minutes
+   * - detailed route, first pass
+     - 08:05 (70 minutes, 0 violations)
+     - 54 minutes with its antenna rounds
 
 Synthesis gives 137,332 logic cells without buffers in the plan's summary, and the plan keeps release 1.1's outline of 2,532.96 x 1,697.22 um at 52.9% starting utilization. The clock tree's repair leaves setup at
 +0.027 ns and inserts 892 hold buffers. Global route has no overflow (Metal2 51.7%, Metal3 53.0%), and its repair leaves
 +0.003 ns setup on the flow's scaled estimates and +0.102 ns hold with the flow's 0.1 ns margin.
 
-Every stage took two to three times as long as in r40. Pin access alone took 680 s of global route. The machine of
+Detailed routing reached 0 violations in 70 minutes. Its antenna rounds found 20, 2 and then 1 violation, and each
+round routes again; at 09:08 it was still at one violation.
+
+Placement, the clock tree and global route took two to three times as long as in r40, and the first detailed route 1.3
+times as long. Pin access alone took 680 s of global route. The machine of
 this run differs from that of r40 (Debian 13.6, AMD EPYC at 2.0 GHz, 15 cores), and at that pace the whole
-``make signoff`` needs about eight and a half hours, more than one session.
+``make signoff`` needs about six to eight hours, more than this session had left.
 
 Not yet run
 -----------

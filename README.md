@@ -12,7 +12,7 @@ The picture is the routed design of run r39, release 1.1 (die 2,533 x 1,697 um, 
 
 Two changes follow release 1.1. Neither is released, and no figure in the targets table below is of them yet.
 
-- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The held words of the BIST result, the interrupt report and both bridge directions now have no reset and change only when a new word is sent (commit f6e8a96), so a reset in those cycles aborts the run or lets it end with its whole result. The first interrupt report after a reset is sent twice, and its acknowledge synchronizer resets to 1 (commit 833d94a), so a short symbol reset no longer leaves the lock bits at their old value. `make bist-reset-bad` and `make irq-reset-bad` show both faults on the RTL before the change. The new layout of this RTL is run r43 (runs/r43_crossing_build.rst), which had not finished when this was written.
+- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The held words of the BIST result, the interrupt report and both bridge directions now have no reset and change only when a new word is sent (commit f6e8a96), so a reset in those cycles aborts the run or lets it end with its whole result. The first interrupt report after a reset is sent twice, and its acknowledge synchronizer resets to 1 (commit 833d94a), so a short symbol reset no longer leaves the lock bits at their old value. `make bist-reset-bad` and `make irq-reset-bad` show both faults on the RTL before the change. The new layout of this RTL is run r43 (runs/r43_crossing_build.rst), which reached detailed routing with 0 violations and stopped in its antenna rounds; the ECO stage and sign-off have not run on it.
 - **Hand-off views.** One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. Sign-off takes power and IR over the full-load window of the workload run, and the ECO stage reads its own extraction whole. On release 1.1's RTL these gave SIGNOFF PASS in r42 (runs/r42_release_build.rst), with `make views-ports` at 9 of 9 corners and modes and `make chip-timing` at 432 of 432 comparisons in r41.
 
 Known misses of the current RTL:
