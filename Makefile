@@ -89,7 +89,7 @@ cases:
 
 # CONTINUOUS INTEGRATION
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
-    review-cases review-cases-bad bist-reset bist-reset-bad irq-reset-bad views-check-bad views-ports-bad \
+    review-cases review-cases-bad bist-reset bist-reset-bad bist-reset-fault bist-reset-fault-bad irq-reset-bad views-check-bad views-ports-bad \
     ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
@@ -602,6 +602,28 @@ bist-reset-bad:
 	grep -E '^FAIL  phase [0-9]+, pulse +[0-9.]+ ns before bist_done: done with the fail bits lost .*bist_done 1, bist_fail 0, STATUS\[10:8\] 010, BIST_RESULT 0x000, IRQ_STATUS\[2\] 1$$' \
 	  $(BIST_RESET_WORK)/unmended.txt
 	grep -E '^BIST RESET FAIL' $(BIST_RESET_WORK)/unmended.txt
+
+# SYMBOL RESET AT THE END OF A BIST RUN THAT FINDS A FAULT
+# Port-B read bit 0 of every output buffer is stuck at 0 in a copy of the RTL, so BIST from idle fails with
+# BIST_RESULT 0x03C without a decoder reset. The same pulses then land around the rise of bist_done. With the
+# unmended patch as well, a pulse 5 to 40 ns before bist_done gives a done run without the fail bits.
+BIST_RESET_FAULT_WORK = $(SIM_WORK)/bist_reset_fault
+
+.PHONY: bist-reset-fault bist-reset-fault-bad
+
+bist-reset-fault:
+	python3 tests/bist_reset/run_bist_reset.py --route fault --work $(BIST_RESET_FAULT_WORK)/good --jobs $(SIM_THREADS)
+
+bist-reset-fault-bad:
+	@mkdir -p $(BIST_RESET_FAULT_WORK)
+	python3 tests/bist_reset/run_bist_reset.py --route fault --work $(BIST_RESET_FAULT_WORK)/unmended \
+	  --patch tests/cases/bist_reset_unmended.patch --jobs $(SIM_THREADS) > $(BIST_RESET_FAULT_WORK)/unmended.txt 2>&1; \
+	  test $$? -eq 1
+	grep -E '^pass  phase 0, reference: BIST from idle with the memory fault ended the run' \
+	  $(BIST_RESET_FAULT_WORK)/unmended.txt
+	grep -E '^FAIL  phase [0-9]+, pulse +[0-9.]+ ns before bist_done: done with the fail bits lost .*bist_done 1, bist_fail 0, STATUS\[10:8\] 010, BIST_RESULT 0x000, IRQ_STATUS\[2\] 1$$' \
+	  $(BIST_RESET_FAULT_WORK)/unmended.txt
+	grep -E '^BIST RESET FAIL' $(BIST_RESET_FAULT_WORK)/unmended.txt
 
 # IRQ REPORT AFTER A SYMBOL RESET
 # pnt_irq alone, with a symbol reset of 1 to 10 ns at 0 to 60 ns after a report leaves, at 20 clk_fab phases and

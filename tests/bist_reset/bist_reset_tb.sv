@@ -270,6 +270,7 @@ module bist_reset_tb;
   // The outcome is read only once STATUS[1:0] reads 0, because BIST_RESULT gets ERROR while the symbol domain
   // is in reset.
   bit          run_ready;
+  realtime     start_ns;
   realtime     decoder_rise_ns;
   logic [31:0] end_status;
   logic [31:0] end_result;
@@ -278,10 +279,12 @@ module bist_reset_tb;
   logic        end_fail;
   int          end_errors;
 
+  // With +route=fault the buffer models carry a port-B fault, and the run fails without a decoder reset.
+  bit memory_fault;
+
   task automatic bist_run(input int placement, input real pulse_ns, input bit pulsed);
     logic [31:0] value;
     int          guard;
-    realtime     start_ns;
     bus_errors = 0;
     reset_block();
     bus_read(ADDR_STATUS, value);
@@ -296,7 +299,7 @@ module bist_reset_tb;
     bus_write(ADDR_CTRL, 32'h100);
     start_ns = $realtime;
     fork
-      begin
+      if (!memory_fault) begin
         repeat (placement) @(posedge clk_sym);
         rst_dec_n = 1'b0;
         #(DECODER_RESET_NS);
@@ -359,6 +362,7 @@ module bist_reset_tb;
   int      shares;
   int      nominal;
   int      placement;
+  string   route;
   bit      found;
   realtime reference_rise_ns;
   realtime delay_ns;
@@ -379,6 +383,14 @@ module bist_reset_tb;
     if (!$value$plusargs("share=%d", share)) share = 0;
     if (!$value$plusargs("shares=%d", shares)) shares = 1;
     if (!$value$plusargs("placement=%d", nominal)) nominal = 10600;
+    if (!$value$plusargs("route=%s", route)) route = "decoder";
+    memory_fault = route == "fault";
+    if (route != "decoder" && !memory_fault) begin
+      $display("FAIL  phase %0d: unknown route %s", phase, route);
+      $display("end  0 trials, bad route");
+      $finish;
+    end
+
     // POWER-UP
     // scan_mode passes the reset pins straight to every domain, so that their fall reaches the flops while the
     // synchronizers still hold unknown values.
@@ -389,11 +401,20 @@ module bist_reset_tb;
     #(100.0);
     scan_mode = 1'b0;
 
-    // REFERENCE
+    // REFERENCE WITH THE MEMORY FAULT
+    // March C- and the port-B pass alone must find the fault in all four buffers.
+    found = 1'b0;
+    if (memory_fault) begin
+      placement = 0;
+      bist_run(placement, 0.0, 1'b0);
+      found = run_ready && end_errors == 0 && done_rises > 0 && finished_whole();
+      delay_ns = done_rise_ns - start_ns;
+    end
+
+    // REFERENCE WITH THE DECODER RESET
     // The decoder reset alone must end the run with the four buffer fail bits. A run that instead ends late or
     // clean missed the port-B wait, and the next placement is tried.
-    found = 1'b0;
-    for (int p = 0; p < PLACEMENTS && !found; p++) begin
+    for (int p = 0; p < PLACEMENTS && !found && !memory_fault; p++) begin
       placement = nominal + PLACEMENT_SHIFT * phase + placement_steps[p];
       bist_run(placement, 0.0, 1'b0);
       delay_ns = done_rise_ns - decoder_rise_ns;
@@ -408,15 +429,28 @@ module bist_reset_tb;
                  phase, placement, outcome_text());
       end
     end
-    if (!found) begin
+
+    // REFERENCE VERDICT
+    if (!found && memory_fault) begin
+      $display("FAIL  phase %0d, reference: BIST from idle with the memory fault did not end with BIST_RESULT 0x%03h, %s",
+               phase, BUFFER_FAILS, $sformatf("ready %b, %0d read errors, %0d rises of bist_done, %s",
+                                              run_ready, end_errors, done_rises, outcome_text()));
+    end else if (!found) begin
       $display("FAIL  phase %0d, reference: no placement of the decoder reset ended the run with BIST_RESULT 0x%03h",
                phase, BUFFER_FAILS);
+    end
+    if (!found) begin
       $display("end  0 trials, reference failed");
       $finish;
     end
     reference_rise_ns = done_rise_ns - trial_start_ns;
-    $display("pass  phase %0d, reference: decoder reset %0d clk_sym cycles after the start ended the run, %s, %s",
-             phase, placement, $sformatf("bist_done %0.1f ns after rst_dec_n rose", delay_ns), outcome_text());
+    if (memory_fault) begin
+      $display("pass  phase %0d, reference: BIST from idle with the memory fault ended the run, %s, %s",
+               phase, $sformatf("bist_done %0.1f ns after the start", delay_ns), outcome_text());
+    end else begin
+      $display("pass  phase %0d, reference: decoder reset %0d clk_sym cycles after the start ended the run, %s, %s",
+               phase, placement, $sformatf("bist_done %0.1f ns after rst_dec_n rose", delay_ns), outcome_text());
+    end
 
     // TRIALS
     for (int t = share; t < TRIALS; t += shares) begin

@@ -15,6 +15,9 @@ import kit_cells  # noqa: E402
 
 MACROS = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"]
 
+# Port-B read bit 0 of every output buffer stuck at 0, for the route in which BIST itself finds the failure.
+FAULT_PATCH = ROOT / "tests" / "faults" / "obuf_port_b_stuck.patch"
+
 # Each phase set of the clocks gets its own reference run and all the trials, split over SHARES simulations.
 PHASES = 4
 SHARES = 2
@@ -29,10 +32,11 @@ def rtl_sources(tree):
     return names
 
 
-def run_job(work, phase, share, timeout):
+def run_job(work, route, phase, share, timeout):
     """One simulation: the reference of the phase set and every SHARES-th trial from share on."""
     name = f"phase{phase}_share{share}"
-    command = ["vvp", "-n", str(work / "bist_reset.vvp"), f"+phase={phase}", f"+share={share}", f"+shares={SHARES}"]
+    command = ["vvp", "-n", str(work / "bist_reset.vvp"), f"+route={route}", f"+phase={phase}", f"+share={share}",
+               f"+shares={SHARES}"]
     (work / f"{name}.cmd").write_text(f"cd {ROOT} && " + " ".join(command) + "\n")
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=ROOT)
@@ -47,6 +51,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="folder for the build and the logs, emptied first")
     parser.add_argument("--patch", help="RTL patch applied to a copy of rtl/ before the build")
+    parser.add_argument("--route", choices=["decoder", "fault"], default="decoder",
+                        help="failing run by a decoder reset in the port-B wait, or by a port-B fault in the buffers")
     parser.add_argument("--jobs", type=int, default=4, help="simulations run side by side")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each simulation")
     args = parser.parse_args()
@@ -58,16 +64,22 @@ def main():
 
     # RTL COPY
     # A patch goes to a copy of rtl/ in the work folder, never to rtl/ itself.
-    tree = ROOT
+    patches = []
+    if args.route == "fault":
+        patches.append(FAULT_PATCH)
     if args.patch:
+        patches.append(Path(args.patch).resolve())
+    tree = ROOT
+    if patches:
         tree = work / "tree"
         shutil.copytree(ROOT / "rtl", tree / "rtl")
-        patch = ["patch", "--batch", "--forward", "-p1", "-d", str(tree), "-i", str(Path(args.patch).resolve())]
+    for path in patches:
+        patch = ["patch", "--batch", "--forward", "-p1", "-d", str(tree), "-i", str(path)]
         applied = subprocess.run(patch, capture_output=True, text=True)
         print(applied.stdout.strip())
         if applied.returncode != 0:
             print(applied.stderr.strip())
-            print(f"BIST RESET FAIL  {args.patch} does not apply")
+            print(f"BIST RESET FAIL  {path} does not apply")
             return 1
 
     # BUILD
@@ -98,7 +110,7 @@ def main():
     jobs = max(1, args.jobs)
     tasks = [(phase, share) for phase in range(PHASES) for share in range(SHARES)]
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda task: run_job(work, task[0], task[1], args.timeout), tasks))
+        results = list(pool.map(lambda task: run_job(work, args.route, task[0], task[1], args.timeout), tasks))
     elapsed = time.time() - started
 
     # VERDICT
@@ -144,7 +156,8 @@ def main():
         print(line)
     for line in problems[:10]:
         print(f"FAIL  {line}")
-    print(f"info  simulation took {elapsed:.0f} s in {len(tasks)} simulations, {jobs} at a time, logs in {work}")
+    print(f"info  {args.route} route, simulation took {elapsed:.0f} s in {len(tasks)} simulations, {jobs} at a time, "
+          f"logs in {work}")
 
     failed = [line for line in trial_lines if line.startswith("FAIL")]
     if problems or failed or not trial_lines:
