@@ -89,7 +89,8 @@ cases:
 
 # CONTINUOUS INTEGRATION
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
-    review-cases review-cases-bad bist-reset bist-reset-bad bist-reset-fault bist-reset-fault-bad irq-reset-bad views-check-bad views-ports-bad \
+    review-cases review-cases-bad bist-reset bist-reset-bad bist-reset-fault bist-reset-fault-bad bridge-reset bridge-reset-bad \
+    irq-reset-bad views-check-bad views-ports-bad \
     ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
@@ -624,6 +625,29 @@ bist-reset-fault-bad:
 	grep -E '^FAIL  phase [0-9]+, pulse +[0-9.]+ ns before bist_done: done with the fail bits lost .*bist_done 1, bist_fail 0, STATUS\[10:8\] 010, BIST_RESULT 0x000, IRQ_STATUS\[2\] 1$$' \
 	  $(BIST_RESET_FAULT_WORK)/unmended.txt
 	grep -E '^BIST RESET FAIL' $(BIST_RESET_FAULT_WORK)/unmended.txt
+
+# BRIDGE ACROSS RESETS
+# A bridge read of W_00 with a 1 ns symbol reset, and a bridge write of TRACE_CTRL with a 3 ns fabric reset, each
+# swept in 0.5 ns steps over the 180 ns after the address phase, at the ten clk_fab phases of 50 MHz against
+# 105 MHz. A read must end with ERROR or OKAY with the coefficient, and TRACE_CTRL must then hold its old or its
+# whole new value. The patch clears the held words at a reset again, so a symbol reset in the 40 ns before the
+# fabric side takes the answer gives OKAY with read data 0. Its fabric reset trials still pass, because the cleared
+# request reads as an access to nothing.
+BRIDGE_RESET_WORK = $(SIM_WORK)/bridge_reset
+
+.PHONY: bridge-reset bridge-reset-bad
+
+bridge-reset:
+	python3 tests/bridge_reset/run_bridge_reset.py --work $(BRIDGE_RESET_WORK)/good --jobs $(SIM_THREADS)
+
+bridge-reset-bad:
+	@mkdir -p $(BRIDGE_RESET_WORK)
+	python3 tests/bridge_reset/run_bridge_reset.py --work $(BRIDGE_RESET_WORK)/unmended \
+	  --patch tests/cases/bridge_reset_unmended.patch --jobs $(SIM_THREADS) > $(BRIDGE_RESET_WORK)/unmended.txt 2>&1; \
+	  test $$? -eq 1
+	grep -E '^FAIL  symbol reset, phase [0-9]+, pulse +[0-9.]+ ns after the address phase: OKAY with 0x00000000, expected 0x12340400$$' \
+	  $(BRIDGE_RESET_WORK)/unmended.txt
+	grep -E '^BRIDGE RESET FAIL  [0-9]+ of [0-9]+ trials failed' $(BRIDGE_RESET_WORK)/unmended.txt
 
 # IRQ REPORT AFTER A SYMBOL RESET
 # pnt_irq alone, with a symbol reset of 1 to 10 ns at 0 to 60 ns after a report leaves, at 20 clk_fab phases and
