@@ -876,5 +876,6 @@ The ECO stage is now the last step of the flow. ``make final`` runs it on the ro
 It ran on r18's routed database as r22 to r28, each followed by sign-off, and each run's misses were fixed in the stage before the next.
 r28 is release 1.0 (commit 2a15529). Its ``make signoff SIGNOFF_ARGS=--record`` and ``signoff run --release`` on clean checkouts both gave SIGNOFF PASS, and two own checks stay open: fallback power and the port timing of the models.
 Release 1.1 builds the clock structure of section Clock tree in the flow, with the RTL unchanged. Its build, r39, is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit dbf48c9, on the synthesis-to-routing stages that a clean checkout of d8b2a84 built from an empty build (r38): SIGNOFF PASS with setup +0.097 ns, hold +0.042 ns, port-register skew 0.183 / 0.418 / 0.212 ns and clock-pin slew 105.18 ps at typical, fallback power at 59.0% of full load (estimate), and no clock buffer left that serves only gates that stop in fallback. The first build of release 1.1, r36, also signed off, with stream 1's subtree not stopping whole. One own check stays open, the port timing of the models.
+The current RTL, with commits f6e8a96 and 833d94a, was laid out again from an empty build in r43, in two parts joined at detailed routing by ``scripts/resume_build.py``. Its ``make signoff SIGNOFF_ARGS=--record`` gives SIGNOFF PASS with setup +0.319 ns and hold +0.048 ns. No release run was made on it.
 A clean checkout repeated r18's placement, clock tree, global route and detailed route exactly.
 Their results and the items still open are in the run table, the records r13, r14, r16, r17, r18 and r22, and the pending list.

@@ -1,9 +1,11 @@
 New layout for the crossing fix (r43)
 =====================================
 
-r43 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 833d94a with build/ empty, started at 04:52 on
-six flow threads. It lays out the RTL of f6e8a96 and 833d94a, the first RTL change since 183a0e8. This record was
-written while detailed routing was in its antenna rounds; the stages after it had not run, and the stop ended the run.
+r43 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 833d94a with build/ empty, on six flow threads. It
+lays out the RTL of f6e8a96 and 833d94a, the first RTL change since 183a0e8. It ran in two parts: synthesis to the
+antenna rounds of detailed routing, and, after a stop ended that run, detailed routing to sign-off in a second clean
+checkout (57e0d5c) on the same build folder. This record was written while the last own checks were still running;
+what had not ended is said so.
 
 Cause and fix
 -------------
@@ -50,55 +52,124 @@ The checkout was brought forward to cbcf58b during placement. The commits betwee
 bench and two crossing entries of the sign-off configuration, and Makefile targets outside the flow; no input of the
 flow changed.
 
-Flow so far
------------
+Flow
+----
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - finished
+     - time
      - r40, same stage
-   * - synthesis
-     - 04:57
-     -
-   * - floorplan, grid
-     - 05:00
+   * - synthesis, floorplan, grid
+     - 8 minutes
      -
    * - placement
-     - 05:34 (34 minutes)
+     - 34 minutes
      - 13 minutes
    * - clock tree
-     - 06:06 (32 minutes)
+     - 32 minutes
      - 14 minutes
    * - global route
-     - 06:54 (48 minutes)
+     - 48 minutes
      - 16 minutes
-   * - detailed route, first pass
-     - 08:05 (70 minutes, 0 violations)
-     - 54 minutes with its antenna rounds
+   * - detailed route with antenna rounds, fill
+     - 160 minutes
+     - 54 minutes
+   * - ECO stage (5_4_eco)
+     - 56 minutes
+     - 58 minutes
+   * - finishing, final report
+     - 14 minutes
+     - 9 minutes
+   * - sign-off command
+     - 52 minutes
+     -
 
-Synthesis gives 137,332 logic cells without buffers in the plan's summary, and the plan keeps release 1.1's outline of 2,532.96 x 1,697.22 um at 52.9% starting utilization. The clock tree's repair leaves setup at
-+0.027 ns and inserts 892 hold buffers. Global route has no overflow (Metal2 51.7%, Metal3 53.0%), and its repair leaves
-+0.003 ns setup on the flow's scaled estimates and +0.102 ns hold with the flow's 0.1 ns margin.
+Synthesis gives 144,848 cells, 137,281 logic cells without buffers, and the plan keeps release 1.1's outline of
+2,532.96 x 1,697.22 um at 52.9% starting utilization. The clock tree's repair leaves setup at +0.027 ns and inserts
+892 hold buffers. Global route has no overflow (Metal2 51.7%, Metal3 53.0%), and its repair leaves +0.003 ns setup on
+the flow's scaled estimates and +0.102 ns hold with the flow's 0.1 ns margin.
 
-Detailed routing reached 0 violations in 70 minutes. Its antenna rounds found 20, 2 and then 1 violation, and each
-round routes again; at 09:08 it was still at one violation.
+The first run stopped in the third antenna round of detailed routing. The second part began with
+``scripts/resume_build.py --commit 833d94a``, which found the flow's inputs of 57e0d5c equal to those of 833d94a and
+moved the build's files to the present in their old order, and then ``make signoff SIGNOFF_ARGS=--record``, which
+started again at detailed routing. Its first pass reached 0 violations after about 60 minutes, as in the first part,
+and the antenna rounds found 20, 2, 1 and then 0 violations. The ECO stage then reports:
 
-Placement, the clock tree and global route took two to three times as long as in r40, and the first detailed route 1.3
-times as long. Pin access alone took 680 s of global route. The machine of
-this run differs from that of r40 (Debian 13.6, AMD EPYC at 2.0 GHz, 15 cores), and at that pace the whole
-``make signoff`` needs about six to eight hours, more than this session had left.
+::
 
-Not yet run
+    ECO clock pins over 0.18 ns (0.23 ns at port registers) at the slow corner: 7; buffers inserted: 5
+    ECO SRAM pins over their limits after repair_design: 16; buffers inserted: 11
+    ECO cells new, resized or moved: 165; nets changed: 297; wires destroyed: 136
+    ECO kept wiring changed by the router: 581 nets; antenna rounds: 1
+    ECO after slew violators 0, capacitance violators 0
+    ECO routing check: 0 nets without wiring, 0 router violations, 150183 nets wired and 150183 extracted
+
+with worst slack +0.311 ns setup and +0.018 ns hold on its own extraction. Placement, the clock tree and global route
+took two to three times as long as in r40, and detailed route about three times, on a different machine (Debian 13.6,
+AMD EPYC at 2.0 GHz, 15 cores). The ECO stage took the same time as in r40.
+
+Sign-off
+--------
+
+``signoff run`` gives **SIGNOFF PASS**, 30 checks passed, frozen, rebuilt, levels and record not applicable, equivalence
+and crossings of the new netlist among them. ``--record`` wrote runs/signoff.csv again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r42, release 1.1's RTL
+     - r43
+   * - setup_slack_ns
+     - 0.097
+     - 0.319
+   * - hold_slack_ns
+     - 0.042
+     - 0.048
+   * - power_mw
+     - 105.14
+     - 104.77
+   * - synth_cells
+     - 144,864
+     - 144,848
+   * - cell_area_um2
+     - 1,687,278
+     - 1,679,826
+   * - wire_length_um
+     - 5,223,910
+     - 5,235,777
+   * - timed_endpoints
+     - 53,115
+     - 53,038
+   * - excepted_endpoints
+     - 72,366
+     - 72,346
+
+The worst setup path now starts at ``dec0_ready`` and ends at stream 0's reader gate (+0.320 ns, func, slow), and the
+worst hold path is stream 1's reader FIFO to its data register (+0.048 ns, func, fast). Static IR drop at the full-load window's power is 0.67%
+on VDD (8.03 mV) and 0.75% on VSS (9.05 mV) against 1.6%; r41 read 0.624% and 0.664% on release 1.1's RTL. Clock-pin
+slew at typical is 100.3 ps worst and the worst port-register skew 0.437 ns. Power figures rest on the SRAMs'
+typical-only Liberty and are estimates.
+
+Own checks
+----------
+
+Passed when this record was written: eco-extraction-check, check-floorplan-final (158 of 158), clock-tree-check and
+clock-tree-bad, clock-fallback-check (2,008 clock buffers traced, none serving only gates that stop in fallback) and
+clock-fallback-bad, scan-follow-bad, scan-shift (8 of 8 chains), reset-x (15 outputs known at 8 snapshots and 3,786
+edges), bist-gates with good memories (``bist_done`` rose 5 times, ``bist_fail`` never), the views and views-check
+(37 of 37).
+
+Still running when this record was written, and so not counted here: power, bist-gates-faulty, stream-off-gates,
+views-ports, chip-timing, chip-timing-bad and scan-enable-timing. The README's rows for them keep r39's or r41's
+figures and say so.
+
+The layout picture and the drop maps in doc/images are of r43.
+
+Not checked
 -----------
 
-Detailed routing, fill, the ECO stage, finishing, sign-off, the views, the own checks (the gate-level BIST runs with
-good and faulty memories among them) and the drop maps. The equivalence and crossings checks of the new netlist run
-inside sign-off.
-
-To go on from the last finished stage in a new checkout, with build/ linked to this run's folder, ``python3
-scripts/resume_build.py --commit 833d94a`` first holds the flow's inputs (rtl, flow, constraints and the two scripts
-that the flow runs) to those of 833d94a and then moves every file of build/flow to the present in its old order, since
-make decides by time stamps. ``make signoff SIGNOFF_ARGS=--record`` then starts at the first stage without a database.
-The Makefile's flow recipes are not compared by the script; they are the same in 833d94a and cbcf58b.
+No release run (``signoff run --release``) was made on r43, and no tag was set. By the locked testbench alone the
+mutants check catches 25 of 30, below the bar of 26, so a release run would fail it (README, known misses).

@@ -6,13 +6,13 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run r39, release 1.1 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r39 are doc/images/ir_vdd.png and ir_vss.png.
+The picture is the routed design of run r43, the layout of the current RTL (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r43 are doc/images/ir_vdd.png and ir_vss.png.
 
 ## Since release 1.1
 
-Two changes follow release 1.1. Neither is released, and no figure in the targets table below is of them yet.
+Two changes follow release 1.1. Neither is released. The targets table below gives the figures of r43, the layout of the current RTL.
 
-- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The held words of the BIST result, the interrupt report and both bridge directions now have no reset and change only when a new word is sent (commit f6e8a96), so a reset in those cycles aborts the run or lets it end with its whole result. The first interrupt report after a reset is sent twice, and its acknowledge synchronizer resets to 1 (commit 833d94a), so a short symbol reset no longer leaves the lock bits at their old value. `make bist-reset-bad` and `make irq-reset-bad` show both faults on the RTL before the change. The new layout of this RTL is run r43 (runs/r43_crossing_build.rst), which reached detailed routing with 0 violations and stopped in its antenna rounds; the ECO stage and sign-off have not run on it.
+- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The held words of the BIST result, the interrupt report and both bridge directions now have no reset and change only when a new word is sent (commit f6e8a96), so a reset in those cycles aborts the run or lets it end with its whole result. The first interrupt report after a reset is sent twice, and its acknowledge synchronizer resets to 1 (commit 833d94a), so a short symbol reset no longer leaves the lock bits at their old value. `make bist-reset-bad` and `make irq-reset-bad` show both faults on the RTL before the change. `make bist-reset` shows the BIST mend with a failing run from a decoder reset, and `make bist-reset-fault` with a run in which March C- finds a planted port-B fault. `make bridge-reset` sweeps symbol and fabric resets across bridge accesses. The new layout of this RTL is run r43 (runs/r43_crossing_build.rst): `make signoff SIGNOFF_ARGS=--record` on a clean checkout, resumed at detailed routing in a second one with `scripts/resume_build.py`, gives **SIGNOFF PASS** (30 checks) with setup +0.319 ns and hold +0.048 ns, and the gate-level BIST run with good memories passes on its netlist.
 - **Hand-off views.** One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. Sign-off takes power and IR over the full-load window of the workload run, and the ECO stage reads its own extraction whole. On release 1.1's RTL these gave SIGNOFF PASS in r42 (runs/r42_release_build.rst), with `make views-ports` at 9 of 9 corners and modes and `make chip-timing` at 432 of 432 comparisons in r41.
 
 Known misses of the current RTL:
@@ -20,6 +20,7 @@ Known misses of the current RTL:
 - `make irq-reset` fails: after a short symbol reset the report handshake can run one phase out of step for a few reports, so a capture done or drop event in the first 17 `clk_sym` cycles after the reset is lost or taken twice (295 of 20,328 trials). In the block no such event can arise that early, since capture and the output buffers start only after the configuration load. In silicon the fabric side can also take the first report's words while they change, which the repeat corrects.
 - A commit copy that the symbol side discards after a short symbol reset is still acknowledged. A host `COMMIT` launched in the first `clk_fab` cycle after `STATUS[0]` falls can then complete without being activated, and commit done no longer marks the end of the configuration load (15 of 360 scratch trials with back-to-back commits, 0 with a host that waits for `STATUS[0]`). This contradicts the rows "Commit while the symbol domain is in reset" and "First accesses after a symbol reset" of the interface specification.
 - A decoder reset within about 60 ns of a port-B request runs a second, stale port-B pass after `bist_done`, which holds the readers for about 2.1 us, so the writers drop and count words. A symbol reset during a port-B pass delays the output-buffer restart the same way. Neither is stated in the interface specification.
+- `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
 - The mutants check reaches 26 of 30 only with the interrupt latency bench (tests/irq_latency), which sign-off counts as an extra bench. A release run counts the locked testbench alone, which catches 25 of 30, below the bar of 26.
 
 Release tags are not moved. v1.1 was moved once, from bbc28c7 to eeeabc7, before this rule, and a correction after a release gets a new release number.
@@ -50,37 +51,37 @@ The RTL of commit 183a0e8 was frozen for releases 1.0 and 1.1. Commits f6e8a96 a
 
 ## Targets
 
-Figures are from r39, release 1.1, on the final database of the ECO stage; where release 1.0's figure (r28) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
+Figures are from r43, the layout of the current RTL, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Rows whose run is r39 had not been measured on r43 when this was written. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
 
-| target | specification | measured (r39) | run | state | release 1.0 (r28) |
+| target | specification | measured | run | state | release 1.1 (r39) |
 |---|---|---|---|---|---|
-| setup, every mode and corner | met | +0.097 ns worst (func, slow), the symbol slicer's `d_re_booth[2]` to stream 0's phase detector `pe[13]` | r39 | met | +0.089 ns |
-| hold, every mode and corner | met | +0.042 ns worst (func and capture, fast), `dec_wake_q` to the `clk_dec` root gate copy's `GATE` | r39 | met | +0.047 ns |
-| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r39 | met | |
-| port-register skew | 0.5 ns (func), 1.2 ns (test) | `clk_sym` 0.183 ns, `clk_dec` 0.418 ns, `clk_fab` 0.212 ns, at the slow corner | r39 | met | 0.425 / 0.433 / 0.197 ns |
-| clock-pin slew at typical | 150 ps | 105.18 ps worst; 0 of 5568 pins over | r39 | met | 148.69 ps |
-| slew, capacitance | the kit's and the SRAMs' limits | met | r39 | met | |
-| loop latency | at most 14 cycles | 13 | r39, bench loop run | met | |
-| throughput | 1 symbol per stream per cycle | 1.0 | r39, bench workload run | met | |
-| logic cells, buffers aside | 275,000 | sign-off's size check passes; synthesis gives the same 144,864 cells as release 1.0 | r39 | met | 137,289 |
-| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 59% | r39 | met | |
-| routing | clean | 0 router violations; sign-off's routing and antenna checks pass | r39 | met | |
-| static IR drop at workload power | 1.6% per rail | 0.47% VDD, 0.53% VSS (5.68 and 6.30 mV) | r39 | met | 0.529% / 0.653% |
-| DRC | clean | sign-off's drc check passes (the kit's main rules) | r39 | met | |
-| LVS | clean | sign-off's lvs check passes | r39 | met | |
-| line and branch coverage | 90% each | sign-off's coverage check passes | r39 | met | 98.70% and 97.80% |
-| mutants caught | 26 of 30, 14 of 20 in control | sign-off's mutants check passes (RTL unchanged) | r39 | met | 26 of 30, 15 of 20 |
-| gate-level runs | every run passes on both netlists | 20 of 20 | r39 | met | |
-| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r39, `make scan-shift` | met | |
-| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r39, `make bist-gates`, `bist-gates-faulty` | met | |
-| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r39, `make reset-x` | met | |
-| floorplan and scan rules on the final database | every rule | 158 of 158 | r39, `make check-floorplan-final` | met | |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r39, `make views`, `views-check` | met | |
-| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners; no derates in the models, one clock-to-output table for latest and earliest (estimate) | r39, `make views-ports` | open | 0 of 3 corners |
-| workload power (sign-off) | none | 71.95 mW at typical (estimate) | r39 | - | 76.43 mW |
-| full-load standard-cell power | not above release 1.0's | 92.502 mW (estimate) | r39, `make power` | met | 98.007 mW |
-| idle power / full load | at most 15% | 2.2% (estimate) | r39, `make power` | met | 4.1% |
-| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 59.0% (estimate) | r39, `make power` | met | 60.2%, open |
+| setup, every mode and corner | met | +0.319 ns worst (func, slow), `dec0_ready` to stream 0's reader gate | r43 | met | +0.097 ns |
+| hold, every mode and corner | met | +0.048 ns worst (func, fast), stream 1's reader FIFO to its `data` register | r43 | met | +0.042 ns |
+| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r43 | met | |
+| port-register skew | 0.5 ns (func), 1.2 ns (test) | 0.437 ns worst of the three clocks | r43 | met | 0.183 / 0.418 / 0.212 ns |
+| clock-pin slew at typical | 150 ps | 100.32 ps worst | r43 | met | 105.18 ps |
+| slew, capacitance | the kit's and the SRAMs' limits | met | r43 | met | |
+| loop latency | at most 14 cycles | 13 | r43, bench loop run | met | |
+| throughput | 1 symbol per stream per cycle | 1.0 | r43, bench workload run | met | |
+| logic cells, buffers aside | 275,000 | sign-off's size check passes; synthesis gives 144,848 cells | r43 | met | 144,864 |
+| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 58% | r43 | met | 59% |
+| routing | clean | 0 router violations; sign-off's routing and antenna checks pass | r43 | met | |
+| static IR drop | 1.6% per rail | 0.67% VDD, 0.75% VSS (8.03 and 9.05 mV) at the full-load window's power | r43 | met | 0.47% / 0.53% at workload power |
+| DRC | clean | sign-off's drc check passes (the kit's main rules) | r43 | met | |
+| LVS | clean | sign-off's lvs check passes | r43 | met | |
+| line and branch coverage | 90% each | 98.70% and 97.81% | r43 | met | |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20, with the interrupt latency bench | r43 | met | 26 of 30, 15 of 20 |
+| gate-level runs | every run passes on both netlists | 20 of 20 | r43 | met | |
+| scan shift through every chain | every chain flushes | 8 of 8 (743 x6, 647, 464 flops) | r43, `make scan-shift` | met | 743 x5, 742, 647, 464 |
+| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | good memories pass on r43's netlist; with a faulty memory: not finished when this was written, both in r39 | r43, r39, `make bist-gates`, `bist-gates-faulty` | met in r39 | |
+| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r43, `make reset-x` | met | |
+| floorplan and scan rules on the final database | every rule | 158 of 158 | r43, `make check-floorplan-final` | met | |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r43, `make views`, `views-check` | met | |
+| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 0 of 3 corners in r39; 9 of 9 corners and modes in r41 with the models of the hand-off change; not finished on r43 when this was written | r39, r41, `make views-ports` | met in r41 | 0 of 3 corners |
+| workload power (sign-off) | none | 104.77 mW over the full-load window (estimate) | r43 | - | 71.95 mW over the workload window |
+| full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.502 mW (estimate) | r39, `make power` | met | |
+| idle power / full load | at most 15% | 2.2% (estimate) | r39, `make power` | met | |
+| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 59.0% (estimate) | r39, `make power` | met | |
 | flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r39, `make power` | met | |
 | idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r39, `make power` | met | |
 
@@ -108,7 +109,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
 | `make stream-off`, `stream-off-gates` | BIST and an output-buffer restart with stream 1 switched off, on the RTL and on the final netlist (`make stream-off-bad` shows it failing on two patched copies of the RTL) |
 | `make review-cases` | two cases of the clock plan worked through the RTL: the LMS slot counter's copy in fallback, and the clears of a switch-on (`make review-cases-bad`) |
-| `make bist-reset` | a failing BIST run with a 1 ns symbol reset swept from 200 ns before to 40 ns after the rise of `bist_done`, on the RTL; each trial must abort or end with its whole result (`make bist-reset-bad`) |
+| `make bist-reset`, `bist-reset-fault` | a failing BIST run with a 1 ns symbol reset swept from 200 ns before to 40 ns after the rise of `bist_done`, on the RTL, failed by a decoder reset or by a planted port-B memory fault; each trial must abort or end with its whole result (`make bist-reset-bad`, `bist-reset-fault-bad`) |
+| `make bridge-reset` | bridge reads with a 1 ns symbol reset and bridge writes with a 3 ns fabric reset swept over the access, at ten `clk_fab` phases; reads must end with ERROR or the value, writes leave the old or the whole new value (`make bridge-reset-bad`) |
 | `make irq-reset` | the interrupt report crossing alone, with 1 to 10 ns symbol resets swept over the first 60 ns of a report: the lock copy must read 00 within its bound, and early events must be taken once (a listed miss, see above; `make irq-reset-bad`) |
 | `make clock-tree-check`, `scan-follow-check` | the flow's own checks of the clock tree and of the scan reorder, run again on the tree stage's database (`make clock-tree-bad`, `scan-follow-bad` break each rule once) |
 | `make clock-fallback-check`, `clock-fallback-bad` | the ECO stage's check that no clock buffer serves only gates that stop in fallback, on the final database, and on the tree stage's database, where it must name the buffers that the ECO stage takes out |
