@@ -159,12 +159,13 @@ Own checks
 Passed when this record was written: eco-extraction-check, check-floorplan-final (158 of 158), clock-tree-check and
 clock-tree-bad, clock-fallback-check (2,008 clock buffers traced, none serving only gates that stop in fallback) and
 clock-fallback-bad, scan-follow-bad, scan-shift (8 of 8 chains), reset-x (15 outputs known at 8 snapshots and 3,786
-edges), bist-gates with good memories (``bist_done`` rose 5 times, ``bist_fail`` never), the views and views-check
-(37 of 37).
+edges), bist-gates with good memories (``bist_done`` rose 5 times, ``bist_fail`` never) and with the port-B fault
+(``bist_fail`` rose with each of the 5 runs), stream-off-gates with good memories (32 checks), the views and
+views-check (37 of 37). scan-enable-timing, run beside the make from the same views into a folder of its own, passed
+in both test modes at every corner, worst setup +16.03 ns and worst hold +0.504 ns.
 
-Still running when this record was written, and so not counted here: power, bist-gates-faulty, stream-off-gates,
-views-ports, chip-timing, chip-timing-bad and scan-enable-timing. The README's rows for them keep r39's or r41's
-figures and say so.
+Still running when this record was written, and so not counted here: power, stream-off-gates with the faulty memory,
+views-ports, chip-timing and chip-timing-bad. The README's rows for them keep r39's or r41's figures and say so.
 
 The layout picture and the drop maps in doc/images are of r43.
 

@@ -12,7 +12,7 @@ The picture is the routed design of run r43, the layout of the current RTL (die 
 
 Two changes follow release 1.1. Neither is released. The targets table below gives the figures of r43, the layout of the current RTL.
 
-- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The held words of the BIST result, the interrupt report and both bridge directions now have no reset and change only when a new word is sent (commit f6e8a96), so a reset in those cycles aborts the run or lets it end with its whole result. The first interrupt report after a reset is sent twice, and its acknowledge synchronizer resets to 1 (commit 833d94a), so a short symbol reset no longer leaves the lock bits at their old value. `make bist-reset-bad` and `make irq-reset-bad` show both faults on the RTL before the change. `make bist-reset` shows the BIST mend with a failing run from a decoder reset, and `make bist-reset-fault` with a run in which March C- finds a planted port-B fault. `make bridge-reset` sweeps symbol and fabric resets across bridge accesses. The new layout of this RTL is run r43 (runs/r43_crossing_build.rst): `make signoff SIGNOFF_ARGS=--record` on a clean checkout, resumed at detailed routing in a second one with `scripts/resume_build.py`, gives **SIGNOFF PASS** (30 checks) with setup +0.319 ns and hold +0.048 ns, and the gate-level BIST run with good memories passes on its netlist.
+- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The held words of the BIST result, the interrupt report and both bridge directions now have no reset and change only when a new word is sent (commit f6e8a96), so a reset in those cycles aborts the run or lets it end with its whole result. The first interrupt report after a reset is sent twice, and its acknowledge synchronizer resets to 1 (commit 833d94a), so a short symbol reset no longer leaves the lock bits at their old value. `make bist-reset-bad` and `make irq-reset-bad` show both faults on the RTL before the change. `make bist-reset` shows the BIST mend with a failing run from a decoder reset, and `make bist-reset-fault` with a run in which March C- finds a planted port-B fault. `make bridge-reset` sweeps symbol and fabric resets across bridge accesses. The new layout of this RTL is run r43 (runs/r43_crossing_build.rst): `make signoff SIGNOFF_ARGS=--record` on a clean checkout, resumed at detailed routing in a second one with `scripts/resume_build.py`, gives **SIGNOFF PASS** (30 checks) with setup +0.319 ns and hold +0.048 ns, and the gate-level BIST runs with good and faulty memories pass on its netlist.
 - **Hand-off views.** One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. Sign-off takes power and IR over the full-load window of the workload run, and the ECO stage reads its own extraction whole. On release 1.1's RTL these gave SIGNOFF PASS in r42 (runs/r42_release_build.rst), with `make views-ports` at 9 of 9 corners and modes and `make chip-timing` at 432 of 432 comparisons in r41.
 
 Known misses of the current RTL:
@@ -73,7 +73,7 @@ Figures are from r43, the layout of the current RTL, on the final database of th
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20, with the interrupt latency bench | r43 | met | 26 of 30, 15 of 20 |
 | gate-level runs | every run passes on both netlists | 20 of 20 | r43 | met | |
 | scan shift through every chain | every chain flushes | 8 of 8 (743 x6, 647, 464 flops) | r43, `make scan-shift` | met | 743 x5, 742, 647, 464 |
-| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | good memories pass on r43's netlist; with a faulty memory: not finished when this was written, both in r39 | r43, r39, `make bist-gates`, `bist-gates-faulty` | met in r39 | |
+| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r43, `make bist-gates`, `bist-gates-faulty` | met | |
 | control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r43, `make reset-x` | met | |
 | floorplan and scan rules on the final database | every rule | 158 of 158 | r43, `make check-floorplan-final` | met | |
 | hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r43, `make views`, `views-check` | met | |
