@@ -162,10 +162,11 @@ clock-fallback-bad, scan-follow-bad, scan-shift (8 of 8 chains), reset-x (15 out
 edges), bist-gates with good memories (``bist_done`` rose 5 times, ``bist_fail`` never) and with the port-B fault
 (``bist_fail`` rose with each of the 5 runs), stream-off-gates with good memories (32 checks), the views and
 views-check (37 of 37). scan-enable-timing, run beside the make from the same views into a folder of its own, passed
-in both test modes at every corner, worst setup +16.03 ns and worst hold +0.504 ns.
+in both test modes at every corner, worst setup +16.03 ns and worst hold +0.504 ns. views-ports, run the same way,
+found the models in agreement with flat timing in 9 of 9 corners and modes.
 
 Still running when this record was written, and so not counted here: power, stream-off-gates with the faulty memory,
-views-ports, chip-timing and chip-timing-bad. The README's rows for them keep r39's or r41's figures and say so.
+chip-timing and chip-timing-bad. The README's rows for them keep r39's or r41's figures and say so.
 
 The layout picture and the drop maps in doc/images are of r43.
 
