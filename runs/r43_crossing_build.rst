@@ -165,7 +165,11 @@ views-check (37 of 37). scan-enable-timing, run beside the make from the same vi
 in both test modes at every corner, worst setup +16.03 ns and worst hold +0.504 ns. views-ports, run the same way,
 found the models in agreement with flat timing in 9 of 9 corners and modes.
 
-Still running when this record was written, and so not counted here: power, stream-off-gates with the faulty memory,
+``make power`` passed: full load 92.272 mW of standard-cell power, idle 2.2% and fallback 58.9% of it, 5,494 of
+5,569 flops behind clock gates (98.7%) and idle SRAM power 1.628 uW, the SRAMs' leakage (estimates; r39: 92.502 mW,
+2.2%, 59.0%).
+
+Still running when this record was written, and so not counted here: stream-off-gates with the faulty memory,
 chip-timing and chip-timing-bad. The README's rows for them keep r39's or r41's figures and say so.
 
 The layout picture and the drop maps in doc/images are of r43.

@@ -51,7 +51,7 @@ The RTL of commit 183a0e8 was frozen for releases 1.0 and 1.1. Commits f6e8a96 a
 
 ## Targets
 
-Figures are from r43, the layout of the current RTL, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Rows whose run is r39 had not been measured on r43 when this was written. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
+Figures are from r43, the layout of the current RTL, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
 
 | target | specification | measured | run | state | release 1.1 (r39) |
 |---|---|---|---|---|---|
@@ -79,11 +79,11 @@ Figures are from r43, the layout of the current RTL, on the final database of th
 | hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r43, `make views`, `views-check` | met | |
 | Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 9 of 9 corners and modes agree | r43, `make views-ports` | met | 0 of 3 corners |
 | workload power (sign-off) | none | 104.77 mW over the full-load window (estimate) | r43 | - | 71.95 mW over the workload window |
-| full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.502 mW (estimate) | r39, `make power` | met | |
-| idle power / full load | at most 15% | 2.2% (estimate) | r39, `make power` | met | |
-| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 59.0% (estimate) | r39, `make power` | met | |
-| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r39, `make power` | met | |
-| idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r39, `make power` | met | |
+| full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.272 mW (estimate) | r43, `make power` | met | 92.502 mW |
+| idle power / full load | at most 15% | 2.2% (estimate) | r43, `make power` | met | |
+| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 58.9% (estimate) | r43, `make power` | met | 59.0% |
+| flops behind clock gates | at least 95% | 98.7%, 5,494 of 5,569 | r43, `make power` | met | 5,493 of 5,568 |
+| idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r43, `make power` | met | |
 
 The timer correlation behind the build is in runs/r18_correlation.rst, the fallback breakdown of release 1.0 in runs/r17_fallback_power.rst and the latency padding trial in runs/r21_padding_trial.rst.
 
