@@ -57,6 +57,7 @@ module bharani #(
   logic fab_reset_n;
   logic sym_export_sym;
   logic sym_export_fab;
+  logic dec_export_dec;
   logic dec_export_sym;
   logic dec_export_fab;
   logic fab_export_sym;
@@ -229,6 +230,7 @@ module bharani #(
     .dec_reset_n      (dec_reset_n),
     .fab_reset_n      (fab_reset_n),
     .sym_export_sym   (sym_export_sym),
+    .dec_export_dec   (dec_export_dec),
     .sym_export_fab   (sym_export_fab),
     .dec_export_sym   (dec_export_sym),
     .dec_export_fab   (dec_export_fab),
@@ -314,6 +316,7 @@ module bharani #(
     .clk_sym        (clk_sym),
     .clk_sym_root   (clk_sym_root),
     .sym_rst_n      (sym_reset_n),
+    .sym_export_sym (sym_export_sym),
     .fab_export_sym (fab_export_sym),
     .capture_done   (capture_done),
     .drop_pulse     (drop_pulse),
@@ -587,6 +590,7 @@ module bharani #(
     .obuf_held           (obuf_held),
     .obuf_busy           (obuf_sym_busy),
     .dec_rst_export_sync (dec_export_sym),
+    .dec_rst_export      (dec_export_dec),
     .dec_hold            (mbist_dec_hold),
     .dec_wake            (mbist_dec_wake),
     .cap_bist_en         (cap_bist_en),

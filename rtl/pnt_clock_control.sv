@@ -23,6 +23,7 @@ module pnt_clock_control #(
 
   // reset exports, each seen in every domain
   output logic sym_export_sym,
+  output logic dec_export_dec,
   output logic sym_export_fab,
   output logic dec_export_sym,
   output logic dec_export_fab,
@@ -73,7 +74,6 @@ module pnt_clock_control #(
   );
 
   // RESET EXPORTS
-  logic dec_export_dec;
   logic sym_export_dec;
   logic fab_export_dec;
 

@@ -43,6 +43,10 @@ module pnt_commit_sym (
   // The shadow is taken on the first cycle that sees the request. It becomes
   // active only after four more cycles with the fabric reset export clear,
   // because a fabric reset may have hit the held data while it was copied.
+  // A copy that is discarded is not acknowledged, and it is taken again
+  // while the request stands. After a symbol reset no copy is taken until
+  // the own export has ended, so a request that the fabric side completed
+  // on an acknowledge from before the reset has fallen by then.
   typedef enum logic [1:0] {
     COMMIT_IDLE,
     COMMIT_WAIT,
@@ -56,7 +60,7 @@ module pnt_commit_sym (
   logic          activate;
   logic          guard_fail;
 
-  assign copy       = (state == COMMIT_IDLE) & req_sync & ~commit_ack;
+  assign copy       = (state == COMMIT_IDLE) & req_sync & ~commit_ack & ~sym_export;
   assign guard_fail = fab_export | ~req_sync;
   assign activate   = (state == COMMIT_WAIT) & (wait_count == 2'd3) & ~discard & ~guard_fail;
 
@@ -80,9 +84,11 @@ module pnt_commit_sym (
           if (guard_fail) begin
             discard <= 1'b1;
           end
-          if (wait_count == 2'd3) begin
+          if (activate) begin
             commit_ack <= 1'b1;
             state      <= COMMIT_ACK;
+          end else if (wait_count == 2'd3) begin
+            state <= COMMIT_IDLE;
           end
         end
         default: begin

@@ -6,6 +6,7 @@ module pnt_handshake #(
   input  logic             clk_src_sync,  // acknowledge synchronizer, ungated where src_busy wakes a root
   input  logic             rst_src_n,
   input  logic             send,          // taken only while src_busy is low
+  input  logic             src_cancel,    // withdraws a request not yet acknowledged
   input  logic [WIDTH-1:0] src_data,
   output logic             src_busy,
   input  logic             clk_dst,
@@ -38,7 +39,7 @@ module pnt_handshake #(
       request <= 1'b0;
     end else if (send & ~src_busy) begin
       request <= 1'b1;
-    end else if (ack_seen) begin
+    end else if (ack_seen | src_cancel) begin
       request <= 1'b0;
     end
   end

@@ -3,6 +3,7 @@ module pnt_irq (
   input  logic       clk_sym,          // ungated, synchronizer
   input  logic       clk_sym_root,
   input  logic       sym_rst_n,
+  input  logic       sym_export_sym,   // own reset export
   input  logic       fab_export_sym,   // fabric reset export in clk_sym
   input  logic       capture_done,
   input  logic [1:0] drop_pulse,
@@ -30,8 +31,9 @@ module pnt_irq (
   // The report words are held data of the crossing: a symbol reset leaves
   // them as they are, since the fabric side may still be taking them on a
   // request that the reset has cleared, and only a new report changes them.
-  // The first report after either reset is sent twice, because a request cut
-  // short by a symbol reset can merge with it on the fabric side.
+  // After a symbol reset nothing is sent until the own export has ended. By
+  // then the fabric side has answered a request cut short by the reset and
+  // its acknowledge has been seen, so the first report cannot merge with it.
   logic [1:0] pending;
   logic [1:0] events;
   logic [1:0] report_events;
@@ -40,13 +42,10 @@ module pnt_irq (
   logic       report_ack_sym;
   logic       report_ack;
   logic       report_valid;
-  logic       report_repeat;
   logic       want;
   logic       send;
 
-  // The acknowledge synchronizer resets to 1, so a symbol side that leaves a
-  // short reset first waits for the acknowledge of its last report to clear.
-  pnt_sync2 #(.RESET_VALUE(1'b1)) u_sync_ack (
+  pnt_sync2 u_sync_ack (
     .clk   (clk_sym),
     .rst_n (sym_rst_n),
     .d     (report_ack),
@@ -54,21 +53,19 @@ module pnt_irq (
   );
 
   assign events = {|drop_pulse, capture_done};
-  assign want   = (|pending) | ~report_valid | report_repeat | (lock_sym != report_lock);
-  assign send   = want & ~report_req & ~report_ack_sym & ~fab_export_sym;
+  assign want   = (|pending) | ~report_valid | (lock_sym != report_lock);
+  assign send   = want & ~report_req & ~report_ack_sym & ~sym_export_sym & ~fab_export_sym;
 
   always_ff @(posedge clk_sym_root or negedge sym_rst_n) begin
     if (!sym_rst_n) begin
-      pending       <= 2'b00;
-      report_req    <= 1'b0;
-      report_valid  <= 1'b0;
-      report_repeat <= 1'b0;
+      pending      <= 2'b00;
+      report_req   <= 1'b0;
+      report_valid <= 1'b0;
     end else begin
       if (send) begin
-        report_req    <= 1'b1;
-        report_valid  <= 1'b1;
-        report_repeat <= ~report_valid;
-        pending       <= events;
+        report_req   <= 1'b1;
+        report_valid <= 1'b1;
+        pending      <= events;
       end else begin
         pending <= pending | events;
         if (report_req && report_ack_sym) begin

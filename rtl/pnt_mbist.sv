@@ -20,6 +20,7 @@ module pnt_mbist (
   input  logic [1:0]       obuf_held,
   input  logic [1:0]       obuf_busy,
   input  logic             dec_rst_export_sync,
+  input  logic             dec_rst_export,      // decoder reset export in clk_dec
   output logic             dec_hold,
   output logic             dec_wake,
 
@@ -99,6 +100,8 @@ module pnt_mbist (
   logic       expect1;
   logic       expect2;
   logic       request_send;
+  logic       request_cancel;
+  logic       portb_aborted;
   logic       request_busy;
   logic       request_pending;
   logic       request_phase;
@@ -135,7 +138,11 @@ module pnt_mbist (
   assign last_addr = down ? (addr == 10'd0) : (addr == 10'd1023);
 
   // SEQUENCE
-  assign request_send = (step == STEP_PORTB_SEND) & ~request_busy;
+  // A decoder reset seen before or while the run waits for its port-B pass
+  // ends the run. The request is then withdrawn, or never sent.
+  assign request_send   = (step == STEP_PORTB_SEND) & ~request_busy & ~dec_rst_export_sync;
+  assign request_cancel = (step == STEP_PORTB_WAIT) & dec_rst_export_sync;
+  assign portb_aborted  = ((step == STEP_PORTB_SEND) | (step == STEP_PORTB_WAIT)) & dec_rst_export_sync;
 
   always_ff @(posedge gated_clk or negedge rst_sym_n) begin
     if (!rst_sym_n) begin
@@ -230,13 +237,16 @@ module pnt_mbist (
         STEP_PORTB_SEND: begin
           men_pattern <= 1'b0;
           op_write    <= 1'b0;
-          if (request_send) begin
+          if (portb_aborted) begin
+            step       <= STEP_DRAIN;
+            wait_count <= 2'd0;
+          end else if (request_send) begin
             step <= STEP_PORTB_WAIT;
           end
         end
 
         STEP_PORTB_WAIT: begin
-          if (dec_rst_export_sync | (result_ready & pattern_phase)) begin
+          if (portb_aborted | (result_ready & pattern_phase)) begin
             step       <= STEP_DRAIN;
             wait_count <= 2'd0;
           end else if (result_ready) begin
@@ -341,7 +351,7 @@ module pnt_mbist (
         if ((step == STEP_PORTB_WAIT) & result_ready & result[m]) begin
           fail[2 + m] <= 1'b1;
         end
-        if ((step == STEP_PORTB_WAIT) & dec_rst_export_sync) begin
+        if (portb_aborted) begin
           fail[2 + m] <= 1'b1;
         end
       end
@@ -355,6 +365,7 @@ module pnt_mbist (
     .clk_src_sync (gated_clk),
     .rst_src_n    (rst_sym_n),
     .send         (request_send),
+    .src_cancel   (request_cancel),
     .src_data     (pattern_phase),
     .src_busy     (request_busy),
     .clk_dst      (clk_dec_free),
@@ -369,6 +380,7 @@ module pnt_mbist (
   pnt_mbist_portb u_portb (
     .clk         (clk_dec),
     .rst_n       (rst_dec_n),
+    .own_export  (dec_rst_export),
     .scan_en     (scan_en),
     .request     (request_pending),
     .phase       (request_phase),
@@ -392,6 +404,7 @@ module pnt_mbist (
     .clk_src_sync (clk_dec_free),
     .rst_src_n    (rst_dec_n),
     .send         (result_send),
+    .src_cancel   (1'b0),
     .src_data     (result_data),
     .src_busy     (result_busy),
     .clk_dst      (gated_clk),

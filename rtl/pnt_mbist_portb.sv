@@ -2,6 +2,7 @@
 module pnt_mbist_portb (
   input  logic             clk,                 // clk_dec root
   input  logic             rst_n,
+  input  logic             own_export,          // decoder reset export
   input  logic             scan_en,
   input  logic             request,             // pass requested, with phase
   input  logic             phase,               // 1 reads the complement pattern
@@ -50,8 +51,10 @@ module pnt_mbist_portb (
 
   // SEQUENCE
   // The request is acknowledged from a registered step so that a clock edge
-  // that the root gate has not yet passed cannot lose it.
-  assign start       = (step == STEP_IDLE) & request;
+  // that the root gate has not yet passed cannot lose it. After a decoder
+  // reset no pass starts until the own export has ended, so that a request
+  // which the symbol side withdrew on seeing the export is not served.
+  assign start       = (step == STEP_IDLE) & request & ~own_export;
   assign request_ack = (step == STEP_ENABLE);
   assign send        = (step == STEP_REPORT);
 

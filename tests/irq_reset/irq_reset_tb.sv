@@ -14,11 +14,10 @@ module irq_reset_tb;
   localparam int  QUIET_CYCLES   = 40;
 
   // LOCK BOUND
-  // The lock copy must read 00 within 9 clk_sym and 12 clk_fab cycles of the rise of rst_sym_n, with ungated
-  // clocks. The first report after the reset leaves once the acknowledge of the old or cut report has cleared,
-  // within 3 clk_fab and 3 clk_sym cycles of the reset, which also covers the 5 clk_sym cycles through the reset and
-  // acknowledge synchronizers. It may merge with the cut report, and its repeat then leaves within 6 clk_fab and
-  // 6 clk_sym cycles and reaches lock 3 clk_fab cycles later.
+  // The lock copy must read 00 within 12 clk_sym and 10 clk_fab cycles of the rise of rst_sym_n, with ungated
+  // clocks. The first report after the reset leaves when the symbol reset export ends, 11 clk_sym cycles after
+  // the rise, or, if the fabric side still answers the report that the reset cut short, within 6 clk_fab and
+  // 4 clk_sym cycles once that acknowledge has cleared. It reaches lock 4 clk_fab cycles later.
   real lock_bound_ns;
 
   // CLOCKS
@@ -47,7 +46,7 @@ module irq_reset_tb;
     if ($value$plusargs("fab_ps=%d", value)) fab_period = value / 1000.0;
     if ($value$plusargs("offset_ps=%d", value)) fab_offset = value / 1000.0;
     void'($value$plusargs("align=%d", align));
-    lock_bound_ns = 9.0 * SYM_PERIOD + 12.0 * fab_period;
+    lock_bound_ns = 12.0 * SYM_PERIOD + 10.0 * fab_period;
 
     #(fab_offset + fab_period - SYM_PERIOD / 2.0);
     forever begin
@@ -102,6 +101,21 @@ module irq_reset_tb;
     .q     (fab_export_sym)
   );
 
+  // SYMBOL RESET EXPORT
+  // Set from the symbol reset and held for 8 clk_sym cycles after its release, as in the chip.
+  logic [2:0] sym_export_count;
+  logic       sym_export_sym;
+
+  always_ff @(posedge clk_sym or negedge sym_reset_n) begin
+    if (!sym_reset_n) begin
+      sym_export_count <= 3'd0;
+      sym_export_sym   <= 1'b1;
+    end else if (sym_export_sym) begin
+      sym_export_count <= sym_export_count + 3'd1;
+      sym_export_sym   <= (sym_export_count != 3'd7);
+    end
+  end
+
   // EVENT SOURCES
   // Registers in clk_sym with the symbol reset, like the lock detector and the units that give the events, so
   // the lock falls to 00 with the reset.
@@ -140,6 +154,7 @@ module irq_reset_tb;
     .clk_sym        (clk_sym),
     .clk_sym_root   (clk_sym),
     .sym_rst_n      (sym_reset_n),
+    .sym_export_sym (sym_export_sym),
     .fab_export_sym (fab_export_sym),
     .capture_done   (capture_done),
     .drop_pulse     (drop_pulse),
