@@ -90,7 +90,7 @@ cases:
 # CONTINUOUS INTEGRATION
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
     review-cases review-cases-bad bist-reset bist-reset-bad bist-reset-fault bist-reset-fault-bad bridge-reset bridge-reset-bad \
-    irq-reset-bad views-check-bad views-ports-bad \
+    irq-reset irq-reset-bad views-check-bad views-ports-bad \
     ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
@@ -653,11 +653,8 @@ bridge-reset-bad:
 # pnt_irq alone, with a symbol reset of 1 to 10 ns at 0 to 60 ns after a report leaves, at 20 clk_fab phases and
 # once with clk_fab at 32 MHz. The lock copy must read 00 within the bench's bound for ungated clocks after the reset
 # and stay there, and a capture done in the first 32 clk_sym cycles after it must set IRQ_STATUS[0] exactly once. The
-# patch gives back the acknowledge synchronizer's reset to 0 and the single first report, so a request cut short by
-# the reset can merge with the first report and leave the lock copy at 11.
-# irq-reset fails on the current RTL: after a merge the handshake runs one phase out of step for a few reports, and a
-# capture done in the first 17 clk_sym cycles after the reset is lost or taken twice. It is a listed miss, so CI runs
-# only the bad input.
+# patch lets the first report after the reset leave before the reset export ends, so it can merge with a request
+# that the reset cut short and leave the lock copy at 11 or take an event twice.
 IRQ_RESET_WORK = $(SIM_WORK)/irq_reset
 
 .PHONY: irq-reset irq-reset-bad

@@ -321,7 +321,7 @@ Unlisted addresses up to 0x00FF, and all addresses from 0x0200 to 0x3FFF and fro
    * - 2
      - decoder domain in reset (its synchronized reset export)
    * - 4, 5
-     - lock of stream 0 and 1, synchronized. A change of lock reaches these bits within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that updates the lock detector. During a symbol reset they keep their last value, and they read 0 within 9 ``clk_sym`` and 16 ``clk_fab`` cycles after ``rst_sym_n`` rises. That bound covers the acknowledge of the last report clearing and two handshakes, because the first report after the reset is sent twice.
+     - lock of stream 0 and 1, synchronized. A change of lock reaches these bits within 6 ``clk_sym`` and 12 ``clk_fab`` cycles of the ``clk_sym`` edge that updates the lock detector. During a symbol reset they keep their last value, and they read 0 within 12 ``clk_sym`` and 10 ``clk_fab`` cycles after ``rst_sym_n`` rises. That bound covers the reset export, which the first report after the reset waits for, and one handshake.
    * - 8
      - BIST busy
    * - 9
@@ -550,7 +550,7 @@ Commit and configuration
    * - Commit against a bridge write
      - Independent paths, and their order is free.
    * - Commit while the symbol domain is in reset
-     - The commit stays pending and is carried out when the symbol domain has left reset, always with a restart, in place of the configuration load after reset.
+     - The commit stays pending and is carried out when the symbol reset export has ended, always with a restart, in place of the configuration load after reset.
    * - Symbol reset during a pending commit
      - The commit is carried out after the reset, with a restart, or was acknowledged before it and the symbol side then loads the configuration again after the reset. Either way the register file is active after the reset and commit done is set.
    * - Configuration load after a symbol reset
@@ -594,9 +594,9 @@ BIST
    * - Start while the symbol domain is in reset
      - Taken (``STATUS[8]`` is set at once), and the run begins when the symbol reset export has ended.
    * - Symbol reset during BIST
-     - The run is aborted, and busy, done and the fail bits are cleared. A reset in the last cycles of a run either aborts it or lets it end with its whole result, and which of the two happens is free.
+     - The run is aborted, and busy, done and the fail bits are cleared. A reset in the last cycles of a run either aborts it or lets it end with its whole result, and which of the two happens is free. A port-B pass that the decoder side has begun runs to its end, about 2.1 us, and the readers acknowledge the writers' restart after the reset only then, so the writers drop and count words until that time.
    * - Decoder reset during BIST
-     - A reset whose export the symbol side sees while it waits for a port-B pass ends the run with the fail bits of the four buffers set. A decoder reset at any other time in a run does not change its result. A decoder reset while the run waits for the writers to restart at its end ends that wait, and the writers then restart under the decoder reset's rules.
+     - A reset whose export the symbol side sees while it waits for a port-B pass ends the run with the fail bits of the four buffers set, and that pass is not run after the reset. A decoder reset at any other time in a run does not change its result. A decoder reset while the run waits for the writers to restart at its end ends that wait, and the writers then restart under the decoder reset's rules.
    * - Decoder ready held low at a BIST start
      - The run waits for the decoder, because handed-over words are delivered before the test.
 

@@ -425,6 +425,9 @@ We use no clock groups.
 Each domain has its own reset (``rst_sym_n``, ``rst_dec_n``, ``rst_fab_n``), asserted asynchronously and released through a 2-flop ``pnt_reset_sync`` in its domain, which ``scan_mode`` bypasses to the pin.
 Each domain exports its reset state, held for 8 of its own cycles after release, and the other two domains synchronize it.
 The hold makes even a 1 ns pulse on a reset pin last at least 64 ns (three ``clk_fab`` periods) as seen from outside.
+A reset can cut a handshake short while the other side still answers it, so a side that leaves its reset takes part in a handshake again only once its own export has ended.
+By then the other side has seen the export and has finished with what the reset cut short.
+The commit, the interrupt report and the BIST port-B pass follow this rule, and the BIST side withdraws a port-B request that waits when it sees the decoder reset export.
 
 .. list-table::
    :header-rows: 1

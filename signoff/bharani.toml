@@ -75,13 +75,13 @@ from = ["u_bridge_fab.req_addr", "u_bridge_fab.req_wdata", "u_bridge_fab.req_wri
         "u_obuf.g_stream[*].u_stream.u_writer.last"]
 reason = "bus request and response words, BIST requests and results, and the last-word flag of a handed-over bank, none of them cleared by a reset"
 
-# The report words have no reset either. A symbol reset of a few ns can cut a request short, and the fabric side can
-# then merge it with the first report after the reset and take that report's words as they change. That report is
-# sent twice, and the repeat carries the same lock bits.
+# The report words have no reset either. A symbol reset of a few ns can cut a request short while the fabric side
+# still takes the words, so the first report after the reset leaves only when the symbol reset export has ended, by
+# which time that answer is over.
 [[crossing]]
 scheme = "qualified"
 from = ["u_irq.report_events", "u_irq.report_lock"]
-reason = "interrupt and lock reports, held from the send to the acknowledge; after a short symbol reset the first one is repeated"
+reason = "interrupt and lock reports, held from the send to the acknowledge; after a symbol reset the next send waits for the reset export to end"
 
 # The configuration is held with the commit request. A fabric reset clears it together with the request, and the
 # symbol side makes its copy active only after 4 clk_sym cycles with the request still seen and the fabric reset
