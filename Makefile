@@ -90,7 +90,7 @@ cases:
 # CONTINUOUS INTEGRATION
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
     review-cases review-cases-bad bist-reset bist-reset-bad bist-reset-fault bist-reset-fault-bad bridge-reset bridge-reset-bad \
-    irq-reset irq-reset-bad views-check-bad views-ports-bad \
+    irq-reset irq-reset-bad portb-reset portb-reset-bad views-check-bad views-ports-bad \
     ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
@@ -670,6 +670,28 @@ irq-reset-bad:
 	grep -E '^FAIL  fab [0-9.]+ ns offset [0-9.]+ ns, pulse +[0-9.]+ ns at +[0-9.]+ ns, no event, lock 11 at [0-9.]+ ns after the reset' \
 	  $(IRQ_RESET_WORK)/unmended.txt
 	grep -E '^IRQ RESET FAIL' $(IRQ_RESET_WORK)/unmended.txt
+
+# DECODER RESET AROUND THE PORT-B REQUEST
+# BIST during traffic on both streams, with a decoder reset of 1 ns or 100 ns from 400 ns before to 1 us after
+# the first port-B request, at four clk_dec phases. A reset whose export meets the port-B wait must end the run
+# with BIST_RESULT 0x03C and no port-B pass after it, others must leave the run clean, and either way the ports
+# deliver words within the restart bound and DROP0/DROP1 stay within the reset's own restart. With the mend
+# taken out, a reset near the request leaves a stale pass that holds the readers after bist_done.
+PORTB_RESET_WORK = $(SIM_WORK)/portb_reset
+
+.PHONY: portb-reset portb-reset-bad
+
+portb-reset:
+	python3 tests/portb_reset/run_portb_reset.py --work $(PORTB_RESET_WORK)/good --jobs $(SIM_THREADS)
+
+portb-reset-bad:
+	@mkdir -p $(PORTB_RESET_WORK)
+	python3 tests/portb_reset/run_portb_reset.py --work $(PORTB_RESET_WORK)/unmended \
+	  --patch tests/cases/portb_reset_unmended.patch --jobs $(SIM_THREADS) > $(PORTB_RESET_WORK)/unmended.txt 2>&1; \
+	  test $$? -eq 1
+	grep -E '^FAIL  phase [0-9]+, pulse +1\.0 ns at +-?[0-9.]+ ns from the request: port-B pass started after the decoder reset \(1\); port-B pass active after bist_done for [0-9]+ clk_dec cycles; .*DROP0 [0-9]{3} above 18' \
+	  $(PORTB_RESET_WORK)/unmended.txt
+	grep -E '^PORTB RESET FAIL' $(PORTB_RESET_WORK)/unmended.txt
 
 # SIGN-OFF
 # The whole sign-off rebuilds the design, then runs the command in every mode and corner beside the views and the
