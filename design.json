@@ -29,7 +29,8 @@
       "+test=bus",
       "+test=backpressure",
       "+test=qam",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/plan.rst",
