@@ -30,7 +30,8 @@
       "+test=backpressure",
       "+test=qam",
       "+test=gaps",
-      "+test=commit_reset"
+      "+test=commit_reset",
+      "+test=irq_latency"
     ]
   },
   "spec": "doc/plan.rst",
