@@ -29,7 +29,9 @@
       "+test=bus",
       "+test=backpressure",
       "+test=qam",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=commit_reset",
+      "+test=irq_latency"
     ]
   },
   "spec": "doc/plan.rst",
