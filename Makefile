@@ -90,7 +90,7 @@ cases:
 # CONTINUOUS INTEGRATION
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
     review-cases review-cases-bad bist-reset bist-reset-bad bist-reset-fault bist-reset-fault-bad bridge-reset bridge-reset-bad \
-    irq-reset irq-reset-bad portb-reset portb-reset-bad views-check-bad views-ports-bad \
+    irq-reset irq-reset-bad portb-reset portb-reset-bad commit-reset-bad views-check-bad views-ports-bad \
     ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
@@ -670,6 +670,28 @@ irq-reset-bad:
 	grep -E '^FAIL  fab [0-9.]+ ns offset [0-9.]+ ns, pulse +[0-9.]+ ns at +[0-9.]+ ns, no event, lock 11 at [0-9.]+ ns after the reset' \
 	  $(IRQ_RESET_WORK)/unmended.txt
 	grep -E '^IRQ RESET FAIL' $(IRQ_RESET_WORK)/unmended.txt
+
+# COMMIT AGAINST A SHORT SYMBOL RESET
+# The main bench's commit_reset run, built on its own: a 1 ns symbol reset 140 to 170 ns after a COMMIT at ten
+# clk_fab phases, then 3 to 10 COMMIT writes back to back, and STATUS[1:0] must stay 00 once it has read 00. The
+# patch gives back the copy during the symbol reset export and the acknowledge of a discarded copy, which fails
+# 63 of 610 trials with a second configuration load after the commit has ended. Sign-off's bench check runs the
+# same run on the current RTL.
+COMMIT_RESET_WORK = $(SIM_WORK)/commit_reset
+
+.PHONY: commit-reset commit-reset-bad
+
+commit-reset:
+	python3 tests/commit_reset/run_commit_reset.py --work $(COMMIT_RESET_WORK)/good --threads $(SIM_THREADS)
+
+commit-reset-bad:
+	@mkdir -p $(COMMIT_RESET_WORK)
+	python3 tests/commit_reset/run_commit_reset.py --work $(COMMIT_RESET_WORK)/unmended \
+	  --patch tests/cases/commit_reset_unmended.patch --threads $(SIM_THREADS) > $(COMMIT_RESET_WORK)/unmended.txt 2>&1; \
+	  test $$? -eq 1
+	grep -E '^FAIL  commit_reset phase [0-9]+, pulse +[0-9.]+ ns after T, +[0-9]+ COMMIT writes: .*STATUS\[1:0\] read nonzero [0-9]+ times from read [0-9]+ after it first read 00$$' \
+	  $(COMMIT_RESET_WORK)/unmended.txt
+	grep -E '^COMMIT RESET FAIL  [0-9]+ of [0-9]+ trials failed' $(COMMIT_RESET_WORK)/unmended.txt
 
 # DECODER RESET AROUND THE PORT-B REQUEST
 # BIST during traffic on both streams, with a decoder reset of 1 ns or 100 ns from 400 ns before to 1 us after

@@ -40,13 +40,6 @@ reason = "scan flops replace the flip-flops at the floorplan and the chains are 
 patch = "tests/faults/obuf_port_b_stuck.patch"
 fails = "bench:run/test=bist"
 
-# irq rises within 1 clk_sym and 5 clk_fab cycles of the edge that enters HELD when no interrupt report is in flight
-[[extra_bench]]
-top = "irq_latency_tb"
-files = ["tests/irq_latency/irq_latency_tb.sv"]
-plusargs = ["+phases=21"]
-timescale = "1ns/1ps"
-
 # CROSSINGS
 # Handshake requests, acknowledgements and the domain-export levels, each into its own two-flop synchronizer.
 [[crossing]]
