@@ -71,6 +71,8 @@ One frequency relation matters: two ``clk_fab`` periods must be shorter than eig
 A bridge write that the fabric side launches just before it sees a symbol reset must reach the symbol side before that reset's export ends, which lasts at least eight ``clk_sym`` cycles after release.
 With a slower ``clk_fab`` such a write can be carried out after the reset although the host gets ERROR.
 The resets run sweeps this case with ``clk_fab`` at 31.25 MHz.
+The same relation lets the fabric side finish a commit or an interrupt report that a short symbol reset cut short before the symbol side, at the end of its export, takes part in either handshake again.
+The decoder side needs the like of it for the BIST port-B request, three ``clk_sym`` periods shorter than eight ``clk_dec`` periods, which the rated clocks meet with wide margin.
 No port uses a divided or derived clock.
 The block's constraints assume setup uncertainty of 3% of each period and hold uncertainty of 50 ps, so the chip's jitter and skew up to the clock pins must fit in these.
 In test modes every clock port runs at 40 ns (25 MHz).

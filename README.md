@@ -6,22 +6,26 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run r43, the layout of the current RTL (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r43 are doc/images/ir_vdd.png and ir_vss.png.
+The picture is the routed design of run r43 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. It is the layout of the RTL before commit 211de1f, whose handshake changes alter a few hundred cells and leave the floorplan as it is. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r43 are doc/images/ir_vdd.png and ir_vss.png.
 
 ## Since release 1.1
 
-Two changes follow release 1.1. Neither is released. The targets table below gives the figures of r43, the layout of the current RTL.
+Three changes follow release 1.1. None is released. The layout of the current RTL, run r44, is being built and is not signed off. The targets table below gives the figures of r43, the layout of the RTL before the third change.
 
-- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The held words of the BIST result, the interrupt report and both bridge directions now have no reset and change only when a new word is sent (commit f6e8a96), so a reset in those cycles aborts the run or lets it end with its whole result. The first interrupt report after a reset is sent twice, and its acknowledge synchronizer resets to 1 (commit 833d94a), so a short symbol reset no longer leaves the lock bits at their old value. `make bist-reset-bad` and `make irq-reset-bad` show both faults on the RTL before the change. `make bist-reset` shows the BIST mend with a failing run from a decoder reset, and `make bist-reset-fault` with a run in which March C- finds a planted port-B fault. `make bridge-reset` sweeps symbol and fabric resets across bridge accesses. The new layout of this RTL is run r43 (runs/r43_crossing_build.rst): `make signoff SIGNOFF_ARGS=--record` on a clean checkout, resumed at detailed routing in a second one with `scripts/resume_build.py`, gives **SIGNOFF PASS** (30 checks) with setup +0.319 ns and hold +0.048 ns, and the gate-level BIST runs with good and faulty memories pass on its netlist.
+- **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The same kind of fault was found in three more handshakes: a commit could end without activation after a short symbol reset, the interrupt report handshake could run one phase out of step and lose or double an early event, and a decoder reset near a port-B request left a stale port-B pass after `bist_done`. The design now keeps every such crossing in step in two ways:
+  - Held words (the BIST result, the interrupt report, both bridge directions) have no reset and change only when a new word is sent, so a reset of the sending side cannot change them while the receiver still takes them.
+  - A side that leaves its reset takes part in a handshake again only once its own reset export has ended, and by then the other side has finished with what the reset cut short. The symbol side of the commit takes no copy during its export and acknowledges only a copy that it made active. The interrupt report waits for the export before its first send. BIST sends no port-B request while it sees the decoder reset export and withdraws one that waits, and the decoder side starts no pass during its own export.
+
+  A reset in the last cycles of a BIST run therefore aborts it or lets it end with its whole result. The interface specification gives the outcome of each case. The tests of our own are `make bist-reset` and `bist-reset-fault` (a failing BIST run with a symbol reset swept over its end), `bridge-reset`, `irq-reset`, `portb-reset`, and the main bench's `commit_reset` run. Each has a bad input that takes its mend out and must fail (`make bist-reset-bad`, `bist-reset-fault-bad`, `bridge-reset-bad`, `irq-reset-bad`, `portb-reset-bad`, `commit-reset-bad`), and all run in `make ci`. The held words are commit f6e8a96, the first interrupt mend 833d94a, and the export rule 211de1f. Run r43 (runs/r43_crossing_build.rst) laid out the RTL of 833d94a and gave **SIGNOFF PASS** (30 checks) with setup +0.319 ns and hold +0.048 ns.
 - **Hand-off views.** One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. Sign-off takes power and IR over the full-load window of the workload run, and the ECO stage reads its own extraction whole. On release 1.1's RTL these gave SIGNOFF PASS in r42 (runs/r42_release_build.rst), with `make views-ports` at 9 of 9 corners and modes and `make chip-timing` at 432 of 432 comparisons in r41.
+- **Interrupt latency in the main bench.** The main bench's `irq_latency` run makes the check of the former extra bench, so a release run counts it. `make function` on commit bbed305 gives 26 of 30 mutants and 16 of 20 in control with the main bench alone, and 98.39% of lines and 97.59% of branches.
 
-Known misses of the current RTL:
+Known misses and weaknesses of the current RTL:
 
-- `make irq-reset` fails: after a short symbol reset the report handshake can run one phase out of step for a few reports, so a capture done or drop event in the first 17 `clk_sym` cycles after the reset is lost or taken twice (295 of 20,328 trials). In the block no such event can arise that early, since capture and the output buffers start only after the configuration load. In silicon the fabric side can also take the first report's words while they change, which the repeat corrects.
-- A commit copy that the symbol side discards after a short symbol reset is still acknowledged. A host `COMMIT` launched in the first `clk_fab` cycle after `STATUS[0]` falls can then complete without being activated, and commit done no longer marks the end of the configuration load (15 of 360 scratch trials with back-to-back commits, 0 with a host that waits for `STATUS[0]`). This contradicts the rows "Commit while the symbol domain is in reset" and "First accesses after a symbol reset" of the interface specification.
-- A decoder reset within about 60 ns of a port-B request runs a second, stale port-B pass after `bist_done`, which holds the readers for about 2.1 us, so the writers drop and count words. A symbol reset during a port-B pass delays the output-buffer restart the same way. Neither is stated in the interface specification.
+- The layout of the current RTL (r44) is not finished, so sign-off, the gate-level runs and the own checks on the final database have not been run on it.
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
-- The mutants check reaches 26 of 30 only with the interrupt latency bench (tests/irq_latency), which sign-off counts as an extra bench. A release run counts the locked testbench alone, which catches 25 of 30, below the bar of 26.
+- The export rule is timed, not closed by a handshake. It holds under the frequency relation of the integration notes (section Clocks: two `clk_fab` periods shorter than eight `clk_sym` periods, clk_fab above about 26 MHz), which the bridge already needs. `make irq-reset` runs one sweep with `clk_fab` at 31.25 MHz, and the other benches run at the rated clocks only.
+- In the port-B bench the window in which a decoder reset ends the run is read from the same signals that the RTL uses, so the bench tests that the fail bits reach the ports, not where the window lies.
 
 Release tags are not moved. v1.1 was moved once, from bbc28c7 to eeeabc7, before this rule, and a correction after a release gets a new release number.
 
@@ -47,11 +51,11 @@ Release 1.1 builds the clock structure of the specification (section Clock tree)
 
 Release 1.0 is commit 2a15529, tagged v1.0, and stays buildable from that tag. Its runs, r28 and the release run on a second clean checkout, both gave **SIGNOFF PASS** (runs/r22_eco_on_r18.rst); it missed fallback power (60.2%, estimate) and the port timing of the models.
 
-The RTL of commit 183a0e8 was frozen for releases 1.0 and 1.1. Commits f6e8a96 and 833d94a are the only RTL changes since.
+The RTL of commit 183a0e8 was frozen for releases 1.0 and 1.1. Commits f6e8a96, 833d94a and 211de1f are the only RTL changes since.
 
 ## Targets
 
-Figures are from r43, the layout of the current RTL, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
+Figures are from r43, the layout of the RTL before commit 211de1f, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
 
 | target | specification | measured | run | state | release 1.1 (r39) |
 |---|---|---|---|---|---|
@@ -69,8 +73,8 @@ Figures are from r43, the layout of the current RTL, on the final database of th
 | static IR drop | 1.6% per rail | 0.67% VDD, 0.75% VSS (8.03 and 9.05 mV) at the full-load window's power | r43 | met | 0.47% / 0.53% at workload power |
 | DRC | clean | sign-off's drc check passes (the kit's main rules) | r43 | met | |
 | LVS | clean | sign-off's lvs check passes | r43 | met | |
-| line and branch coverage | 90% each | 98.70% and 97.81% | r43 | met | |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20, with the interrupt latency bench | r43 | met | 26 of 30, 15 of 20 |
+| line and branch coverage | 90% each | 98.39% and 97.59% | `make function` on bbed305 | met | |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20, main bench alone | `make function` on bbed305 | met | 26 of 30, 15 of 20 |
 | gate-level runs | every run passes on both netlists | 20 of 20 | r43 | met | |
 | scan shift through every chain | every chain flushes | 8 of 8 (743 x6, 647, 464 flops) | r43, `make scan-shift` | met | 743 x5, 742, 647, 464 |
 | BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r43, `make bist-gates`, `bist-gates-faulty` | met | |
@@ -94,7 +98,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the stream-off, review-case and BIST reset runs on the RTL, the bad-input runs of the own checks and the early sign-off run |
+| `make ci` | the test command: model tests, sign-off's function checks, the flow through global placement, the floorplan check, the reset run, the stream-off, review-case, BIST, bridge, interrupt, port-B and commit reset runs on the RTL, the bad-input runs of the own checks and the early sign-off run |
 | `make function` | `signoff run signoff/bharani.toml --only lock,design,bench,coverage,mutants,faults` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, written under build/flow; `final` runs the ECO stage on the routed database and finishes the design in the flow variant eco, whose final files sign-off, the views and the own checks read |
 | `make power` | the three power figures, the gated-flop share and idle SRAM power (`make power-bad` shows it failing on a bad input) |
@@ -111,7 +115,9 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make review-cases` | two cases of the clock plan worked through the RTL: the LMS slot counter's copy in fallback, and the clears of a switch-on (`make review-cases-bad`) |
 | `make bist-reset`, `bist-reset-fault` | a failing BIST run with a 1 ns symbol reset swept from 200 ns before to 40 ns after the rise of `bist_done`, on the RTL, failed by a decoder reset or by a planted port-B memory fault; each trial must abort or end with its whole result (`make bist-reset-bad`, `bist-reset-fault-bad`) |
 | `make bridge-reset` | bridge reads with a 1 ns symbol reset and bridge writes with a 3 ns fabric reset swept over the access, at ten `clk_fab` phases; reads must end with ERROR or the value, writes leave the old or the whole new value (`make bridge-reset-bad`) |
-| `make irq-reset` | the interrupt report crossing alone, with 1 to 10 ns symbol resets swept over the first 60 ns of a report: the lock copy must read 00 within its bound, and early events must be taken once (a listed miss, see above; `make irq-reset-bad`) |
+| `make irq-reset` | the interrupt report crossing alone, with 1 to 10 ns symbol resets swept over the first 60 ns of a report: the lock copy must read 00 within its bound, and early events must be taken once (`make irq-reset-bad`) |
+| `make portb-reset` | BIST during traffic with a 1 ns or 100 ns decoder reset swept around the port-B request at four `clk_dec` phases: the run ends with the buffers' fail bits exactly when the reset's export met the port-B wait, no port-B pass runs after the run, and the ports deliver words within the restart bound (`make portb-reset-bad`) |
+| `make commit-reset`, `commit-reset-bad` | the main bench's `commit_reset` run built on its own, on the RTL or on the copy with the commit mend taken out, where it must fail |
 | `make clock-tree-check`, `scan-follow-check` | the flow's own checks of the clock tree and of the scan reorder, run again on the tree stage's database (`make clock-tree-bad`, `scan-follow-bad` break each rule once) |
 | `make clock-fallback-check`, `clock-fallback-bad` | the ECO stage's check that no clock buffer serves only gates that stop in fallback, on the final database, and on the tree stage's database, where it must name the buffers that the ECO stage takes out |
 | `make clock-power` | the clock network's power by part of the tree, at full load, in fallback and idle (`make clock-power-bad`) |
