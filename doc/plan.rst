@@ -296,6 +296,7 @@ A commit copies the whole register file into the symbol domain in one ``clk_sym`
 The shadow set becomes active only if the synchronized fabric reset export stays clear for 4 ``clk_sym`` cycles after the copy, and is discarded otherwise.
 The 4 cycles cover the synchronizer delay, so a fabric reset that cleared the register file while it was being copied is always seen before activation.
 The running set is therefore always one whole configuration, old or new, and the loop never sees half a matrix.
+Only a shadow set that became active is acknowledged, and a discarded copy is taken again while the request stands.
 
 Edge E is the activation edge.
 Every stage uses the new values from edge E+1, so a sample in flight can use the old values in early stages and the new ones in later stages, and the reference model does the same with E as a cycle index.
@@ -768,7 +769,7 @@ The pattern is {addr, ~addr, addr, ~addr} in 8-bit fields, which catches a stuck
 MEN and BIST_MEN are low for two cycles on each side of every change of BIST_EN, where the datasheet asks for one.
 The ten memories run March C- at once, the 256-word memories at addresses below 256, which takes about 10,800 ``clk_sym`` cycles, and each port-B pass takes about 270 ``clk_dec`` cycles.
 A run ends within 12,000 ``clk_sym`` cycles of the hold being granted.
-A decoder reset during a port-B pass ends the run with the fail bits of the four buffers set.
+A decoder reset during a port-B pass, or while BIST waits to send its request, ends the run with the fail bits of the four buffers set, and the request is withdrawn.
 After BIST the buffers restart through the reset restart handshake, and samples are taken again only once both writers run, unless a decoder reset holds them back.
 Capture is then IDLE and trace ``RUN`` is 0.
 
