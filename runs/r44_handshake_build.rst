@@ -3,8 +3,8 @@ New layout for the handshake reset rule (r44)
 
 r44 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 211de1f with build/ empty, on six flow threads.
 It lays out the RTL of 211de1f. The later commits up to this record change benches, the Makefile's test targets and
-documents only, so the flow's inputs from synthesis to routing are those of 211de1f. This record was written while
-detailed routing was still running; the run has not reached the ECO stage or sign-off.
+documents only, so the flow's inputs from synthesis to routing are those of 211de1f. This record was written while the
+ECO stage was running, after detailed routing had ended; the run has not reached finishing or sign-off.
 
 Cause and fix
 -------------
@@ -69,7 +69,19 @@ Layout so far
    * - instances after global route
      - 152,284
      - 152,055
+   * - detailed route, router violations after the antenna rounds
+     - 0
+     - 0
+   * - detailed route, antenna-violating nets, diodes placed
+     - 0, 32
+     - 0, 48
+   * - detailed route, wirelength
+     - 5,233,063 um
+     - 5,227,053 um
+   * - detailed route, elapsed
+     -
+     - 2:23:17
 
 The setup misses at global routing are the LMS accumulator paths that the ECO stage repaired in r43 as well. Not run
-yet: detailed routing to its end, the ECO stage, finishing, sign-off, the views and every own check on the final
+yet: the ECO stage to its end, finishing, sign-off, the views and every own check on the final
 database and netlist. The layout picture and the drop maps in doc/images are still those of r43.
