@@ -547,7 +547,7 @@ if {[llength $sram_pins]} {
   read_spef -corner slow $spef_dir/after_slow.spef
   read_spef -corner fast $spef_dir/after_fast.spef
   puts "ECO read extraction after_slow after_fast"
-  ::bharani_repair_macro_pins
+  ::bharani_repair_macro_pins eco_sram_routed
   set drc_report [::eco_place_and_route $cells_before $pins_before sram]
   extract_corners after
   report_eco after

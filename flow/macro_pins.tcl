@@ -54,7 +54,9 @@ proc ::bharani_pin_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-proc ::bharani_repair_macro_pins {} {
+# prefix names the new buffers, their nets and diodes. Each call in a session needs a prefix of its own, since the
+# database takes no second cell of a name that exists.
+proc ::bharani_repair_macro_pins {{prefix eco_sram}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -101,19 +103,19 @@ proc ::bharani_repair_macro_pins {} {
       }
       set location [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
-        -buffer_name eco_sram_buf_$count -net_name eco_sram_net_$count
-      puts "ECO SRAM input [join [lmap load $loads {get_full_name $load}] { }]: buffer eco_sram_buf_$count at $location"
+        -buffer_name ${prefix}_buf_$count -net_name ${prefix}_net_$count
+      puts "ECO SRAM input [join [lmap load $loads {get_full_name $load}] { }]: buffer ${prefix}_buf_$count at $location"
     } else {
       # Every load of the net moves behind the buffer beside the pin.
       lassign [::bharani_pin_centre $pin] x y
       dict set done $name 1
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sinks -location [list $x $y] \
-        -buffer_name eco_sram_buf_$count -net_name eco_sram_net_$count
-      set diode [odb::dbInst_create $block $diode_master eco_sram_diode_$count]
+        -buffer_name ${prefix}_buf_$count -net_name ${prefix}_net_$count
+      set diode [odb::dbInst_create $block $diode_master ${prefix}_diode_$count]
       $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $diode setPlacementStatus PLACED
       [$diode findITerm A] connect [[sta::sta_to_db_pin $pin] getNet]
-      puts "ECO SRAM output $name: buffer eco_sram_buf_$count with diode eco_sram_diode_$count at $x $y"
+      puts "ECO SRAM output $name: buffer ${prefix}_buf_$count with diode ${prefix}_diode_$count at $x $y"
     }
     incr count
   }
