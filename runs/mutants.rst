@@ -10,6 +10,13 @@ The extended bench also passed sign-off's gatesim check on the synthesized and t
 On the RTL of commit f6e8a96, in which the held words of four crossings lost their reset, the same check (``make function``, before run r43) again caught 26 of 30 and 15 of 20, with 98.70% of lines and 97.81% of branches.
 Its survivors are the same changes as below. The draw shifted with the RTL, so survivors 100, 102 and 103 below are numbered 101, 104 and 105 in it, and survivor 96 sits at pnt_irq.sv:71.
 
+On the RTL of commit 211de1f (the reset export rule of the handshakes), with the main bench of commit bbed305, ``make function`` caught 26 of 30 and 16 of 20, with 98.39% of lines and 97.59% of branches, from the main bench's 12 runs alone.
+Its survivors are 4, 7, 12 and 16 of the full draw and 95, 101, 104 and 105 of the control draw, the changes listed below as 4, 7, 13, 16, 95, 100, 102 and 103.
+Mutant 4 now sits at pnt_mbist.sv:121 and mutant 101 at pnt_handshake.sv:75.
+The change listed as 96, now at pnt_irq.sv:75, is caught by the ``irq_latency`` run.
+For mutants 4 and 101 we read again, in the current RTL, only where the changed signals go: ``busy`` of pnt_mbist.sv still feeds only the BIST clock gate and the ``clk_sym`` root wake (bharani.sv, ``sym_wake``), and ``result_wake`` only ``busy``.
+The rest of their reasons, and the reasons for the other survivors, were written for the RTL of 183a0e8. The modules of survivors 7, 12, 16, 95, 104 and 105 are unchanged since that commit.
+
 New checks
 ----------
 

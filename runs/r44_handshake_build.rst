@@ -1,10 +1,12 @@
 New layout for the handshake reset rule (r44)
 =============================================
 
-r44 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 211de1f with build/ empty, on six flow threads.
-It lays out the RTL of 211de1f. The later commits up to this record change benches, the Makefile's test targets and
-documents only, so the flow's inputs from synthesis to routing are those of 211de1f. This record was written while the
-ECO stage was running, after detailed routing had ended; the run has not reached finishing or sign-off.
+r44 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 211de1f with build/ empty, on six flow threads,
+run up to the ECO stage. It lays out the RTL of 211de1f. The later commits change benches, the Makefile's test
+targets, documents and, in 9d1f851, two scripts that only the ECO stage reads, so the flow's inputs from synthesis to
+routing are those of 211de1f. The ECO stage was then run from the routed database in a checkout of 3a05c74 made
+current by scripts/resume_build.py, and stopped in its second bracket (below). After the fix of 9d1f851 it runs again
+from the same routed database in a checkout of 9d1f851.
 
 Cause and fix
 -------------
@@ -82,6 +84,88 @@ Layout so far
      -
      - 2:23:17
 
-The setup misses at global routing are the LMS accumulator paths that the ECO stage repaired in r43 as well. Not run
-yet: the ECO stage to its end, finishing, sign-off, the views and every own check on the final
-database and netlist. The layout picture and the drop maps in doc/images are still those of r43.
+The setup misses at global routing are the LMS accumulator paths. On the stage's own extraction of the routed
+database they are gone: the ECO stage read setup +0.223 ns and hold +0.050 ns before its edits.
+
+ECO stage
+---------
+
+The first ECO run (checkout of 3a05c74) made its first bracket of edits: 281 cells new, resized or moved, 529 nets
+changed, 15 SRAM pin buffers, two antenna rounds, and its first database written. On that bracket's extraction it
+read setup +0.195 ns, hold +0.081 ns, and no slew or capacitance violator. One SRAM output, ``B_DOUT[0]`` of
+``u_obuf_s0_b1``, still read over 59.5 fF (93% of the 64 fF limit) on routed wires, so the stage opened its second
+bracket. There the pin repair named its new buffer and diode as the first bracket had named its own, and creating
+``eco_sram_diode_0`` a second time stopped the stage with ``invalid command name "NULL"``. In 9d1f851 the repair takes a name prefix, and the second bracket's cells are named
+``eco_sram_routed_*``.
+
+To see that the fix passes that point, the second bracket was run once in a scratch session from the first bracket's
+saved database, with the constraints read again there. It buffered ``B_DOUT[0]`` with ``eco_sram_routed_buf_0`` and
+its diode. That scratch session is not part of the build, and its figures are not this record's.
+
+The same scratch session then routed that buffer (0 router violations, no antenna round), read setup +0.186 ns and
+hold +0.093 ns on its own extraction, with the constraints read again in that session, and stopped at the stage's clock-tree check on extracted wires:
+
+.. code-block:: text
+
+   Clock tree: clk_dec port registers of the functional mode at most 0.690 ns after and 0.115 ns before the mean of
+   all its registers (arrival_max_rise), bounds 0.500 and 0.500
+   clock tree check: 1 faults: clk_dec port registers lie 0.690 ns after the mean of all its registers in the
+   functional mode (arrival_max_rise), over 0.500
+
+The clock arrivals do not depend on the second bracket's one buffer, so the second ECO run is expected to stop at the
+same check. clk_sym (0.080 ns) and clk_fab (0.198 ns) are within their bounds.
+
+clk_dec port registers on routed wires
+--------------------------------------
+
+Read in scratch sessions with the stage's constraints and extraction, at the slow corner (``arrival_max_rise``),
+as the distance from the mean arrival of all 647 clk_dec registers. Before the ECO stage: on 5_route_pre_eco.odb
+with its extraction, without the stage's fallback edits. After: on the first bracket's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port registers (78)
+     - clock path
+     - before the ECO stage
+     - after the first bracket
+   * - stream 0 reader ``valid`` (ungated)
+     - the port branch's direct buffer at (2193, 1035) um, then a leaf buffer at (2208, 616) um, across the east
+       SRAM block
+     - +0.515 ns
+     - +0.446 ns
+   * - stream 1 reader ``valid`` (ungated)
+     - the same direct buffer, then a leaf buffer beside it
+     - -0.052 ns
+     - -0.115 ns
+   * - readers' ``fifo_count``, ``read_pointer``, ``transfer_seen`` (12)
+     - the copy of the root gate at (1770, 843) um, 314 um west of its driver and 460 um west of its one load, then
+       the copies of the reader gates
+     - -0.18 to +0.26 ns
+     - +0.63 to +0.69 ns
+   * - readers' ``data`` (64)
+     - the reader data gates ``_990_`` and ``_1014_``
+     - -0.30 to -0.09 ns
+     - +0.38 to +0.45 ns
+
+- Before any edit, the stream 0 ``valid`` register already lay 0.515 ns after the mean, over the 0.5 ns bound, and
+  padding can only delay. The stage's balance therefore moved the other port registers towards it and expected a
+  worst distance of 0.516 ns behind 14 padding buffers (7 at the input of the root gate's copy, 1 at stream 1's
+  reader gate copy, 6 at stream 0's data gate).
+- Routed and extracted, the readers' control registers, below 8 of those buffers, read 0.63 to 0.69 ns after the
+  mean, 0.17 ns more than the worst that the balance expected. Why the buffers came out slower than the balance's
+  step of 0.135 ns a buffer was not read.
+- The root gate's copy was placed at the centre of its loads when the tree was built: the copies of the two reader
+  gates, at (2196, 597) and (2251, 1085) um, so (2224, 841) um, in the channel between the SRAMs ``u_obuf_s0_b1``
+  and ``u_obuf_s1_b0`` (x from 1819 to 2521 um). Legalisation moved it to (1770, 843) um, just west of that SRAM
+  column, while its driver and its one load after the tree stand at (2084, 654) and (2230, 654) um. In r43 the same
+  copy stood at (2097, 1036) um, near both.
+- The stream 0 ``valid`` register hangs from a direct buffer north of the SRAM block through about 420 um of leaf
+  wire. That wire's extracted delay is what the tree stage's placement estimates missed.
+
+These are readings of scratch sessions, not of the build. Where the fix belongs, in the tree stage, in the ECO
+stage or in both, is open. A change of the tree stage lays the design out again from the tree, and a change of
+the ECO stage alone reruns the ECO stage on this routed database.
+
+Not run on r44: finishing, sign-off, the views and every own check. The layout picture and the drop maps in
+doc/images are still those of r43.

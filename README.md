@@ -10,7 +10,7 @@ The picture is the routed design of run r43 (die 2,533 x 1,697 um, fill cells an
 
 ## Since release 1.1
 
-Three changes follow release 1.1. None is released. The layout of the current RTL, run r44, is being built and is not signed off. The targets table below gives the figures of r43, the layout of the RTL before the third change.
+Three changes follow release 1.1. None is released. The layout of the current RTL, run r44, is routed but not signed off: its ECO stage stops at the clock-tree check on routed wires (runs/r44_handshake_build.rst). The targets table below gives the figures of r43, the layout of the RTL before the third change.
 
 - **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The same kind of fault was found in three more handshakes: a commit could end without activation after a short symbol reset, the interrupt report handshake could run one phase out of step and lose or double an early event, and a decoder reset near a port-B request left a stale port-B pass after `bist_done`. The design now keeps every such crossing in step in two ways:
   - Held words (the BIST result, the interrupt report, both bridge directions) have no reset and change only when a new word is sent, so a reset of the sending side cannot change them while the receiver still takes them.
@@ -22,7 +22,7 @@ Three changes follow release 1.1. None is released. The layout of the current RT
 
 Known misses and weaknesses of the current RTL:
 
-- The layout of the current RTL (r44) is not finished, so sign-off, the gate-level runs and the own checks on the final database have not been run on it.
+- The layout of the current RTL (r44) has no final database. Its routed database has no overflow and no router violation, but the ECO stage's clock-tree check on routed wires finds clk_dec port registers 0.690 ns after the mean of all clk_dec registers, over the 0.5 ns bound. The stream 0 reader's ungated `valid` register already lies 0.515 ns after that mean before the stage, and the copy of the clk_dec root gate was legalised about 460 um away from its load. Sign-off, the gate-level runs and the own checks have not been run on r44.
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
 - The export rule is timed, not closed by a handshake. It holds under the frequency relation of the integration notes (section Clocks: two `clk_fab` periods shorter than eight `clk_sym` periods, clk_fab above about 26 MHz), which the bridge already needs. `make irq-reset` runs one sweep with `clk_fab` at 31.25 MHz, and the other benches run at the rated clocks only.
 - In the port-B bench the window in which a decoder reset ends the run is read from the same signals that the RTL uses, so the bench tests that the fail bits reach the ports, not where the window lies. Five of its checks have not been seen to fail on its bad input: a clean result, `bist_fail` low and two port-B passes in a run that the reset missed, the drop flag of the first words, and a second rise of `bist_done`.
