@@ -120,7 +120,8 @@ clk_dec port registers on routed wires
 
 Read in scratch sessions with the stage's constraints and extraction, at the slow corner (``arrival_max_rise``),
 as the distance from the mean arrival of all 647 clk_dec registers. Before the ECO stage: on 5_route_pre_eco.odb
-with its extraction, without the stage's fallback edits. After: on the first bracket's database.
+with the stage's first extraction, without the stage's fallback edits, for r44 and for r43 alike. After: on the
+first bracket's database with its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -129,25 +130,35 @@ with its extraction, without the stage's fallback edits. After: on the first bra
      - clock path
      - before the ECO stage
      - after the first bracket
+     - r43, before its ECO stage
    * - stream 0 reader ``valid`` (ungated)
      - the port branch's direct buffer at (2193, 1035) um, then a leaf buffer at (2208, 616) um, across the east
-       SRAM block
+       SRAM column
      - +0.515 ns
      - +0.446 ns
+     - +0.060 ns
    * - stream 1 reader ``valid`` (ungated)
      - the same direct buffer, then a leaf buffer beside it
      - -0.052 ns
      - -0.115 ns
+     - -0.519 ns
    * - readers' ``fifo_count``, ``read_pointer``, ``transfer_seen`` (12)
      - the copy of the root gate at (1770, 843) um, 314 um west of its driver and 460 um west of its one load, then
        the copies of the reader gates
      - -0.18 to +0.26 ns
      - +0.63 to +0.69 ns
+     - -0.30 to +0.13 ns
    * - readers' ``data`` (64)
      - the reader data gates ``_990_`` and ``_1014_``
      - -0.30 to -0.09 ns
      - +0.38 to +0.45 ns
+     - -0.46 to -0.21 ns
 
+- r43 has the same structure, with the stream 0 ``valid`` register's leaf buffer also across the SRAM column, and
+  its ECO stage added only 2 padding buffers on clk_dec. In r44 the tree stage's balance put 9 padding buffers above
+  the ungated port registers (8, then 1, at ``clock_port_clk_dec_direct``), against 5 in r43 (4, then 1). The
+  path to the stream 0 ``valid`` register is 0.35 ns slower than in r43 at the slow corner (3.089 against
+  2.736 ns), while the mean of all clk_dec registers is 0.10 ns earlier (2.574 against 2.676 ns).
 - Before any edit, the stream 0 ``valid`` register already lay 0.515 ns after the mean, over the 0.5 ns bound, and
   padding can only delay. The stage's balance therefore moved the other port registers towards it and expected a
   worst distance of 0.516 ns behind 14 padding buffers (7 at the input of the root gate's copy, 1 at stream 1's
