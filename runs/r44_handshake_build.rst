@@ -175,7 +175,10 @@ first bracket's database with its extraction.
   wire. That wire's extracted delay is what the tree stage's placement estimates missed.
 
 These are readings of scratch sessions, not of the build. Where the fix belongs, in the tree stage, in the ECO
-stage or in both, is open. A change of the tree stage lays the design out again from the tree, and a change of
+stage or in both, is open. One lead, not tried: the stage's balance only adds padding, while the late register sits
+below 9 padding buffers of the tree stage. Each of them taken out moves both ``valid`` registers and stream 1's
+data gate, which hangs from the same direct buffer after the stage's fallback edits, about 0.135 ns earlier at the slow corner, and the balance could
+then pad the other port registers towards them. A change of the tree stage lays the design out again from the tree, and a change of
 the ECO stage alone reruns the ECO stage on this routed database.
 
 Not run on r44: finishing, sign-off, the views and every own check. The layout picture and the drop maps in
