@@ -175,10 +175,13 @@ first bracket's database with its extraction.
   wire. That wire's extracted delay is what the tree stage's placement estimates missed.
 
 These are readings of scratch sessions, not of the build. Where the fix belongs, in the tree stage, in the ECO
-stage or in both, is open. One lead, not tried: the stage's balance only adds padding, while the late register sits
-below 9 padding buffers of the tree stage. Each of them taken out moves both ``valid`` registers and stream 1's
-data gate, which hangs from the same direct buffer after the stage's fallback edits, about 0.135 ns earlier at the slow corner, and the balance could
-then pad the other port registers towards them. A change of the tree stage lays the design out again from the tree, and a change of
+stage or in both, is open. One lead was tried as far as the balance's own estimate: the late register sits below 9
+padding buffers of the tree stage, and the balance only adds padding. In a scratch copy of the ECO stage, run from
+the routed database to the end of the balance, the balance could also take out the tree stage's padding in front of
+each of its points (9 in front of the clk_dec direct buffer, 6 in front of stream 0's data gate). It took none out on
+clk_dec and made the same choice as before, 14 buffers for an expected 0.516 ns. The balance changes one point at a
+time, and taking padding out above the direct buffer also moves stream 1's data gate earlier, which hangs from that
+buffer after the stage's fallback edits, so a lone step there may not pay; a joint search was not tried. A change of the tree stage lays the design out again from the tree, and a change of
 the ECO stage alone reruns the ECO stage on this routed database.
 
 Not run on r44: finishing, sign-off, the views and every own check. The layout picture and the drop maps in
