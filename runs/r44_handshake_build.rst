@@ -5,8 +5,8 @@ r44 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 211de1f wit
 run up to the ECO stage. It lays out the RTL of 211de1f. The later commits change benches, the Makefile's test
 targets, documents and, in 9d1f851, two scripts that only the ECO stage reads, so the flow's inputs from synthesis to
 routing are those of 211de1f. The ECO stage was then run from the routed database in a checkout of 3a05c74 made
-current by scripts/resume_build.py, and stopped in its second bracket (below). After the fix of 9d1f851 it runs again
-from the same routed database in a checkout of 9d1f851.
+current by scripts/resume_build.py, and stopped in its second bracket (below). After the fix of 9d1f851 it ran again
+from the same routed database in a checkout of 9d1f851 and stopped at its clock-tree check on routed wires.
 
 Cause and fix
 -------------
@@ -112,8 +112,19 @@ hold +0.093 ns on its own extraction, with the constraints read again in that se
    clock tree check: 1 faults: clk_dec port registers lie 0.690 ns after the mean of all its registers in the
    functional mode (arrival_max_rise), over 0.500
 
-The clock arrivals do not depend on the second bracket's one buffer, so the second ECO run is expected to stop at the
-same check. clk_sym (0.080 ns) and clk_fab (0.198 ns) are within their bounds.
+clk_sym (0.080 ns) and clk_fab (0.198 ns) are within their bounds.
+
+The second ECO run, in the build (checkout of 9d1f851, ``make signoff SIGNOFF_ARGS=--record`` from the routed
+database), repeated the first bracket (281 cells new, resized or moved, 529 nets changed), buffered ``B_DOUT[0]``
+with ``eco_sram_routed_buf_0`` and its diode in the second, routed it, and read setup +0.182 ns, hold +0.081 ns and
+no slew or capacitance violator on its extraction. It stopped at the same check:
+
+.. code-block:: text
+
+   clock tree check: 1 faults: clk_dec port registers lie 0.698 ns after the mean of all its registers in the
+   functional mode (arrival_max_rise), over 0.500
+
+So r44 has no final database, and finishing, sign-off and the own checks did not run.
 
 clk_dec port registers on routed wires
 --------------------------------------

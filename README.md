@@ -22,7 +22,7 @@ Three changes follow release 1.1. None is released. The layout of the current RT
 
 Known misses and weaknesses of the current RTL:
 
-- The layout of the current RTL (r44) has no final database. Its routed database has no overflow and no router violation, but the ECO stage's clock-tree check on routed wires finds clk_dec port registers 0.690 ns after the mean of all clk_dec registers, over the 0.5 ns bound. The stream 0 reader's ungated `valid` register already lies 0.515 ns after that mean before the stage, and the copy of the clk_dec root gate was legalised about 460 um away from its load. Sign-off, the gate-level runs and the own checks have not been run on r44.
+- The layout of the current RTL (r44) has no final database. Its routed database has no overflow and no router violation, but the ECO stage's clock-tree check on routed wires finds clk_dec port registers 0.698 ns after the mean of all clk_dec registers, over the 0.5 ns bound. The stream 0 reader's ungated `valid` register already lies 0.515 ns after that mean before the stage, and the copy of the clk_dec root gate was legalised about 460 um away from its load. Sign-off, the gate-level runs and the own checks have not been run on r44.
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
 - The export rule is timed, not closed by a handshake. It holds under the frequency relation of the integration notes (section Clocks: two `clk_fab` periods shorter than eight `clk_sym` periods, clk_fab above about 26 MHz), which the bridge already needs. `make irq-reset` runs one sweep with `clk_fab` at 31.25 MHz, and the other benches run at the rated clocks only.
 - In the port-B bench the window in which a decoder reset ends the run is read from the same signals that the RTL uses, so the bench tests that the fail bits reach the ports, not where the window lies. Five of its checks have not been seen to fail on its bad input: a clean result, `bist_fail` low and two port-B passes in a run that the reset missed, the drop flag of the first words, and a second rise of `bist_done`.
