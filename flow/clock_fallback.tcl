@@ -122,19 +122,78 @@ proc ::clock_fallback_unbuffer {} {
 }
 
 # 3. A gate that stops in fallback and hangs from the top of a port branch, behind no copy (a gate moved whole, whose
-# registers are all port registers), hangs from the branch's buffer of ungated port registers instead. That buffer's
-# padding runs in every active mode for those registers, and its output arrives about where the padding that step 1
-# took out brought the gate: on r36 at 2.224 ns at sign-off's slow corner, against 2.179 ns at stream 1's data and
-# valid gate, whose enable comes from dec1_ready with 0.49 ns of setup slack, so that the gate cannot take its padding
-# below it.
-proc ::clock_fallback_rehang {} {
-  set moved 0
+# registers are all port registers), hangs from the chain of the branch's buffer of ungated port registers instead:
+# the nets of that buffer's padding or its output. That padding runs in every active mode for those registers. On r36
+# the buffer's output arrived about where the padding that step 1 took out brought the gate (2.224 ns at sign-off's
+# slow corner, against 2.179 ns at stream 1's data and valid gate, whose enable comes from dec1_ready with 0.49 ns of
+# setup slack, so that the gate cannot take its padding below it). On r44 the tree stage put 9 padding buffers in front
+# of that buffer, against 5 on r43, and the gate hung from its output put stream 1's data registers about 0.45 ns after
+# the mean of all clk_dec registers, against -0.30 to -0.09 ns before the edits. The port balance only adds padding, so
+# it moved the other port registers after them, and on routed wires those lay up to 0.698 ns after the mean. The gate
+# therefore hangs from the latest net of the chain that arrives no later than half a padding step after its own clock
+# input did before the edits (::clock_fallback_targets), or from the earliest net if none does; the balance can pad
+# it below the gate from there.
+# {gate arrival}, and {net arrival} of each net of each chain, at the slow corner on the extracted wires: read before
+# any edit, since the timer holds no parasitics for edited nets until they are estimated again.
+proc ::clock_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock fallback: [$inst getName] has no output"
+}
+
+proc ::clock_fallback_chain {direct} {
+  set nets [list [::clock_output_net $direct]]
+  set net [[::clock_input $direct] getNet]
+  while 1 {
+    set nets [linsert $nets 0 $net]
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![::clock_padding_cell $driver]} {
+      break
+    }
+    set net [[::clock_input $driver] getNet]
+  }
+  return $nets
+}
+
+proc ::clock_fallback_targets {} {
+  set ::clock_fallback_gate_arrivals [dict create]
+  set ::clock_fallback_net_arrivals [dict create]
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
     set direct [$::clock_block findInst clock_port_${name}_direct]
     if {$direct eq "NULL"} {
       continue
     }
+    foreach net [::clock_fallback_chain $direct] {
+      set pin [::clock_sta_pins [list [::clock_output_iterm [$net getFirstDriverInst]]]]
+      dict set ::clock_fallback_net_arrivals [$net getName] [get_property $pin arrival_max_rise]
+    }
+    foreach inst [$::clock_block getInsts] {
+      if {![::clock_fallback_gate $inst]} {
+        continue
+      }
+      set clk [$inst findITerm CLK]
+      if {[::clock_on_branch $clk $name] && ![llength [::clock_gate_chain $clk]]} {
+        dict set ::clock_fallback_gate_arrivals [$inst getName] \
+          [get_property [::clock_sta_pins [list $clk]] arrival_max_rise]
+      }
+    }
+  }
+}
+
+proc ::clock_fallback_rehang {} {
+  set moved 0
+  set half [expr {[lindex $::clock_pad_step 0] / 2.0}]
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set direct [$::clock_block findInst clock_port_${name}_direct]
+    if {$direct eq "NULL"} {
+      continue
+    }
+    set chain [::clock_fallback_chain $direct]
     foreach inst [$::clock_block getInsts] {
       if {![::clock_fallback_gate $inst]} {
         continue
@@ -143,9 +202,24 @@ proc ::clock_fallback_rehang {} {
       if {![::clock_on_branch $clk $name] || [llength [::clock_gate_chain $clk]]} {
         continue
       }
-      lappend ::clock_fallback_changed [[$clk getNet] getName] [[::clock_output_net $direct] getName]
-      ::clock_move $clk [::clock_output_net $direct]
-      puts "Clock fallback: [$inst getName] hangs from clock_port_${name}_direct"
+      if {![dict exists $::clock_fallback_gate_arrivals [$inst getName]]} {
+        error "clock fallback: no arrival read for [$inst getName] before the edits"
+      }
+      set target [dict get $::clock_fallback_gate_arrivals [$inst getName]]
+      set host [lindex $chain 0]
+      foreach net $chain {
+        if {![dict exists $::clock_fallback_net_arrivals [$net getName]]} {
+          error "clock fallback: no arrival read for the net [$net getName] before the edits"
+        }
+        if {[dict get $::clock_fallback_net_arrivals [$net getName]] <= $target + $half} {
+          set host $net
+        }
+      }
+      lappend ::clock_fallback_changed [[$clk getNet] getName] [$host getName]
+      ::clock_move $clk $host
+      puts [format "Clock fallback: %s hangs from %s of the chain of clock_port_%s_direct (%.3f ns, its clock input\
+        %.3f ns before the edits)" [$inst getName] [$host getName] $name \
+        [dict get $::clock_fallback_net_arrivals [$host getName]] $target]
       incr moved
     }
   }

@@ -187,7 +187,195 @@ global_route -start_incremental
 # nets' wiring taken off, incremental routing left three of them without routes in the first trial of r37. Edits on the
 # database alone stop the next repair command (EST-0104), so every net is estimated again, and the extracted
 # parasitics are read again without the changed nets, which keep placement estimates until they are routed.
+# Port registers late on the extracted wires, read before the edits below (UNGATED PORT REGISTERS FAR FROM THEIR
+# BUFFER)
+proc ::eco_late_port_registers {limit} {
+  set ::clock_register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set ::clock_register_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_property $pin lib_pin_name]
+  }
+  set late [dict create]
+  foreach clock [all_clocks] {
+    set mean [::clock_mean [::clock_all_pins [get_full_name $clock]] arrival_max_rise]
+    foreach name [dict keys [::clock_port_registers $clock]] {
+      if {[::clock_is_gate [$::clock_block findInst $name]]} {
+        continue
+      }
+      set offset [expr {[get_property [::clock_sta_pins [list [::clock_register_iterm $name]]] arrival_max_rise] - $mean}]
+      if {$offset > $limit} {
+        dict set late $name $offset
+        puts [format "ECO direct split: %s port register %s lies %+.3f ns from the mean of all its registers" \
+          [get_full_name $clock] $name $offset]
+      }
+    }
+  }
+  return $late
+}
+set ::eco_late_ports [::eco_late_port_registers 0.4]
+::clock_fallback_targets
 ::clock_fallback_prepare
+
+# UNGATED PORT REGISTERS FAR FROM THEIR BUFFER
+# The clock-tree stage puts the buffer of a clock's ungated port registers (clock_port_<clock>_direct) at the centre of
+# those registers. On clk_dec they are the two stream readers' valid registers, on either side of the output buffers'
+# SRAMs u_obuf_s0_b1 and u_obuf_s1_b0. In r44 the buffer stood beside stream 1's register, and the clock path to
+# stream 0's ran about 430 um across those SRAMs: on this stage's extraction, before any edit, that register lay
+# 0.515 ns after the mean of all clk_dec registers, over the 0.5 ns bound, and padding, which only delays, could not
+# bring it back. After the port balance the readers' other port registers lay up to 0.698 ns after the mean on routed
+# wires. A port register that lies more than 0.4 ns after the mean before the edits, which leaves the balance less than
+# 0.1 ns for the routing of its padding (up to 0.17 ns in r44), and whose clock path below that buffer runs further
+# than the leaf span (cell to cell), gets a buffer of its own, clocked from the clock input net of the branch's nearest gate that sits behind no other gate: that
+# net is ungated and already near the register. The buffer drives the cell of the old path nearest the register, and
+# tree buffers left without loads come out. Its name ends in _direct, so that the port balance pads it as one of its
+# points. Gates that stop in fallback give no clock input, and neither does a net below the buffer being left.
+proc ::eco_buffered_sinks {net} {
+  set sinks {}
+  foreach iterm [::clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[::clock_is_gate $inst]} {
+      continue
+    }
+    if {[::clock_is_buffer $inst]} {
+      set out [::clock_output_net $inst]
+      if {$out ne "NULL"} {
+        lappend sinks {*}[::eco_buffered_sinks $out]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc ::eco_distance {a b} {
+  lassign [::clock_point $a] ax ay
+  lassign [::clock_point $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc ::eco_split_far_direct {span near} {
+  set made 0
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set direct [$::clock_block findInst clock_port_${name}_direct]
+    if {$direct eq "NULL"} {
+      continue
+    }
+    set below [dict create]
+    set queue [list [::clock_output_net $direct]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      dict set below [$net getName] 1
+      foreach iterm [::clock_loads $net] {
+        set load [$iterm getInst]
+        if {[::clock_is_buffer $load] && [::clock_output_net $load] ne "NULL"} {
+          lappend queue [::clock_output_net $load]
+        }
+      }
+    }
+    set hosts {}
+    foreach inst [$::clock_block getInsts] {
+      if {![::clock_is_gate $inst] || [::clock_fallback_gate $inst]} {
+        continue
+      }
+      set clk [$inst findITerm CLK]
+      if {[$clk getNet] eq "NULL" || [dict exists $below [[$clk getNet] getName]]} {
+        continue
+      }
+      if {[::clock_on_branch $clk $name] && ![llength [::clock_gate_chain $clk]]} {
+        lappend hosts $inst
+      }
+    }
+    foreach sink [::eco_buffered_sinks [::clock_output_net $direct]] {
+      set register [$sink getInst]
+      if {![dict exists $::eco_late_ports [$register getName]]} {
+        continue
+      }
+      # the path up to the buffer, and its length from cell to cell
+      set path [list $register]
+      set length 0.0
+      set net [$sink getNet]
+      while 1 {
+        set driver [$net getFirstDriverInst]
+        if {$driver ne "NULL" && [regexp {^eco_clock_port_.*_direct$} [$driver getName]]} {
+          # moved with a register before it
+          set length -1.0
+          break
+        }
+        if {$driver eq "NULL" || ![::clock_is_buffer $driver]} {
+          error "ECO direct split: the clock path of [$register getName] leaves the buffers below [$direct getName]"
+        }
+        set length [expr {$length + [::eco_distance [lindex $path end] $driver]}]
+        if {[$driver getName] eq [$direct getName]} {
+          break
+        }
+        lappend path $driver
+        set net [[::clock_input $driver] getNet]
+      }
+      if {$length <= $span} {
+        continue
+      }
+      set moved $register
+      foreach inst [lrange $path 1 end] {
+        if {[::eco_distance $inst $register] > $near} {
+          break
+        }
+        set moved $inst
+      }
+      set host ""
+      set best inf
+      foreach gate $hosts {
+        set loads [llength [::clock_loads [[$gate findITerm CLK] getNet]]]
+        set distance [::eco_distance $gate $register]
+        if {$loads < 8 && $distance < $best} {
+          set best $distance
+          set host $gate
+        }
+      }
+      if {$host eq ""} {
+        error "ECO direct split: no gate of the $name branch can clock [$register getName]"
+      }
+      set host_net [[$host findITerm CLK] getNet]
+      set buffer_name eco_clock_port_${name}_[incr made]_direct
+      set buffer [odb::dbInst_create $::clock_block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+      if {$buffer eq "NULL"} {
+        error "ECO direct split: could not create $buffer_name"
+      }
+      set out [odb::dbNet_create $::clock_block ${buffer_name}_net]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $host_net
+      [$buffer findITerm X] connect $out
+      ::clock_place $buffer [::clock_point $moved]
+      lappend ::clock_fallback_changed [$host_net getName]
+      set input [expr {$moved eq $register ? $sink : [::clock_input $moved]}]
+      set old [$input getNet]
+      ::clock_move $input $out
+      # tree buffers above that serve nothing now
+      set removed 0
+      while {![llength [lmap iterm [::clock_loads $old] { if {[::clock_load_cell [$iterm getInst]]} continue; set iterm }]]} {
+        set driver [$old getFirstDriverInst]
+        if {$driver eq "NULL" || ![::clock_is_buffer $driver] || [string match *_direct [$driver getName]]} {
+          break
+        }
+        set above [[::clock_input $driver] getNet]
+        ::clock_fallback_clear $old
+        lappend ::clock_fallback_deleted [$old getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        incr removed
+        set old $above
+      }
+      lappend ::clock_fallback_changed [$old getName]
+      puts [format "ECO direct split: %s's clock path ran %.0f um below %s; %s now clocks %s from the clock input of\
+        %s (%.0f um away), and %d tree buffers came out" [$register getName] $length [$direct getName] $buffer_name \
+        [$moved getName] [$host getName] $best $removed]
+    }
+  }
+  set ::clock_fallback_changed [lsort -unique $::clock_fallback_changed]
+  return $made
+}
+puts "ECO direct split: [::eco_split_far_direct $::clock_leaf_span $::clock_group_span] buffers added"
 estimate_parasitics -placement
 set file [open $spef_dir/fallback_nets.txt w]
 puts $file [join [concat $::clock_fallback_changed $::clock_fallback_deleted] "\n"]
