@@ -618,7 +618,7 @@ The tree builder and the clock-tree stage's padding leave some: on the clock-tre
 The ECO stage takes them out on the routed database before it extracts it, and hangs their loads from the net above, within the fanout limit of 8.
 Padding that the registers of such a gate need then goes below the gate, between it and its registers' tree, so that it stops with the gate.
 The gate of stream 1's ``valid`` and ``data`` registers is the one exception to padding below: it runs from the always-on clock, its enable comes from ``dec1_ready`` with 0.49 ns of setup slack at sign-off's slow corner (r36), and the padding in front of it brought its clock 0.82 ns later.
-It hangs instead from the buffer of the ungated ``clk_dec`` port registers, whose output arrives about where that padding brought the gate (2.22 against 2.18 ns at the slow corner in r36) and which runs in every active mode for those registers.
+It hangs instead from the chain of the buffer of the ungated ``clk_dec`` port registers, which runs in every active mode for those registers: from the latest net of that buffer's padding, or from its output, that arrives no later than half a padding buffer after the gate's clock input did before its padding came out. The port balance then pads it from there, below the gate. In r36 that net was the buffer's output (2.22 against 2.18 ns at the slow corner); in r44, whose clock-tree stage put nine padding buffers in front of that buffer, it was the net after the fifth (1.772 against 1.763 ns).
 The ECO stage checks its result: no clock buffer, traced down through buffers to the first gates and registers, may serve only gates that stop in fallback (``make clock-fallback-check`` repeats it on the final database, and ``make clock-fallback-bad`` runs it on the clock-tree stage's database, where it must name the buffers and padding that the ECO stage takes out).
 On ``clk_fab`` most port registers are register-file bits written from ``ahb_hwdata``, so the copy of the ``clk_fab`` root gate carries most of that clock's registers.
 
@@ -633,7 +633,8 @@ The wires between the ``clk_dec`` pin, the tree's root and the output buffers' r
 Padding is therefore placed in two steps.
 The clock-tree stage leaves each branch four padding buffers (about 0.54 ns at the slow corner) earlier than the mean on placement estimates.
 The ECO stage, on the routed database with extracted wires at the slow and fast corners, adds buffers in front of the branch buffer, the heads and the gates and register buffers below the copies until the port registers lie as near the mean of all registers of their clock as they can at both corners.
-Buffers are only added in the ECO stage, since a buffer taken out of routed wiring leaves global routes that do not end at pins.
+The balance in the ECO stage only adds buffers, since a buffer that timing repair takes out of routed wiring leaves global routes that do not end at pins.
+An ungated port register that lies more than 0.4 ns after that mean on the extracted wires, before any edit, and whose clock path below the buffer of its branch's ungated registers runs more than 250 um from cell to cell, gets a buffer of its own in the ECO stage, clocked from the clock input of the branch's nearest gate that lies behind no other gate; tree buffers that the move leaves without loads come out. The clock-tree stage places the buffer of the ungated registers at their centre, and the two readers' ``valid`` registers of ``clk_dec`` lie on either side of two output-buffer SRAMs: in r44 the path to stream 0's ran about 490 um across them and put it 0.515 ns after the mean, which padding cannot bring back.
 The flow reports each padding buffer with the point it serves.
 
 Registers in different gated subtrees are not balanced to each other.

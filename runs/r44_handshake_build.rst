@@ -185,15 +185,62 @@ first bracket's database with its extraction.
 - The stream 0 ``valid`` register hangs from a direct buffer north of the SRAM block through about 420 um of leaf
   wire. That wire's extracted delay is what the tree stage's placement estimates missed.
 
-These are readings of scratch sessions, not of the build. Where the fix belongs, in the tree stage, in the ECO
-stage or in both, is open. One lead was tried as far as the balance's own estimate: the late register sits below 9
-padding buffers of the tree stage, and the balance only adds padding. In a scratch copy of the ECO stage, run from
-the routed database to the end of the balance, the balance could also take out the tree stage's padding in front of
-each of its points (9 in front of the clk_dec direct buffer, 6 in front of stream 0's data gate). It took none out on
-clk_dec and made the same choice as before, 14 buffers for an expected 0.516 ns. The balance changes one point at a
-time, and taking padding out above the direct buffer also moves stream 1's data gate earlier, which hangs from that
-buffer after the stage's fallback edits, so a lone step there may not pay; a joint search was not tried. A change of the tree stage lays the design out again from the tree, and a change of
-the ECO stage alone reruns the ECO stage on this routed database.
+These are readings of scratch sessions, not of the build. One lead was tried as far as the balance's own estimate:
+in a scratch copy of the ECO stage, the balance could also take out the tree stage's padding in front of each of its
+points. It took none out on clk_dec and made the same choice as before, 14 buffers for an expected 0.516 ns.
+
+The fix: two late points, in the ECO stage
+------------------------------------------
+
+A scratch copy of the ECO stage, run from the routed database to the end of its balance, listed every clk_dec port
+register after the balance's padding went in. With the stream 0 ``valid`` register moved (first step below) the
+balance still padded the root gate's copy by 7, and the port registers read +0.37 to +0.51 ns after the mean, with
+stream 1's 32 ``data`` registers at +0.45 ns. Those hang from stream 1's data gate ``_1014_``, which stops in fallback.
+The stage's fallback edits take out the 6 padding buffers in front of it and hang it from the output of the buffer of
+ungated port registers, which in r43 arrived where the padding had brought the gate. In r44 that buffer has 9 padding
+buffers in front of it, and its output is about 0.55 ns later. The balance can only delay, so with stream 1's data
+registers fixed at +0.45 ns it placed every other port register after the mean as well, which drew the mean towards
+them, and on routed wires those came out up to 0.698 ns after it.
+
+Commit fcc8315 changes two steps of the ECO stage (doc/plan.rst, section Clock tree):
+
+- A port register more than 0.4 ns after the mean before any edit, whose clock path below the buffer of ungated port
+  registers runs more than 250 um from cell to cell, gets a buffer of its own (``eco_clock_port_clk_dec_1_direct``),
+  clocked from the clock input of the nearest gate of the branch that lies behind no other gate. On r44 that is only
+  the stream 0 ``valid`` register (487 um), now clocked from the clock input of stream 0's data gate ``_990_``, 41 um
+  away. The tree buffer that served it alone came out.
+- A gate that stops in fallback hangs from the latest net of that buffer's chain (its padding, then its output) that
+  arrives no later than half a padding step after the gate's own clock input did before the edits. On r44 that is the
+  net after the fifth of the 9 padding buffers, at 1.772 ns, against 1.763 ns before.
+
+Read in a scratch session from the routed database to the end of the balance, not in the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_dec
+     - ECO stage of 9d1f851
+     - first step alone
+     - both steps (fcc8315)
+   * - worst distance from the mean before the balance
+     - 0.588 ns
+     - 0.745 ns
+     - 0.719 ns (the moved ``valid`` register, early)
+   * - padding that the balance adds
+     - 14: 7 at the root gate's copy, 1 at stream 1's reader gate copy, 6 at stream 0's data gate
+     - 22: 7 at the root gate's copy, 1 at stream 1's reader gate copy, 9 at the new buffer, 5 at stream 0's data
+       gate
+     - 13: 3 at the root gate's copy, 1 at each reader gate copy, 6 at the new buffer, 2 at stream 0's data gate
+   * - worst distance that the balance expects
+     - 0.516 ns
+     - 0.453 ns
+     - 0.080 ns
+   * - port registers after the padding went in (placement estimates for the new nets)
+     - not listed
+     - +0.37 to +0.51 ns, stream 1 ``valid`` -0.07 ns
+     - -0.03 to +0.05 ns, stream 0's reader control registers +0.18 ns
+
+clk_sym and clk_fab get the same padding in all three (3 and 19 buffers, 0.055 and 0.192 ns expected).
 
 Not run on r44: finishing, sign-off, the views and every own check. The layout picture and the drop maps in
 doc/images are still those of r43.
