@@ -6,7 +6,10 @@ run up to the ECO stage. It lays out the RTL of 211de1f. The later commits chang
 targets, documents and, in 9d1f851, two scripts that only the ECO stage reads, so the flow's inputs from synthesis to
 routing are those of 211de1f. The ECO stage was then run from the routed database in a checkout of 3a05c74 made
 current by scripts/resume_build.py, and stopped in its second bracket (below). After the fix of 9d1f851 it ran again
-from the same routed database in a checkout of 9d1f851 and stopped at its clock-tree check on routed wires.
+from the same routed database in a checkout of 9d1f851 and stopped at its clock-tree check on routed wires. After the
+fix of fcc8315 it ran a third time from the same routed database, as ``make signoff SIGNOFF_ARGS=--record`` in a
+checkout of fcc8315 made current by scripts/resume_build.py, on to finishing, sign-off and the own checks: **SIGNOFF
+PASS** (30 checks).
 
 Cause and fix
 -------------
@@ -242,5 +245,80 @@ Read in a scratch session from the routed database to the end of the balance, no
 
 clk_sym and clk_fab get the same padding in all three (3 and 19 buffers, 0.055 and 0.192 ns expected).
 
-Not run on r44: finishing, sign-off, the views and every own check. The layout picture and the drop maps in
-doc/images are still those of r43.
+On routed wires, the stage's clock-tree check run in a scratch session on the first bracket's database of the build's
+third ECO run (below), with that bracket's extraction: clk_dec port registers at most 0.281 ns after and 0.062 ns
+before the mean (slow corner), against 0.690 ns after in the second run's first bracket; clk_sym 0.080 ns and clk_fab
+0.196 ns, as before. The check passed there.
+
+ECO stage, third run, and sign-off
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a checkout of fcc8315 (log kept outside the repository). The stage made the
+same clock edits as the scratch session: the stream 0 ``valid`` register moved to ``eco_clock_port_clk_dec_1_direct``,
+stream 1's data gate hung from the net after the fifth padding buffer, and 13 padding buffers on clk_dec for 0.080 ns
+expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - second run (9d1f851)
+     - third run (fcc8315)
+   * - first bracket: cells new, resized or moved; nets changed
+     - 281; 529
+     - 171; 316
+   * - first bracket: SRAM pin buffers, antenna rounds
+     - 15, 2
+     - 15, 2
+   * - after the first bracket: setup, hold, slew and capacitance violators
+     - +0.195 ns, +0.081 ns, 0, 0
+     - +0.187 ns, +0.091 ns, 0, 0
+   * - second bracket
+     - ``B_DOUT[0]`` of ``u_obuf_s0_b1`` buffered
+     - the same pin buffered
+   * - after the second bracket: setup, hold, slew and capacitance violators
+     - +0.182 ns, +0.081 ns, 0, 0
+     - +0.174 ns, +0.091 ns, 0, 0
+   * - clock-tree check on extracted wires, clk_dec port registers after the mean (slow)
+     - 0.698 ns, failed
+     - 0.280 ns, passed (clk_sym and clk_fab within their bounds)
+   * - fallback check; routing check
+     - not reached
+     - 1,996 clock buffers traced, none serves only gates that stop in fallback; 0 nets without wiring, 0 router
+       violations
+
+Sign-off (signoff 1.6d) on the final database: **SIGNOFF PASS bharani: 30 passed; not applicable: frozen, rebuilt,
+levels, record**. runs/signoff.csv was renewed from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r43
+     - r44
+   * - worst setup (func, slow)
+     - +0.319 ns
+     - +0.174 ns, ``d_re_booth[1]`` of stream 0's slicer to ``pe[1]`` of its phase detector
+   * - worst hold (fast)
+     - +0.048 ns
+     - +0.093 ns, stream 1's equalizer row ``clip`` to its transmit rotator's ``clip_held``
+   * - port-register skew, func, slow: clk_sym, clk_dec, clk_fab
+     - 0.437 ns worst over every mode and corner
+     - 0.076, 0.267, 0.187 ns (bounds 0.5, 0.5, 0.6); 0.410 ns worst over every mode and corner
+   * - clock-pin slew at typical
+     - 100.32 ps
+     - 111.73 ps
+   * - static IR drop, VDD and VSS
+     - 0.67%, 0.75%
+     - 0.66%, 0.65% (7.87 and 7.84 mV)
+   * - power over the full-load window (estimate)
+     - 104.77 mW
+     - 104.70 mW
+   * - cell area, wirelength
+     - 1,679,826 um2, 5,235,780 um
+     - 1,676,800 um2, 5,232,927 um
+   * - gate-level runs (sign-off's gatesim)
+     - 20 of 20
+     - 24 of 24 (12 runs on both netlists)
+
+The layout picture (doc/images/routed.png) is r44's, drawn by ``make picture-routed``.

@@ -6,11 +6,11 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run r43 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. It is the layout of the RTL before commit 211de1f, whose handshake changes alter a few hundred cells and leave the floorplan as it is. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r43 are doc/images/ir_vdd.png and ir_vss.png.
+The picture is the routed design of run r44 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r44 are doc/images/ir_vdd.png and ir_vss.png.
 
 ## Since release 1.1
 
-Three changes follow release 1.1. None is released. The layout of the current RTL, run r44, is routed but not signed off: its ECO stage stops at the clock-tree check on routed wires (runs/r44_handshake_build.rst). The targets table below gives the figures of r43, the layout of the RTL before the third change.
+Three changes follow release 1.1. None is released. Run r44 (runs/r44_handshake_build.rst) laid out the current RTL and gave **SIGNOFF PASS** (30 checks) with setup +0.174 ns and hold +0.093 ns; the targets table below gives its figures. For that layout the ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). Without both, the `clk_dec` port registers lay 0.698 ns after the mean of their clock on r44's routed wires, over the 0.5 ns bound; with them, 0.267 ns at sign-off.
 
 - **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The same kind of fault was found in three more handshakes: a commit could end without activation after a short symbol reset, the interrupt report handshake could run one phase out of step and lose or double an early event, and a decoder reset near a port-B request left a stale port-B pass after `bist_done`. The design now keeps every such crossing in step in two ways:
   - Held words (the BIST result, the interrupt report, both bridge directions) have no reset and change only when a new word is sent, so a reset of the sending side cannot change them while the receiver still takes them.
@@ -22,7 +22,6 @@ Three changes follow release 1.1. None is released. The layout of the current RT
 
 Known misses and weaknesses of the current RTL:
 
-- The layout of the current RTL (r44) has no final database. Its routed database has no overflow and no router violation, but the ECO stage's clock-tree check on routed wires finds clk_dec port registers 0.698 ns after the mean of all clk_dec registers, over the 0.5 ns bound. The stream 0 reader's ungated `valid` register already lies 0.515 ns after that mean before the stage, and the copy of the clk_dec root gate was legalised about 460 um away from its load. Sign-off, the gate-level runs and the own checks have not been run on r44.
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
 - The export rule is timed, not closed by a handshake. It holds under the frequency relation of the integration notes (section Clocks: two `clk_fab` periods shorter than eight `clk_sym` periods, clk_fab above about 26 MHz), which the bridge already needs. `make irq-reset` runs one sweep with `clk_fab` at 31.25 MHz, and the other benches run at the rated clocks only.
 - In the port-B bench the window in which a decoder reset ends the run is read from the same signals that the RTL uses, so the bench tests that the fail bits reach the ports, not where the window lies. Five of its checks have not been seen to fail on its bad input: a clean result, `bist_fail` low and two port-B passes in a run that the reset missed, the drop flag of the first words, and a second rise of `bist_done`.
@@ -56,34 +55,34 @@ The RTL of commit 183a0e8 was frozen for releases 1.0 and 1.1. Commits f6e8a96, 
 
 ## Targets
 
-Figures are from r43, the layout of the RTL before commit 211de1f, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
+Figures are from r44, the layout of the current RTL, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
 
 | target | specification | measured | run | state | release 1.1 (r39) |
 |---|---|---|---|---|---|
-| setup, every mode and corner | met | +0.319 ns worst (func, slow), `dec0_ready` to stream 0's reader gate | r43 | met | +0.097 ns |
-| hold, every mode and corner | met | +0.048 ns worst (func, fast), stream 1's reader FIFO to its `data` register | r43 | met | +0.042 ns |
-| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r43 | met | |
-| port-register skew | 0.5 ns (func), 1.2 ns (test) | 0.437 ns worst of the three clocks | r43 | met | 0.183 / 0.418 / 0.212 ns |
-| clock-pin slew at typical | 150 ps | 100.32 ps worst | r43 | met | 105.18 ps |
-| slew, capacitance | the kit's and the SRAMs' limits | met | r43 | met | |
-| loop latency | at most 14 cycles | 13 | r43, bench loop run | met | |
-| throughput | 1 symbol per stream per cycle | 1.0 | r43, bench workload run | met | |
-| logic cells, buffers aside | 275,000 | sign-off's size check passes; synthesis gives 144,848 cells | r43 | met | 144,864 |
-| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 58% | r43 | met | 59% |
-| routing | clean | 0 router violations; sign-off's routing and antenna checks pass | r43 | met | |
-| static IR drop | 1.6% per rail | 0.67% VDD, 0.75% VSS (8.03 and 9.05 mV) at the full-load window's power | r43 | met | 0.47% / 0.53% at workload power |
-| DRC | clean | sign-off's drc check passes (the kit's main rules) | r43 | met | |
-| LVS | clean | sign-off's lvs check passes | r43 | met | |
+| setup, every mode and corner | met | +0.174 ns worst (func, slow), stream 0's slicer `d_re_booth[1]` to its phase detector's `pe[1]` | r44 | met | +0.097 ns |
+| hold, every mode and corner | met | +0.093 ns worst (func, fast), stream 1's equalizer row `clip` to its transmit rotator's `clip_held` | r44 | met | +0.042 ns |
+| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r44 | met | |
+| port-register skew | 0.5 ns (func), 1.2 ns (test) | 0.410 ns worst of the three clocks over every mode and corner; 0.267 ns `clk_dec` (func, slow) | r44 | met | 0.183 / 0.418 / 0.212 ns |
+| clock-pin slew at typical | 150 ps | 111.73 ps worst | r44 | met | 105.18 ps |
+| slew, capacitance | the kit's and the SRAMs' limits | met | r44 | met | |
+| loop latency | at most 14 cycles | 13 | r44, bench loop run | met | |
+| throughput | 1 symbol per stream per cycle | 1.0 | r44, bench workload run | met | |
+| logic cells, buffers aside | 275,000 | sign-off's size check passes; synthesis gives 144,837 cells | r44 | met | 144,864 |
+| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 58% | r44 | met | 59% |
+| routing | clean | 0 router violations; sign-off's routing and antenna checks pass | r44 | met | |
+| static IR drop | 1.6% per rail | 0.66% VDD, 0.65% VSS (7.87 and 7.84 mV) at the full-load window's power | r44 | met | 0.47% / 0.53% at workload power |
+| DRC | clean | sign-off's drc check passes (the kit's main rules) | r44 | met | |
+| LVS | clean | sign-off's lvs check passes | r44 | met | |
 | line and branch coverage | 90% each | 98.39% and 97.59% | `make function` on bbed305 | met | |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20, main bench alone | `make function` on bbed305 | met | 26 of 30, 15 of 20 |
-| gate-level runs | every run passes on both netlists | 20 of 20 | r43 | met | |
-| scan shift through every chain | every chain flushes | 8 of 8 (743 x6, 647, 464 flops) | r43, `make scan-shift` | met | 743 x5, 742, 647, 464 |
+| gate-level runs | every run passes on both netlists | 24 of 24 | r44 | met | |
+| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r44, `make scan-shift` | met | 743 x5, 742, 647, 464 |
 | BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r43, `make bist-gates`, `bist-gates-faulty` | met | |
-| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r43, `make reset-x` | met | |
-| floorplan and scan rules on the final database | every rule | 158 of 158 | r43, `make check-floorplan-final` | met | |
+| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r44, `make reset-x` | met | |
+| floorplan and scan rules on the final database | every rule | 158 of 158 | r44, `make check-floorplan-final` | met | |
 | hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r43, `make views`, `views-check` | met | |
 | Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 9 of 9 corners and modes agree | r43, `make views-ports` | met | 0 of 3 corners |
-| workload power (sign-off) | none | 104.77 mW over the full-load window (estimate) | r43 | - | 71.95 mW over the workload window |
+| workload power (sign-off) | none | 104.70 mW over the full-load window (estimate) | r44 | - | 71.95 mW over the workload window |
 | full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.272 mW (estimate) | r43, `make power` | met | 92.502 mW |
 | idle power / full load | at most 15% | 2.2% (estimate) | r43, `make power` | met | |
 | fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 58.9% (estimate) | r43, `make power` | met | 59.0% |
