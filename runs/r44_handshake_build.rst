@@ -321,4 +321,55 @@ levels, record**. runs/signoff.csv was renewed from it.
      - 20 of 20
      - 24 of 24 (12 runs on both netlists)
 
+Own checks
+----------
+
+Run by the same ``make signoff``, beside sign-off, on the final database and netlist; the drop maps
+(doc/images/ir_vdd.png, ir_vss.png) were drawn from its IR results. ``make signoff`` exited 2, because one own check
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make eco-extraction-check``
+     - pass: 6 extractions read, no STA-1650 or STA-1648 warning
+   * - ``make check-floorplan-final``
+     - 158 passed, 0 failed
+   * - ``make clock-tree-check``, ``clock-tree-bad``, ``clock-fallback-check``, ``clock-fallback-bad``,
+       ``scan-follow-bad``
+     - pass; the fallback check traced 1,996 clock buffers, none serving only gates that stop in fallback
+   * - ``make scan-shift``
+     - pass, 8 chains (743 x5, 742, 647, 464 flops)
+   * - ``make reset-x``
+     - pass, 15 outputs known at 8 snapshots and 3786 edges
+   * - ``make power`` (estimates)
+     - full load 92.052 mW of standard cells (108.220 mW with the SRAMs), idle 2.4%, fallback 58.9%, 5,493 of 5,568
+       flops behind clock gates, idle SRAM power 1.628 uW
+   * - ``make bist-gates``
+     - **fail**: BIST passes (``bist_done`` 5 times, ``bist_fail`` never), but ``DROP0`` and ``DROP1`` read 0x5f1cf7d0
+       and 0xf6480faa after BIST, the same at both reads, where 0 is expected (4 errors)
+   * - ``make bist-gates-faulty``
+     - pass: ``bist_fail`` rises and the run fails
+   * - ``make stream-off-gates``
+     - pass, 32 checks on the good netlist and on each faulty one
+   * - ``make views``, ``views-check``
+     - built; 37 passed, 0 failed
+   * - ``make views-ports``
+     - 9 of 9 corners and modes agree
+   * - ``make chip-timing``, ``chip-timing-bad``
+     - 432 comparisons agree; the bad model fails 245 of 432
+   * - ``make scan-enable-timing``
+     - ran to its end; worst slack from ``scan_en`` +0.292 ns (hold, fast, shift and capture, ``clk_sym``)
+
+The failing run of ``make bist-gates`` was run again from the same Verilator build with only the seed of the initial
+values changed, from 1 to 7 (``+verilator+seed+7``, outside the build): it passed, with 0 errors and the same five
+``bist_done`` rises. Sign-off's own gate-level BIST run on this netlist passes from seeds 1, 2 and 3 and from all ones.
+So under seed 1 the two drop counters appear to keep their initial values through the resets of this check's
+simulation. The cause was not found. A candidate, not shown: the check's two-state flop model resets on the edge of
+the reset only (``always @(posedge clk or posedge r)``), so a flop whose reset is held from time 0 and whose clock is
+gated during reset keeps its initial value, which the silicon's level reset would clear. The check stays as it is, and
+its failure is listed in the README.
+
 The layout picture (doc/images/routed.png) is r44's, drawn by ``make picture-routed``.

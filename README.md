@@ -10,7 +10,7 @@ The picture is the routed design of run r44 (die 2,533 x 1,697 um, fill cells an
 
 ## Since release 1.1
 
-Three changes follow release 1.1. None is released. Run r44 (runs/r44_handshake_build.rst) laid out the current RTL and gave **SIGNOFF PASS** (30 checks) with setup +0.174 ns and hold +0.093 ns; the targets table below gives its figures. For that layout the ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). Without both, the `clk_dec` port registers lay 0.698 ns after the mean of their clock on r44's routed wires, over the 0.5 ns bound; with them, 0.267 ns at sign-off.
+Three changes follow release 1.1. None is released. Run r44 (runs/r44_handshake_build.rst) laid out the current RTL and gave **SIGNOFF PASS** (30 checks) with setup +0.174 ns and hold +0.093 ns; the targets table below gives its figures. One own check fails on it, `make bist-gates` (see the known misses), so `make signoff` exits nonzero, and r44 is not a hand-off until that check passes. For that layout the ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). Without both, the `clk_dec` port registers lay 0.698 ns after the mean of their clock on r44's routed wires, over the 0.5 ns bound; with them, 0.267 ns at sign-off.
 
 - **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The same kind of fault was found in three more handshakes: a commit could end without activation after a short symbol reset, the interrupt report handshake could run one phase out of step and lose or double an early event, and a decoder reset near a port-B request left a stale port-B pass after `bist_done`. The design now keeps every such crossing in step in two ways:
   - Held words (the BIST result, the interrupt report, both bridge directions) have no reset and change only when a new word is sent, so a reset of the sending side cannot change them while the receiver still takes them.
@@ -22,6 +22,7 @@ Three changes follow release 1.1. None is released. Run r44 (runs/r44_handshake_
 
 Known misses and weaknesses of the current RTL:
 
+- `make bist-gates` fails on r44's final netlist. With Verilator's initial values from seed 1, as the check runs, stream 0's and stream 1's `DROP` registers read 0x5f1cf7d0 and 0xf6480faa after BIST, the same at both reads, where 0 is expected; BIST itself passes, with `bist_fail` low. The same build run with seed 7 passes with no error, and sign-off's gate-level BIST run on the same netlist passes from seeds 1, 2 and 3 and from all ones. So the drop counters appear to keep their initial values through reset in this check's simulation; the cause was not found. One candidate, not shown: the check's two-state flop model resets on the edge of the reset only, so a flop whose reset is held from time 0 and whose clock is gated during reset keeps its initial value. Until it is found, r44 does not meet the gate-level BIST target.
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
 - The export rule is timed, not closed by a handshake. It holds under the frequency relation of the integration notes (section Clocks: two `clk_fab` periods shorter than eight `clk_sym` periods, clk_fab above about 26 MHz), which the bridge already needs. `make irq-reset` runs one sweep with `clk_fab` at 31.25 MHz, and the other benches run at the rated clocks only.
 - In the port-B bench the window in which a decoder reset ends the run is read from the same signals that the RTL uses, so the bench tests that the fail bits reach the ports, not where the window lies. Five of its checks have not been seen to fail on its bad input: a clean result, `bist_fail` low and two port-B passes in a run that the reset missed, the drop flag of the first words, and a second rise of `bist_done`.
@@ -77,17 +78,17 @@ Figures are from r44, the layout of the current RTL, on the final database of th
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20, main bench alone | `make function` on bbed305 | met | 26 of 30, 15 of 20 |
 | gate-level runs | every run passes on both netlists | 24 of 24 | r44 | met | |
 | scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r44, `make scan-shift` | met | 743 x5, 742, 647, 464 |
-| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | both | r43, `make bist-gates`, `bist-gates-faulty` | met | |
+| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | faulty memory: `bist_fail` rises and the run fails; good memories: fails (the `DROP` registers keep their initial values, see the known misses) | r44, `make bist-gates`, `bist-gates-faulty` | not met | |
 | control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r44, `make reset-x` | met | |
 | floorplan and scan rules on the final database | every rule | 158 of 158 | r44, `make check-floorplan-final` | met | |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r43, `make views`, `views-check` | met | |
-| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 9 of 9 corners and modes agree | r43, `make views-ports` | met | 0 of 3 corners |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r44, `make views`, `views-check` | met | |
+| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 9 of 9 corners and modes agree | r44, `make views-ports` | met | 0 of 3 corners |
 | workload power (sign-off) | none | 104.70 mW over the full-load window (estimate) | r44 | - | 71.95 mW over the workload window |
-| full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.272 mW (estimate) | r43, `make power` | met | 92.502 mW |
-| idle power / full load | at most 15% | 2.2% (estimate) | r43, `make power` | met | |
-| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 58.9% (estimate) | r43, `make power` | met | 59.0% |
-| flops behind clock gates | at least 95% | 98.7%, 5,494 of 5,569 | r43, `make power` | met | 5,493 of 5,568 |
-| idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r43, `make power` | met | |
+| full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.052 mW (estimate) | r44, `make power` | met | 92.502 mW |
+| idle power / full load | at most 15% | 2.4% (estimate) | r44, `make power` | met | |
+| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 58.9% (estimate) | r44, `make power` | met | 59.0% |
+| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r44, `make power` | met | 5,493 of 5,568 |
+| idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r44, `make power` | met | |
 
 The timer correlation behind the build is in runs/r18_correlation.rst, the fallback breakdown of release 1.0 in runs/r17_fallback_power.rst and the latency padding trial in runs/r21_padding_trial.rst.
 
