@@ -52,7 +52,7 @@ ORFS_ECO    = $(ORFS) FLOW_VARIANT=eco
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/clock_slew.tcl flow/macro_pins.tcl flow/clock_tree.tcl flow/clock_fallback.tcl flow/input_reference.tcl scripts/spef_without_nets.py
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl flow/sram_diodes.tcl flow/clock_slew.tcl flow/macro_pins.tcl flow/clock_tree.tcl flow/clock_fallback.tcl flow/input_reference.tcl scripts/spef_without_nets.py
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/5_route_eco_failed.odb $(ECO_RESULTS)/6_*
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_pre_eco.odb
@@ -91,7 +91,7 @@ cases:
 ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
     review-cases review-cases-bad bist-reset bist-reset-bad bist-reset-fault bist-reset-fault-bad bridge-reset bridge-reset-bad \
     irq-reset irq-reset-bad portb-reset portb-reset-bad commit-reset-bad views-check-bad views-ports-bad \
-    ir-map-bad eco-extraction-check-bad early
+    ir-map-bad eco-extraction-check-bad antenna-gds-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -719,6 +719,28 @@ portb-reset-bad:
 # The whole sign-off rebuilds the design, then runs the command in every mode and corner beside the views and the
 # project's own checks on the final netlist and database, and draws the drop maps from the command's voltage files.
 # Every check runs even after a failure, and the target fails if any of them failed.
+# ANTENNA RATIOS ON THE GDS
+# The kit's antenna deck passes a gate once a diode joins its net on any metal, and sign-off's antenna check reads the
+# routed database, without the gates and wire inside the SRAMs. This check runs a copy of the kit's deck, written at
+# run time, that counts a diode or driver only from the metal that joins it, on the final GDS with the SRAMs' own
+# layouts. On the whole block it takes over half an hour. The bad case is a gate whose diode joins only through
+# Metal5, which the kit's deck passes, and the good case the same gate with its diode on Metal1.
+ANTENNA_WORK = $(CURDIR)/build/antenna
+
+.PHONY: antenna-gds antenna-gds-bad
+
+antenna-gds:
+	python3 scripts/antenna_gds.py --gds $(FINAL)/6_final.gds --top bharani --work $(ANTENNA_WORK)/final
+
+antenna-gds-bad:
+	@mkdir -p $(ANTENNA_WORK)
+	python3 tests/cases/antenna_gate.py --out $(ANTENNA_WORK)/cases.gds
+	python3 scripts/antenna_gds.py --gds $(ANTENNA_WORK)/cases.gds --top antenna_early_diode --work $(ANTENNA_WORK)/early
+	python3 scripts/antenna_gds.py --gds $(ANTENNA_WORK)/cases.gds --top antenna_late_diode --work $(ANTENNA_WORK)/late \
+	  > $(ANTENNA_WORK)/late.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL  Ant.b_Metal4: gate near \(0.94, 0.00\) um, ratio 3[0-9]{2}\.' $(ANTENNA_WORK)/late.txt
+	grep -E '^ANTENNA GDS FAIL  4 gates over the limit, 0 rules missing' $(ANTENNA_WORK)/late.txt
+
 .PHONY: signoff signoff-command own-checks check-floorplan-final ir-map ir-map-bad
 
 OWN_CHECKS = eco-extraction-check check-floorplan-final clock-tree-check clock-tree-bad clock-fallback-check clock-fallback-bad scan-follow-bad scan-shift reset-x power bist-gates \
@@ -729,7 +751,7 @@ SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-command own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-command own-checks antenna-gds || status=1; \
 	$(MAKE) --no-print-directory ir-map || status=1; \
 	exit $$status
 

@@ -815,6 +815,13 @@ The floorplan check holds every build to this outline and its ratio.
 Every macro pin sits on one long edge, on Metal2 and Metal3, and the macros block Metal1 to Metal4.
 Every SRAM has a 40 um halo, or 10 um on the sides that face an output-buffer channel, and is placed by a script that finds it by name.
 
+Every SRAM input, and every cell input on the net of an SRAM output, has an antenna diode on its own net, placed at the pin and legalised beside it (outside the halo for an SRAM pin).
+The gate and wire inside an SRAM count against the antenna limit of the net outside it, and a gate behind an SRAM output is joined to the output's driver only by the metal of the pin.
+The kit's deck and check_antennas pass such nets once any diode joins them, while on the GDS a gate that meets its diode only through a higher metal is held to the limit of 200 without one.
+Repair can split such a net at the pin and leave its diode on the far side, so the flow places the diodes before global routing, again after the repairs of global routing, and in each round of the ECO stage.
+A pin counts as covered there only by a diode on its own net within 60 um.
+``make antenna-gds`` holds the final GDS, SRAM layouts included, to a copy of the kit's antenna deck that credits a diode or driver only from the metal that joins it.
+
 West column.
 ``u_cap0`` (south) and ``u_cap1`` (north) stand against the west core edge, turned so that their pins face east, 336.46 um wide and 416.64 um tall each.
 A 60 um channel separates them, so the column is 2 x 416.64 + 60 = 893.3 um tall and, with the east halo, 376.5 um wide.

@@ -93,7 +93,7 @@ export SLEW_MARGIN            = 20
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pre_grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/connect_supply.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
 export USE_FILL   = 1
 # Fill only, because the decap cells break Metal1 spacing (M1.b) next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -598,6 +598,11 @@ set_input_delay -clock clk_dec -reference_pin [dict get $::eco_references clk_de
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 
+# ANTENNA DIODES AT THE SRAMS
+# Nets that the repairs above split at an SRAM pin get their diodes (flow/sram_diodes.tcl).
+source $::env(PROJECT_DIR)/flow/sram_diodes.tcl
+::bharani_sram_diodes eco_pin_diode
+
 # LEGALISATION AND ROUTING OF THE CHANGES
 # Runs at the end of each bracket of incremental global routing; cells_before and pins_before are taken before the
 # bracket opens. Returns the router's last violation report.
@@ -736,6 +741,7 @@ if {[llength $sram_pins]} {
   read_spef -corner fast $spef_dir/after_fast.spef
   puts "ECO read extraction after_slow after_fast"
   ::bharani_repair_macro_pins eco_sram_routed
+  ::bharani_sram_diodes eco_routed_pin_diode
   set drc_report [::eco_place_and_route $cells_before $pins_before sram]
   extract_corners after
   report_eco after
