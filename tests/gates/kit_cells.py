@@ -18,19 +18,32 @@ def _drive_delayed(module):
 # TWO-STATE PRIMITIVES
 # Verilator builds the kit's table primitives into slow generic code, and with them cannot see that a scan
 # flop set to shift ignores its D cone. These modules have the same function for 0 and 1.
+# Verilator takes the last value of an edge trigger from the net's random start value, so a reset that settles
+# asserted at time 0 may give no edge, and a flop behind a closed clock gate would keep its start value. Each flop
+# therefore also applies a held reset or set at the rise of started, the first evaluation after time 0 settles.
 TWO_STATE = """
+package ihp_two_state;
+  bit started = 1'b0;
+endpackage
 module ihp_mux2_2s (output z, input a, b, s);
   assign z = s ? b : a;
 endmodule
 module ihp_mux4_2s (output z, input a, b, c, d, s0, s1);
   assign z = s1 ? (s0 ? d : c) : (s0 ? b : a);
 endmodule
+// verilator lint_off MULTIDRIVEN
 module ihp_dff_r_2s (output reg q, input v, clk, d, r, xcr);
+  initial ihp_two_state::started = 1'b1;
+  always @(posedge ihp_two_state::started) if (r) q <= 1'b0;
   always @(posedge clk or posedge r) q <= r ? 1'b0 : d;
 endmodule
 module ihp_dff_sr_1_2s (output reg q, input v, clk, d, s, r, xcr);
+  initial ihp_two_state::started = 1'b1;
+  always @(posedge ihp_two_state::started) if (s) q <= 1'b1; else if (r) q <= 1'b0;
   always @(posedge clk or posedge s or posedge r) q <= s ? 1'b1 : r ? 1'b0 : d;
+  always @(negedge s) if (r) q <= 1'b0;      // set released under a held reset
 endmodule
+// verilator lint_on MULTIDRIVEN
 module ihp_latch_2s (output reg q, input v, clk, d);
   always_latch if (clk) q = d;
 endmodule
