@@ -88,10 +88,10 @@ cases:
 	python3 model/gen_cases.py
 
 # CONTINUOUS INTEGRATION
-ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad stream-off stream-off-bad \
-    review-cases review-cases-bad bist-reset bist-reset-bad bist-reset-fault bist-reset-fault-bad bridge-reset bridge-reset-bad \
-    irq-reset irq-reset-bad portb-reset portb-reset-bad commit-reset-bad views-check-bad views-ports-bad \
-    ir-map-bad eco-extraction-check-bad early
+ci: model-test function ci-flow check-floorplan-bad power-bad power-vcd-ids clock-power-bad reset-x reset-x-bad \
+    reset-hold reset-hold-bad stream-off stream-off-bad review-cases review-cases-bad bist-reset bist-reset-bad \
+    bist-reset-fault bist-reset-fault-bad bridge-reset bridge-reset-bad irq-reset irq-reset-bad portb-reset portb-reset-bad \
+    commit-reset-bad views-check-bad views-ports-bad ir-map-bad eco-extraction-check-bad early
 
 # The stage reports are skipped here to keep within the time of a landing.
 ci-flow:
@@ -371,7 +371,7 @@ SCAN_NETLIST ?= $(FINAL)/6_final.v
 SIM_WORK      = $(CURDIR)/build/sim
 SIM_THREADS   = 4
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad bist-gates bist-gates-faulty
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad reset-hold reset-hold-bad bist-gates bist-gates-faulty
 
 scan-shift:
 	python3 tests/gates/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SIM_WORK)/scan --threads $(SIM_THREADS)
@@ -399,6 +399,27 @@ reset-x-bad:
 	  > $(SIM_WORK)/reset_bad.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL  power-up released +bist_fail +is x' $(SIM_WORK)/reset_bad.txt
 	grep -E '^RESET FAIL' $(SIM_WORK)/reset_bad.txt
+
+# The kit's flops and latches with a reset or set held from time 0 while their clocks are stopped or gated, first
+# in the kit's tables (Icarus), then in the two-state models at all-zero, all-one and 16 random starts. The bad
+# copy of the models acts on reset and set edges only, so at some random starts a flop behind a closed clock gate
+# keeps its start value through reset, and a set released under a held reset leaves 1.
+reset-hold:
+	python3 tests/gates/reset_hold.py --work $(SIM_WORK)/reset_hold --threads $(SIM_THREADS)
+
+reset-hold-bad:
+	@mkdir -p $(SIM_WORK)
+	python3 tests/gates/reset_hold.py --work $(SIM_WORK)/reset_hold_bad --primitives tests/cases/two_state_edge_reset.v \
+	  --threads $(SIM_THREADS) > $(SIM_WORK)/reset_hold_bad.txt 2>&1; test $$? -eq 1
+	grep -E '^pass  kit tables in Icarus$$' $(SIM_WORK)/reset_hold_bad.txt
+	grep -E '^FAIL  random seed [0-9]+, reset held from time 0: sdfrbpq behind a closed clock gate reads [0-9a-f]{4}, expected 0000$$' \
+	  $(SIM_WORK)/reset_hold_bad.txt
+	grep -E '^FAIL  random seed [0-9]+, released with the clocks stopped: sdfrbpq behind a closed clock gate reads' \
+	  $(SIM_WORK)/reset_hold_bad.txt
+	grep -E '^FAIL  .*: sdfbbp with its set released under a held reset reads 0001, expected 0000$$' \
+	  $(SIM_WORK)/reset_hold_bad.txt
+	! grep -E '^FAIL  .*(clocked after release|reset asserted again)' $(SIM_WORK)/reset_hold_bad.txt
+	grep -E '^RESET HOLD FAIL' $(SIM_WORK)/reset_hold_bad.txt
 
 bist-gates:
 	python3 tests/gates/bist_gates.py --netlist $(SCAN_NETLIST) --work $(SIM_WORK)/bist_good \
