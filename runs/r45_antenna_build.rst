@@ -1,0 +1,76 @@
+Antenna diodes after repair (r45)
+=================================
+
+r45 is a new layout of the RTL of 211de1f, the RTL of r44, from an empty build/ on a new machine, on six flow
+threads. Synthesis to placement ran as ``make synth plan floorplan place`` in a checkout of 1623a16, whose flow
+inputs to placement are those of 81084c1. The clock tree and global and detailed routing ran as ``make route`` with
+the flow inputs of 81084c1, and the rest as ``make signoff SIGNOFF_ARGS=--record`` from the routed database.
+
+Cause and fix
+-------------
+
+On r44's GDS one net broke the antenna limit once the gate and wire inside the SRAMs are counted: the net
+``u_capture/net24178`` to ``A_ADDR[1]`` of ``u_cap1`` read 231 against 200 on Metal4. Its name is that of a net made
+by repair. The flow gave every SRAM input, and every gate on an SRAM output's net, a diode before global routing, but
+repair after global routing and in the ECO stage buffers some of those nets at the pin and leaves the diode on the
+driver's side. Sign-off's antenna check and the flow's own antenna rounds pass such a net.
+
+In 81084c1 the diode step (flow/sram_diodes.tcl) pairs each such pin with a diode of its own net within 150 um, and
+places a new one where none is left. It runs before global routing, again after the repairs of global routing inside
+an incremental global route (flow/post_grt.tcl), and in both rounds of the ECO stage. ``make antenna-gds`` runs a
+copy of the kit's antenna deck, made at run time, in which a diode or driver counts only from the metal that joins it,
+on the final GDS with the SRAMs' own layouts. ``make antenna-gds-bad`` shows it failing on a gate whose diode joins
+only through Metal5 (Ant.b_Metal4, ratio 394.5), which the kit's deck passes, and passing the same gate with its diode
+on Metal1.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r45
+   * - synthesis
+     - 144,847 cells with the ten SRAMs, as in r44
+   * - placement (global, resizing, detailed)
+     - 16 minutes
+   * - clock tree
+     - 13 minutes
+   * - global route
+     - 18 minutes; overflow 0; worst setup -0.07 ns on the flow's estimates (r44: -0.073 ns)
+   * - diodes before global routing
+     - 2,292 SRAM pins, 2,292 diodes
+   * - diodes after the repairs of global routing
+     - 43 pins without a diode of their own net, each given one: 37 SRAM inputs on nets that repair had split
+       (22 ``A_BIST_DIN``, 7 ``A_DIN``, 8 BIST address and control pins of the output buffers), and the inputs of
+       6 buffers that repair had put on SRAM outputs' nets
+   * - detailed route
+     - 74 minutes; 0 violations after the first 30, then antenna rounds on 21, 2 and 1 nets, and 0 after the third;
+       5,228,038 um of wire (r44: 5,227,053 um)
+
+ECO stage
+---------
+
+The ECO stage read setup +0.267 ns and hold +0.049 ns on its own extraction of the routed database, before its edits.
+Its first bracket changed 218 cells and 410 nets: the same clock steps as in r44 (the stream 0 reader's ``valid``
+register on a buffer of its own, 487 um below the branch's buffer, and stream 1's data gate hung at 1.762 ns against
+1.772 ns before), 15 SRAM pin buffers and 1 new SRAM diode, on a buffer that design repair put on ``b_dout[7]`` of
+``u_obuf_s1_b0``. Its antenna rounds found 40 and then 2 nets. No SRAM output read over 93% of its limit on routed
+wires, so there was no second bracket.
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the stage's extraction, after its edits
+     - r45
+   * - setup, hold
+     - +0.252 ns, +0.042 ns
+   * - slew and capacitance violators
+     - 0, 0
+   * - clk_dec port registers from the mean (func, slow)
+     - 0.353 ns after, 0.025 ns before (bound 0.5 ns)
+   * - clock buffers serving only gates that stop in fallback
+     - 0 of 1,996
+   * - routing check
+     - 0 nets without wiring, 0 router violations

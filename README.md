@@ -94,7 +94,7 @@ The timer correlation behind the build is in runs/r18_correlation.rst, the fallb
 
 ## Using it
 
-The project needs the machine's installed tools: `signoff` (the sign-off command, version 1.6), OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA (`sta`, for `make chip-timing`), Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and pytest.
+The project needs the machine's installed tools: `signoff` (the sign-off command, version 1.6), OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA (`sta`, for `make chip-timing`), Verilator 5, Icarus Verilog 13, KLayout (for `make antenna-gds`) and Python 3 with NumPy, pytest and the klayout module.
 The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 
 | command | what it does |
@@ -112,6 +112,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make eco-extraction-check` | holds the ECO stage's log to reading its own extractions with no STA-1650 or STA-1648 warning (`make eco-extraction-check-bad`) |
 | `make signoff` | builds the design, runs `signoff run signoff/bharani.toml` beside the views and every own check on the final database and netlist, then draws the drop maps; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
+| `make reset-hold` | the kit's flops and latches with a reset or set held from time 0 behind stopped or gated clocks, in the kit's tables and in the two-state models that the Verilator netlist runs use (`make reset-hold-bad` fails on edge-only models) |
+| `make antenna-gds` | the final GDS, SRAM layouts included, against a copy of the kit's antenna deck made at run time that credits a diode or driver only from the metal that joins it; over half an hour (`make antenna-gds-bad`) |
 | `make stream-off`, `stream-off-gates` | BIST and an output-buffer restart with stream 1 switched off, on the RTL and on the final netlist (`make stream-off-bad` shows it failing on two patched copies of the RTL) |
 | `make review-cases` | two cases of the clock plan worked through the RTL: the LMS slot counter's copy in fallback, and the clears of a switch-on (`make review-cases-bad`) |
 | `make bist-reset`, `bist-reset-fault` | a failing BIST run with a 1 ns symbol reset swept from 200 ns before to 40 ns after the rise of `bist_done`, on the RTL, failed by a decoder reset or by a planted port-B memory fault; each trial must abort or end with its whole result (`make bist-reset-bad`, `bist-reset-fault-bad`) |
