@@ -74,3 +74,65 @@ wires, so there was no second bracket.
      - 0 of 1,996
    * - routing check
      - 0 nets without wiring, 0 router violations
+
+Sign-off
+--------
+
+``signoff run signoff/bharani.toml --record`` (within ``make signoff``): **SIGNOFF PASS**, 30 checks passed, frozen,
+rebuilt, levels and record not applicable. runs/signoff.csv was renewed.
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed, 858 s
+   PASS  antenna      1 of 1 items passed, 116 s
+   PASS  gatesim      24 of 24 items passed, 402 s
+   SIGNOFF PASS bharani: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r45
+     - r44
+   * - setup (func, slow)
+     - +0.252 ns, ``d_re_booth[1]`` to ``pe[1]`` of stream 0
+     - +0.174 ns, the same path
+   * - hold (func, fast)
+     - +0.079 ns, the ``clk_dec`` reset synchronizer to the scan input of ``u_mbist/u_portb/bist_addr[5]``
+     - +0.093 ns
+   * - port-register skew
+     - 0.337 ns ``clk_dec`` (func, slow); 0.404 ns worst (``clk_sym``, test modes, slow)
+     - 0.267 ns; 0.410 ns
+   * - clock-pin slew at typical
+     - 102.99 ps
+     - 111.73 ps
+   * - static IR drop, VDD and VSS
+     - 0.66% and 0.65% (7.87 and 7.84 mV) at 104.76 mW
+     - 0.66% and 0.65% at 104.70 mW
+   * - wire length
+     - 5.2343e6 um
+     - 5.2329e6 um
+
+Antenna ratios on the GDS
+-------------------------
+
+``make antenna-gds`` on the final GDS took 1,874 s on four threads and failed:
+
+.. code-block:: text
+
+   FAIL  Ant.b_Metal4: gate near (319.07, 981.17) um, ratio 230.7
+   FAIL  Ant.b_Metal4: gate near (320.67, 981.17) um, ratio 230.7
+   ANTENNA GDS FAIL  8 gates over the limit, 0 rules missing from the report
+
+The two gates lie inside ``u_cap1`` (R90, pins on its east edge at x = 347.85 um), beside ``A_ADDR[1]`` at (347.85,
+983.18) um, and the same pair fails on Metal5, TopMetal1 and TopMetal2 because the ratio is cumulative. The SRAM's own
+GDS passes the same deck alone. The net is again ``u_capture/net24178``, and its routing in 6_final.def shows why:
+
+- The pin climbs on Metal3 to a Metal4 trunk at x = 379.2 um that runs 409 um south to the net's far load,
+  ``u_capture/u_cap0/place19234``.
+- The diode ``sram_diode_357`` at (388.7, 987.15) um, 41 um from the pin, and the driver ``u_capture/wire24187`` reach
+  that trunk only through a Metal5 segment from x = 379.2 to 388.8 um at y = 979.44 um.
+
+So up to Metal4 the SRAM's input gates see the trunk with no diode or driver joined, and the diode counts only from
+Metal5. The diode step places a diode beside every such pin and cannot choose the metal that joins it. The row
+stands in signoff/pending. The same net was reported at 231 on r44's GDS.
