@@ -819,7 +819,8 @@ Every SRAM input, and every cell input on the net of an SRAM output, has an ante
 The gate and wire inside an SRAM count against the antenna limit of the net outside it, and a gate behind an SRAM output is joined to the output's driver only by the metal of the pin.
 The kit's deck and check_antennas pass such nets once any diode joins them, while on the GDS a gate that meets its diode only through a higher metal is held to the limit of 200 without one.
 Repair can split such a net at the pin and leave its diode on the far side, so the flow places the diodes before global routing, again after the repairs of global routing, and in each round of the ECO stage.
-A pin counts as covered there only by a diode on its own net within 60 um.
+Each time, every pin is paired with a diode of its own net within 150 um, and a pin left without one gets a new diode.
+The step cannot choose the metal on which the router joins a diode to its pin, and a diode joined only through Metal5 leaves the lower metals of the pin's side unprotected.
 ``make antenna-gds`` holds the final GDS, SRAM layouts included, to a copy of the kit's antenna deck that credits a diode or driver only from the metal that joins it.
 
 West column.

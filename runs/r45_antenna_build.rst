@@ -136,3 +136,43 @@ GDS passes the same deck alone. The net is again ``u_capture/net24178``, and its
 So up to Metal4 the SRAM's input gates see the trunk with no diode or driver joined, and the diode counts only from
 Metal5. The diode step places a diode beside every such pin and cannot choose the metal that joins it. The row
 stands in signoff/pending. The same net was reported at 231 on r44's GDS.
+
+Own checks
+----------
+
+All ran within ``make signoff`` on the final database and netlist, beside sign-off. ``make antenna-gds`` is the one
+that failed, so ``make signoff`` exited nonzero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``eco-extraction-check``
+     - pass, 4 extractions read with no STA-1650 or STA-1648 warning
+   * - ``check-floorplan-final``
+     - pass, 158 of 158
+   * - ``clock-tree-check``, ``clock-fallback-check`` and their bad cases
+     - pass; 0 of 1,996 clock buffers serve only gates that stop in fallback
+   * - ``scan-shift``
+     - pass, 8 chains (743 x5, 742, 647, 464 flops)
+   * - ``reset-x``
+     - pass, 15 outputs known at 8 snapshots and 3786 edges
+   * - ``power``
+     - pass; full load 92.086 mW of standard cells, idle 2.4%, fallback 58.9%, 5,493 of 5,568 flops gated, idle SRAM
+       power 1.628 uW (estimates)
+   * - ``bist-gates`` (seed 1), ``bist-gates-faulty``
+     - pass, ``bist_fail`` low with good memories; ``bist_fail`` rises with the faulty port-B model
+   * - ``stream-off-gates``
+     - pass, 32 checks on each of the three netlist runs
+   * - ``views-check``, ``views-ports``
+     - pass, 37 of 37; 9 of 9 corners and modes
+   * - ``chip-timing``, ``chip-timing-bad``
+     - pass, 432 of 432; the bad model fails 247 of 432
+   * - ``scan-enable-timing``
+     - worst slack +0.276 ns (hold, fast, ``u_commit_sym/cfg[237]`` scan enable)
+   * - ``antenna-gds``
+     - fail, one net (above)
+
+Not run on r45: a release run, and ``make ci`` as a whole on its build (a clean checkout of 8edd434 passed
+``.ci/run`` with an empty HOME in 22 minutes).

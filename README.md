@@ -83,9 +83,9 @@ Figures are from r45, the layout of the current RTL and flow, on the final datab
 | scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r45, `make scan-shift` | met | 743 x5, 742, 647, 464 |
 | BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | good memories: passes with `bist_fail` low; faulty memory: `bist_fail` rises and the run fails | r45, `make bist-gates`, `bist-gates-faulty` | met | |
 | control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r45, `make reset-x` | met | |
-| floorplan and scan rules on the final database | every rule | 158 of 158 | r44, `make check-floorplan-final` | met | |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r44, `make views`, `views-check` | met | |
-| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 9 of 9 corners and modes agree | r44, `make views-ports` | met | 0 of 3 corners |
+| floorplan and scan rules on the final database | every rule | 158 of 158 | r45, `make check-floorplan-final` | met | |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r45, `make views`, `views-check` | met | |
+| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 9 of 9 corners and modes agree | r45, `make views-ports` | met | 0 of 3 corners |
 | workload power (sign-off) | none | 104.76 mW over the full-load window (estimate) | r45 | - | 71.95 mW over the workload window |
 | full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.086 mW (estimate) | r45, `make power` | met | 92.502 mW |
 | idle power / full load | at most 15% | 2.4% (estimate) | r45, `make power` | met | |
