@@ -748,6 +748,14 @@ portb-reset-bad:
 # Metal5, which the kit's deck passes, and the good case the same gate with its diode on Metal1.
 ANTENNA_WORK = $(CURDIR)/build/antenna
 
+# The same fault on the final database, in seconds: for every SRAM input, the metal that its pin reaches on each
+# level before a diode or driver joins, over the LEF's gate area of what it reaches. The SRAM's own wire is not
+# counted, so a pin fails at half the kit's limit. It reads wiring and pin shapes only, not the GDS.
+.PHONY: sram-pin-join
+
+sram-pin-join:
+	$(OPENROAD) scripts/sram_pin_join.py --odb $(FINAL)/6_final.odb --limit 100
+
 .PHONY: antenna-gds antenna-gds-bad
 
 antenna-gds:
@@ -765,7 +773,7 @@ antenna-gds-bad:
 .PHONY: signoff signoff-command own-checks check-floorplan-final ir-map ir-map-bad
 
 OWN_CHECKS = eco-extraction-check check-floorplan-final clock-tree-check clock-tree-bad clock-fallback-check clock-fallback-bad scan-follow-bad scan-shift reset-x power bist-gates \
-             bist-gates-faulty stream-off-gates views-check views-ports chip-timing chip-timing-bad scan-enable-timing
+             bist-gates-faulty stream-off-gates views-check views-ports chip-timing chip-timing-bad scan-enable-timing sram-pin-join
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=

@@ -176,3 +176,18 @@ that failed, so ``make signoff`` exited nonzero.
 
 Not run on r45: a release run, and ``make ci`` as a whole on its build (a clean checkout of 8edd434 passed
 ``.ci/run`` with an empty HOME in 22 minutes).
+
+``make sram-pin-join``, written after this run, reads the final database in 5 s. For every SRAM input it follows the
+pin's wiring level by level until a diode or driver joins, and divides that metal by the LEF's gate area. It does not
+count the SRAM's own wire, so it fails a pin at 100, half the kit's limit:
+
+.. code-block:: text
+
+   FAIL  u_capture/u_cap1/u_macro/A_ADDR[1] on u_capture/net24178: ratio 190.2 of metal before a diode or driver
+         joins (Metal2 0.7, Metal3 31.0, Metal4 158.6)
+   FAIL  u_trace/u_trace1/u_macro/A_BIST_WEN on u_trace/net20986: ratio 144.1 ... (Metal2 3.6, Metal3 140.5)
+   FAIL  u_trace/u_trace2/u_macro/A_BIST_WEN on u_trace/net20986: ratio 143.7 ... (Metal2 3.2, Metal3 140.5)
+   SRAM PIN JOIN FAIL  3 pins over a ratio of 100.0
+
+The first pin's 190.2 with the SRAM's own wire is the GDS check's 230.7. The two ``A_BIST_WEN`` pins pass the GDS
+check, and both rows stand in signoff/pending.

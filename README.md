@@ -24,7 +24,7 @@ Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_bui
 
 Known misses and weaknesses of the current RTL:
 
-- `make antenna-gds` fails on r45's GDS at one net, `u_capture/net24178` to `A_ADDR[1]` of `u_cap1`: two gates inside the SRAM read 230.7 against 200 on Metal4. The net's diode stands 41 um from the pin, but the router joined both the diode and the net's driver to the pin through a Metal5 hop, and on Metal4 the pin's side carries a 409 um trunk to the net's far load in `u_cap0`'s logic. The diode step places diodes beside the pins and cannot choose the metal that joins them, so this is open until the flow keeps such a net short or low. The row stands in signoff/pending.
+- `make antenna-gds` fails on r45's GDS at one net, `u_capture/net24178` to `A_ADDR[1]` of `u_cap1`: two gates inside the SRAM read 230.7 against 200 on Metal4. The net's diode stands 41 um from the pin, but the router joined both the diode and the net's driver to the pin through a Metal5 hop, and on Metal4 the pin's side carries a 409 um trunk to the net's far load in `u_cap0`'s logic. The diode step places diodes beside the pins and cannot choose the metal that joins them, so this is open until the flow keeps such a net short or low. The row stands in signoff/pending. `make sram-pin-join` finds the same pin on the final database at a ratio of 190.2 of outside metal alone, and two more over its bound of 100, `A_BIST_WEN` of `u_trace1` and `u_trace2` at 144.1 and 143.7 on one net whose diode and driver join only through Metal4; the GDS check passes those two.
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
 - The export rule is timed, not closed by a handshake. It holds under the frequency relation of the integration notes (section Clocks: two `clk_fab` periods shorter than eight `clk_sym` periods, clk_fab above about 26 MHz), which the bridge already needs. `make irq-reset` runs one sweep with `clk_fab` at 31.25 MHz, and the other benches run at the rated clocks only.
 - In the port-B bench the window in which a decoder reset ends the run is read from the same signals that the RTL uses, so the bench tests that the fail bits reach the ports, not where the window lies. Five of its checks have not been seen to fail on its bad input: a clean result, `bist_fail` low and two port-B passes in a run that the reset missed, the drop flag of the first words, and a second rise of `bist_done`.
@@ -117,6 +117,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
 | `make reset-hold` | the kit's flops and latches with a reset or set held from time 0 behind stopped or gated clocks, in the kit's tables and in the two-state models that the Verilator netlist runs use (`make reset-hold-bad` fails on edge-only models) |
 | `make antenna-gds` | the final GDS, SRAM layouts included, against a copy of the kit's antenna deck made at run time that credits a diode or driver only from the metal that joins it; over half an hour (`make antenna-gds-bad`) |
+| `make sram-pin-join` | for every SRAM input on the final database, the metal that its pin reaches on each level before a diode or driver joins, over the LEF's gate area; fails a pin at 100, half the kit's limit, since the SRAM's own wire is not counted (seconds, and seen to fail on r45) |
 | `make stream-off`, `stream-off-gates` | BIST and an output-buffer restart with stream 1 switched off, on the RTL and on the final netlist (`make stream-off-bad` shows it failing on two patched copies of the RTL) |
 | `make review-cases` | two cases of the clock plan worked through the RTL: the LMS slot counter's copy in fallback, and the clears of a switch-on (`make review-cases-bad`) |
 | `make bist-reset`, `bist-reset-fault` | a failing BIST run with a 1 ns symbol reset swept from 200 ns before to 40 ns after the rise of `bist_done`, on the RTL, failed by a decoder reset or by a planted port-B memory fault; each trial must abort or end with its whole result (`make bist-reset-bad`, `bist-reset-fault-bad`) |
