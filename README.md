@@ -10,7 +10,7 @@ The picture is the routed design of run r45 (die 2,533 x 1,697 um, fill cells an
 
 ## Since release 1.1
 
-Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_build.rst) laid out the current RTL and flow from an empty build/ and gave **SIGNOFF PASS** (30 checks) with setup +0.252 ns and hold +0.079 ns; the targets table below gives its figures. One own check fails on it, `make antenna-gds`, at one net (see the known misses and signoff/pending), so `make signoff` exits nonzero, and r45 is not a hand-off until that check passes. The ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). With both, the `clk_dec` port registers lie 0.337 ns from the mean of their clock at sign-off, within the 0.5 ns bound.
+Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_build.rst) laid out the current RTL and flow from an empty build/ and gave **SIGNOFF PASS** (30 checks) with setup +0.252 ns and hold +0.079 ns; the targets table below gives its figures. Two own checks fail on it, `make antenna-gds` at one net and `make sram-pin-join` at that pin and two more (see the known misses and signoff/pending), so `make signoff` exits nonzero, and r45 is not a hand-off until both pass. The ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). With both, the `clk_dec` port registers lie 0.337 ns from the mean of their clock at sign-off, within the 0.5 ns bound.
 
 - **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The same kind of fault was found in three more handshakes: a commit could end without activation after a short symbol reset, the interrupt report handshake could run one phase out of step and lose or double an early event, and a decoder reset near a port-B request left a stale port-B pass after `bist_done`. The design now keeps every such crossing in step in two ways:
   - Held words (the BIST result, the interrupt report, both bridge directions) have no reset and change only when a new word is sent, so a reset of the sending side cannot change them while the receiver still takes them.
