@@ -22,7 +22,7 @@ Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_bui
 - **Antenna diodes at the SRAMs.** Every SRAM input, and every gate on the net of an SRAM output, has an antenna diode of its own net beside it, because the gate and wire inside an SRAM count against the limit of the net outside. Repair can split such a net at the pin, so the flow places the diodes before global routing, again after the repairs of global routing and in each round of the ECO stage (doc/plan.rst, section Floorplan). `make antenna-gds` holds the final GDS, SRAM layouts included, to a copy of the kit's antenna deck that credits a diode or driver only from the metal that joins it. Sign-off's antenna check and the kit's deck pass a gate once any diode joins its net.
 - **Two-state flop models.** The Verilator runs (`make bist-gates`, `scan-shift`, `stream-off`, `commit-reset` and their variants) use two-state copies of the kit's cells. These also apply a reset or set that is already held at time 0, as the kit's tables do, so a flop behind a closed clock gate leaves reset cleared at every seed. `make reset-hold` holds the copies to the kit's tables, and `make reset-hold-bad` fails on edge-only copies.
 
-Known misses and weaknesses of the current RTL:
+Known misses and weaknesses of the current RTL and layout:
 
 - `make antenna-gds` fails on r45's GDS at one net, `u_capture/net24178` to `A_ADDR[1]` of `u_cap1`: two gates inside the SRAM read 230.7 against 200 on Metal4. The net's diode stands 41 um from the pin, but the router joined both the diode and the net's driver to the pin through a Metal5 hop, and on Metal4 the pin's side carries a 409 um trunk to the net's far load in `u_cap0`'s logic. The diode step places diodes beside the pins and cannot choose the metal that joins them, so this is open until the flow keeps such a net short or low. The row stands in signoff/pending. `make sram-pin-join` finds the same pin on the final database at a ratio of 190.2 of outside metal alone, and two more over its bound of 100, `A_BIST_WEN` of `u_trace1` and `u_trace2` at 144.1 and 143.7 on one net whose diode and driver join only through Metal4; the GDS check passes those two.
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
