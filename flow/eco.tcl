@@ -720,7 +720,8 @@ report_eco after
 # are routed again.
 set sram_pins [::bharani_macro_pin_violators]
 puts "ECO SRAM pins over 93% of their limits on routed wires: [llength $sram_pins] [lmap pin $sram_pins { get_full_name $pin }]"
-if {[llength $sram_pins]} {
+set join_pins [::bharani_sram_join_violators $::env(RESULTS_DIR)/5_route_eco_first.odb 100]
+if {[llength $sram_pins] || [llength $join_pins]} {
   set cells_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -741,8 +742,14 @@ if {[llength $sram_pins]} {
   read_spef -corner fast $spef_dir/after_fast.spef
   puts "ECO read extraction after_slow after_fast"
   ::bharani_repair_macro_pins eco_sram_routed
+  ::bharani_buffer_sram_joins $join_pins eco_sram_join
   ::bharani_sram_diodes eco_routed_pin_diode
   set drc_report [::eco_place_and_route $cells_before $pins_before sram]
+  orfs_write_db $::env(RESULTS_DIR)/5_route_eco_second.odb
+  set join_pins [::bharani_sram_join_violators $::env(RESULTS_DIR)/5_route_eco_second.odb 100]
+  if {[llength $join_pins]} {
+    error "ECO: SRAM pins still joined high after their buffers: $join_pins"
+  }
   extract_corners after
   report_eco after
   set sram_pins [::bharani_macro_pin_violators]

@@ -99,3 +99,60 @@ proc ::bharani_sram_diodes {prefix {reach 150}} {
     $pins $count $prefix [expr {double($farthest) / $dbu}]]
   return $count
 }
+
+# SRAM INPUTS JOINED HIGH
+# A diode beside the pin still leaves the pin unprotected where the router joins it, and the net's driver, only
+# through a higher metal than the wire on the pin's side (r45: A_ADDR[1] of u_cap1 met its diode through Metal5,
+# under a 409 um Metal4 trunk). scripts/sram_pin_join.py finds such pins on a routed database. Each gets a buffer
+# beside it that drives the pin and its nearest diode, so the pin's net is only as long as its distance to the buffer.
+proc ::bharani_sram_join_violators {odb_file limit} {
+  set script $::env(PROJECT_DIR)/scripts/sram_pin_join.py
+  set status [catch {exec openroad -no_init -no_splash -exit -python $script --odb $odb_file --limit $limit} report]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^FAIL  (\S+) on } $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {![regexp -line {^SRAM PIN JOIN (PASS|FAIL)} $report -> verdict] || ($verdict eq "FAIL") != ([llength $pins] > 0)} {
+    error "SRAM pin join check gave no verdict on $odb_file:\n$report"
+  }
+  puts "SRAM pins joined high on $odb_file: [llength $pins] $pins"
+  return $pins
+}
+
+proc ::bharani_buffer_sram_joins {pins prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "SRAM pin join: no SRAM [string range $name 0 [expr {$slash - 1}]]"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net   [$iterm getNet]
+    lassign [::bharani_iterm_centre $iterm] x y
+    set loads [list [sta::find_pin $name]]
+    set nearest ""
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        continue
+      }
+      lassign [::bharani_iterm_centre $other] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $other]
+      }
+    }
+    if {$nearest ne ""} {
+      lappend loads [sta::find_pin [[[lindex $nearest 1] getInst] getName]/A]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_buf_$count -net_name ${prefix}_net_$count
+    puts "SRAM pin join: $name and [expr {[llength $loads] - 1}] diode behind ${prefix}_buf_$count"
+    incr count
+  }
+  return $count
+}
