@@ -718,6 +718,9 @@ report_eco after
 # read 68 fF here and 68.23 fF at sign-off, over the SRAMs' limit of 64 fF. An output still over 59.5 fF on the
 # stage's own extraction gets its buffer now, in a second bracket of incremental global routing, and the changed nets
 # are routed again.
+# The same bracket buffers each SRAM input whose routed wiring reaches a metal ratio of 100 before a diode or driver
+# joins it (scripts/sram_pin_join.py, half the kit's limit since the SRAM's own wire is not counted; sram_diodes.tcl).
+# The stage stops if the second bracket's database still has such a pin.
 set sram_pins [::bharani_macro_pin_violators]
 puts "ECO SRAM pins over 93% of their limits on routed wires: [llength $sram_pins] [lmap pin $sram_pins { get_full_name $pin }]"
 set join_pins [::bharani_sram_join_violators $::env(RESULTS_DIR)/5_route_eco_first.odb 100]

@@ -102,8 +102,8 @@ proc ::bharani_sram_diodes {prefix {reach 150}} {
 
 # SRAM INPUTS JOINED HIGH
 # A diode beside the pin still leaves the pin unprotected where the router joins it, and the net's driver, only
-# through a higher metal than the wire on the pin's side (r45: A_ADDR[1] of u_cap1 met its diode through Metal5,
-# under a 409 um Metal4 trunk). scripts/sram_pin_join.py finds such pins on a routed database. Each gets a buffer
+# through a higher metal than the wire on the pin's side, for example a diode reached through a Metal5 hop above a
+# long Metal4 trunk to a far load. scripts/sram_pin_join.py finds such pins on a routed database. Each gets a buffer
 # beside it that drives the pin and its nearest diode, so the pin's net is only as long as its distance to the buffer.
 proc ::bharani_sram_join_violators {odb_file limit} {
   set script $::env(PROJECT_DIR)/scripts/sram_pin_join.py
