@@ -822,7 +822,7 @@ Repair can split such a net at the pin and leave its diode on the far side, so t
 Each time, every pin is paired with a diode of its own net within 150 um, and a pin left without one gets a new diode.
 The step cannot choose the metal on which the router joins a diode to its pin, and a diode joined only through Metal5 leaves the lower metals of the pin's side unprotected.
 So the ECO stage follows each SRAM input's routed wiring level by level after its first round (``scripts/sram_pin_join.py``): a pin whose outside metal reaches a ratio of 100 over its gate area before a diode or driver joins gets a buffer beside it, which drives the pin and its nearest diode, in the second round.
-The bound is half the kit's limit because the SRAM's own wire, which the routed database does not hold, takes up to about 41% of it; the stage stops if a pin is still over it after the second round.
+The bound is half the kit's limit because the SRAM's own wire, which the routed database does not hold, adds to the ratio (40.5 at ``A_ADDR[1]`` of ``u_cap1`` in r45: 230.7 on the GDS against 190.2 outside); the stage stops if a pin is still over the bound after the second round.
 ``make antenna-gds`` holds the final GDS, SRAM layouts included, to a copy of the kit's antenna deck that credits a diode or driver only from the metal that joins it.
 
 West column.

@@ -6,11 +6,11 @@ The block is one flat IHP SG13G2 macro with ten kit SRAMs for pilot capture, pha
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run r45 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r45 are doc/images/ir_vdd.png and ir_vss.png.
+The picture is the routed design of run r46 (die 2,533 x 1,697 um, fill cells and TopMetal1 straps left out), drawn by `make picture-routed`. The west column holds the two capture SRAMs, the north strip the four trace SRAMs and the east block the four output buffers. The drop maps of r46 are doc/images/ir_vdd.png and ir_vss.png.
 
 ## Since release 1.1
 
-Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_build.rst) laid out the current RTL and flow from an empty build/ and gave **SIGNOFF PASS** (30 checks) with setup +0.252 ns and hold +0.079 ns; the targets table below gives its figures. Two own checks fail on it, `make antenna-gds` at one net and `make sram-pin-join` at that pin and two more (see the known misses and signoff/pending), so `make signoff` exits nonzero, and r45 is not a hand-off until both pass. The ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). With both, the `clk_dec` port registers lie 0.337 ns from the mean of their clock at sign-off, within the 0.5 ns bound.
+Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_build.rst) laid out the current RTL from an empty build/, and run r46 (runs/r46_join_eco.rst) ran the current ECO stage, finishing and sign-off on r45's routed database, whose flow inputs up to routing are the current ones. r46 gave **SIGNOFF PASS** (30 checks) with setup +0.252 ns and hold +0.079 ns, and every own check passes on it, `make antenna-gds` and `make sram-pin-join` included; the targets table below gives its figures. The pending list is empty. No release run has been made of it. The ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). With both, the `clk_dec` port registers lie 0.337 ns from the mean of their clock at sign-off, within the 0.5 ns bound.
 
 - **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The same kind of fault was found in three more handshakes: a commit could end without activation after a short symbol reset, the interrupt report handshake could run one phase out of step and lose or double an early event, and a decoder reset near a port-B request left a stale port-B pass after `bist_done`. The design now keeps every such crossing in step in two ways:
   - Held words (the BIST result, the interrupt report, both bridge directions) have no reset and change only when a new word is sent, so a reset of the sending side cannot change them while the receiver still takes them.
@@ -19,12 +19,11 @@ Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_bui
   A reset in the last cycles of a BIST run therefore aborts it or lets it end with its whole result. The interface specification gives the outcome of each case. The tests of our own are `make bist-reset` and `bist-reset-fault` (a failing BIST run with a symbol reset swept over its end), `bridge-reset`, `irq-reset`, `portb-reset`, and the main bench's `commit_reset` run. Each has a bad input that takes its mend out and must fail (`make bist-reset-bad`, `bist-reset-fault-bad`, `bridge-reset-bad`, `irq-reset-bad`, `portb-reset-bad`, `commit-reset-bad`), and all run in `make ci`. The held words are commit f6e8a96, the first interrupt mend 833d94a, and the export rule 211de1f. Run r43 (runs/r43_crossing_build.rst) laid out the RTL of 833d94a and gave **SIGNOFF PASS** (30 checks) with setup +0.319 ns and hold +0.048 ns.
 - **Hand-off views.** One Liberty model per corner, written from flat timing of the final netlist with SPEF in every mode, with the block's derates, early and late arcs, the `scan_en` arcs of the test modes and the port registers' clock arrival as clock-tree paths (doc/integration.rst, Timing models). `scan_en` is timed in the shift and capture modes to every scan-enable pin against that pin's own clock. Sign-off takes power and IR over the full-load window of the workload run, and the ECO stage reads its own extraction whole. On release 1.1's RTL these gave SIGNOFF PASS in r42 (runs/r42_release_build.rst), with `make views-ports` at 9 of 9 corners and modes and `make chip-timing` at 432 of 432 comparisons in r41.
 - **Interrupt latency in the main bench.** The main bench's `irq_latency` run makes the check of the former extra bench, so a release run counts it. `make function` on commit bbed305 gives 26 of 30 mutants and 16 of 20 in control with the main bench alone, and 98.39% of lines and 97.59% of branches.
-- **Antenna diodes at the SRAMs.** Every SRAM input, and every gate on the net of an SRAM output, has an antenna diode of its own net beside it, because the gate and wire inside an SRAM count against the limit of the net outside. Repair can split such a net at the pin, so the flow places the diodes before global routing, again after the repairs of global routing and in each round of the ECO stage (doc/plan.rst, section Floorplan). `make antenna-gds` holds the final GDS, SRAM layouts included, to a copy of the kit's antenna deck that credits a diode or driver only from the metal that joins it. Sign-off's antenna check and the kit's deck pass a gate once any diode joins its net.
+- **Antenna diodes at the SRAMs.** Every SRAM input, and every gate on the net of an SRAM output, has an antenna diode of its own net beside it, because the gate and wire inside an SRAM count against the limit of the net outside. Repair can split such a net at the pin, so the flow places the diodes before global routing, again after the repairs of global routing and in each round of the ECO stage (doc/plan.rst, section Floorplan). A diode that the router joins to the pin only through a higher metal leaves the pin's lower metals unprotected, so the ECO stage follows each SRAM input's routed wiring after its first round, as `make sram-pin-join` does, and a pin whose metal reaches a ratio of 100 before a diode or driver joins gets a buffer beside it that drives the pin and its diode; the stage stops if a pin is still over after its second round. `make antenna-gds` holds the final GDS, SRAM layouts included, to a copy of the kit's antenna deck that credits a diode or driver only from the metal that joins it. Sign-off's antenna check and the kit's deck pass a gate once any diode joins its net.
 - **Two-state flop models.** The Verilator runs (`make bist-gates`, `scan-shift`, `stream-off`, `commit-reset` and their variants) use two-state copies of the kit's cells. These also apply a reset or set that is already held at time 0, as the kit's tables do, so a flop behind a closed clock gate leaves reset cleared at every seed. `make reset-hold` holds the copies to the kit's tables, and `make reset-hold-bad` fails on edge-only copies.
 
 Known misses and weaknesses of the current RTL and layout:
 
-- `make antenna-gds` fails on r45's GDS at one net, `u_capture/net24178` to `A_ADDR[1]` of `u_cap1`: two gates inside the SRAM read 230.7 against 200 on Metal4. The net's diode stands 41 um from the pin, but the router joined both the diode and the net's driver to the pin through a Metal5 hop, and on Metal4 the pin's side carries a 409 um trunk to the net's far load in `u_cap0`'s logic. The diode step places diodes beside the pins and cannot choose the metal that joins them, so this is open until the flow keeps such a net short or low. The row stands in signoff/pending. `make sram-pin-join` finds the same pin on the final database at a ratio of 190.2 of outside metal alone, and two more over its bound of 100, `A_BIST_WEN` of `u_trace1` and `u_trace2` at 144.1 and 143.7 on one net whose diode and driver join only through Metal4; the GDS check passes those two.
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
 - The export rule is timed, not closed by a handshake. It holds under the frequency relation of the integration notes (section Clocks: two `clk_fab` periods shorter than eight `clk_sym` periods, clk_fab above about 26 MHz), which the bridge already needs. `make irq-reset` runs one sweep with `clk_fab` at 31.25 MHz, and the other benches run at the rated clocks only.
 - In the port-B bench the window in which a decoder reset ends the run is read from the same signals that the RTL uses, so the bench tests that the fail bits reach the ports, not where the window lies. Five of its checks have not been seen to fail on its bad input: a clean result, `bist_fail` low and two port-B passes in a run that the reset missed, the drop flag of the first words, and a second rise of `bist_done`.
@@ -58,40 +57,40 @@ The RTL of commit 183a0e8 was frozen for releases 1.0 and 1.1. Commits f6e8a96, 
 
 ## Targets
 
-Figures are from r45, the layout of the current RTL and flow, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
+Figures are from r46, the layout of the current RTL and flow, on the final database of the ECO stage; where release 1.1's figure (r39) differs, it stands beside in the last column. Power figures rest on the SRAMs' typical-only Liberty and are estimates.
 
 | target | specification | measured | run | state | release 1.1 (r39) |
 |---|---|---|---|---|---|
-| setup, every mode and corner | met | +0.252 ns worst (func, slow), stream 0's slicer `d_re_booth[1]` to its phase detector's `pe[1]` | r45 | met | +0.097 ns |
-| hold, every mode and corner | met | +0.079 ns worst (func, fast), the `clk_dec` reset synchronizer to the scan input of BIST's port-B address `bist_addr[5]` | r45 | met | +0.042 ns |
-| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r45 | met | |
-| port-register skew | 0.5 ns (func), 1.2 ns (test) | 0.404 ns worst of the three clocks over every mode and corner (`clk_sym`, test modes, slow); 0.337 ns `clk_dec` (func, slow) | r45 | met | 0.183 / 0.418 / 0.212 ns |
-| clock-pin slew at typical | 150 ps | 102.99 ps worst | r45 | met | 105.18 ps |
-| slew, capacitance | the kit's and the SRAMs' limits | met; worst SRAM input slew 0.529 ns against 0.595 ns, worst SRAM output load 58.76 fF against 64 fF (slow) | r45 | met | |
-| loop latency | at most 14 cycles | 13 | r45, bench loop run | met | |
-| throughput | 1 symbol per stream per cycle | 1.0 | r45, bench workload run | met | |
-| logic cells, buffers aside | 275,000 | sign-off's size check passes; synthesis gives 144,837 cells | r45 | met | 144,864 |
-| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 58% | r45 | met | 59% |
-| routing | clean | 0 router violations; sign-off's routing and antenna checks pass | r45 | met | |
-| antenna ratios on the GDS, SRAM layouts included | the kit's limit of 200 for a gate until its net reaches a diode or driver | one net over: two gates inside `u_cap1` at 230.7 on Metal4 (`A_ADDR[1]`, see the known misses) | r45, `make antenna-gds` | not met | |
-| static IR drop | 1.6% per rail | 0.66% VDD, 0.65% VSS (7.87 and 7.84 mV) at the full-load window's power | r45 | met | 0.47% / 0.53% at workload power |
-| DRC | clean | sign-off's drc check passes (the kit's main rules) | r45 | met | |
-| LVS | clean | sign-off's lvs check passes | r45 | met | |
+| setup, every mode and corner | met | +0.252 ns worst (func, slow), stream 0's slicer `d_re_booth[1]` to its phase detector's `pe[1]` | r46 | met | +0.097 ns |
+| hold, every mode and corner | met | +0.079 ns worst (func, fast), the `clk_dec` reset synchronizer to the scan input of BIST's port-B address `bist_addr[5]` | r46 | met | +0.042 ns |
+| port budgets (inputs, outputs) | the locked budgets per interface | met, `ahb_hrdata` and the scan inputs included | r46 | met | |
+| port-register skew | 0.5 ns (func), 1.2 ns (test) | 0.405 ns worst of the three clocks over every mode and corner (`clk_sym`, test modes, slow); 0.337 ns `clk_dec` (func, slow) | r46 | met | 0.183 / 0.418 / 0.212 ns |
+| clock-pin slew at typical | 150 ps | 102.99 ps worst | r46 | met | 105.18 ps |
+| slew, capacitance | the kit's and the SRAMs' limits | met; worst SRAM input slew 0.529 ns against 0.595 ns, worst SRAM output load 58.76 fF against 64 fF (slow) | r46 | met | |
+| loop latency | at most 14 cycles | 13 | r46, bench loop run | met | |
+| throughput | 1 symbol per stream per cycle | 1.0 | r46, bench workload run | met | |
+| logic cells, buffers aside | 275,000 | sign-off's size check passes; synthesis gives 144,837 cells | r46 | met | 144,864 |
+| die area, utilization | 4,300,000 um2, outline fixed at freeze | 4,298,990 um2, 58% | r46 | met | 59% |
+| routing | clean | 0 router violations; sign-off's routing and antenna checks pass | r46 | met | |
+| antenna ratios on the GDS, SRAM layouts included | the kit's limit of 200 for a gate until its net reaches a diode or driver | no gate over the limit in any of 31 rules; every SRAM input meets a diode or driver within a ratio of 57.5 of outside metal (`make sram-pin-join`, bound 100) | r46, `make antenna-gds`, `sram-pin-join` | met | |
+| static IR drop | 1.6% per rail | 0.66% VDD, 0.65% VSS (7.87 and 7.84 mV) at the full-load window's power | r46 | met | 0.47% / 0.53% at workload power |
+| DRC | clean | sign-off's drc check passes (the kit's main rules) | r46 | met | |
+| LVS | clean | sign-off's lvs check passes | r46 | met | |
 | line and branch coverage | 90% each | 98.39% and 97.59% | `make function` on bbed305 | met | |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20, main bench alone | `make function` on bbed305 | met | 26 of 30, 15 of 20 |
-| gate-level runs | every run passes on both netlists | 24 of 24 | r45 | met | |
-| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r45, `make scan-shift` | met | 743 x5, 742, 647, 464 |
-| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | good memories: passes with `bist_fail` low; faulty memory: `bist_fail` rises and the run fails | r45, `make bist-gates`, `bist-gates-faulty` | met | |
-| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r45, `make reset-x` | met | |
-| floorplan and scan rules on the final database | every rule | 158 of 158 | r45, `make check-floorplan-final` | met | |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r45, `make views`, `views-check` | met | |
-| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 9 of 9 corners and modes agree | r45, `make views-ports` | met | 0 of 3 corners |
-| workload power (sign-off) | none | 104.76 mW over the full-load window (estimate) | r45 | - | 71.95 mW over the workload window |
-| full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.086 mW (estimate) | r45, `make power` | met | 92.502 mW |
-| idle power / full load | at most 15% | 2.4% (estimate) | r45, `make power` | met | |
-| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 58.9% (estimate) | r45, `make power` | met | 59.0% |
-| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r45, `make power` | met | 5,493 of 5,568 |
-| idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r45, `make power` | met | |
+| gate-level runs | every run passes on both netlists | 24 of 24 | r46 | met | |
+| scan shift through every chain | every chain flushes | 8 of 8 (743 x5, 742, 647, 464 flops) | r46, `make scan-shift` | met | 743 x5, 742, 647, 464 |
+| BIST on the final netlist, with a faulty memory | passes, and `bist_fail` rises | good memories: passes with `bist_fail` low; faulty memory: `bist_fail` rises and the run fails | r46, `make bist-gates`, `bist-gates-faulty` | met | |
+| control outputs known after each reset | no X or Z | 15 outputs known at 8 snapshots and 3786 edges | r46, `make reset-x` | met | |
+| floorplan and scan rules on the final database | every rule | 158 of 158 | r46, `make check-floorplan-final` | met | |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode | built; LEF and Liberty agree, 37 of 37 | r46, `make views`, `views-check` | met | |
+| Liberty port arcs against flat timing with SPEF | within 20 ps or 3% at every corner | 9 of 9 corners and modes agree | r46, `make views-ports` | met | 0 of 3 corners |
+| workload power (sign-off) | none | 104.76 mW over the full-load window (estimate) | r46 | - | 71.95 mW over the workload window |
+| full-load standard-cell power | not above release 1.0's (98.007 mW) | 92.086 mW (estimate) | r46, `make power` | met | 92.502 mW |
+| idle power / full load | at most 15% | 2.4% (estimate) | r46, `make power` | met | |
+| fallback power / full load | at most 60% (release 1.1: at most 59.5%) | 58.9% (estimate) | r46, `make power` | met | 59.0% |
+| flops behind clock gates | at least 95% | 98.7%, 5,493 of 5,568 | r46, `make power` | met | 5,493 of 5,568 |
+| idle SRAM power | leakage only | 1.628 uW, the SRAMs' leakage (estimate) | r46, `make power` | met | |
 
 The timer correlation behind the build is in runs/r18_correlation.rst, the fallback breakdown of release 1.0 in runs/r17_fallback_power.rst and the latency padding trial in runs/r21_padding_trial.rst.
 
@@ -117,7 +116,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of its files is kept here.
 | `make scan-shift`, `reset-x`, `bist-gates`, `bist-gates-faulty` | scan flush through every chain, four-state reset run in Icarus, and BIST with good and faulty memories on a netlist |
 | `make reset-hold` | the kit's flops and latches with a reset or set held from time 0 behind stopped or gated clocks, in the kit's tables and in the two-state models that the Verilator netlist runs use (`make reset-hold-bad` fails on edge-only models) |
 | `make antenna-gds` | the final GDS, SRAM layouts included, against a copy of the kit's antenna deck made at run time that credits a diode or driver only from the metal that joins it; over half an hour (`make antenna-gds-bad`) |
-| `make sram-pin-join` | for every SRAM input on the final database, the metal that its pin reaches on each level before a diode or driver joins, over the LEF's gate area; fails a pin at 100, half the kit's limit, since the SRAM's own wire is not counted (seconds, and seen to fail on r45) |
+| `make sram-pin-join` | for every SRAM input on the final database, the metal that its pin reaches on each level before a diode or driver joins, over the LEF's gate area; fails a pin at 100, half the kit's limit, since the SRAM's own wire is not counted (seconds; seen to fail at three pins on r45's final database and, within r46's ECO stage, on its first round's database) |
 | `make stream-off`, `stream-off-gates` | BIST and an output-buffer restart with stream 1 switched off, on the RTL and on the final netlist (`make stream-off-bad` shows it failing on two patched copies of the RTL) |
 | `make review-cases` | two cases of the clock plan worked through the RTL: the LMS slot counter's copy in fallback, and the clears of a switch-on (`make review-cases-bad`) |
 | `make bist-reset`, `bist-reset-fault` | a failing BIST run with a 1 ns symbol reset swept from 200 ns before to 40 ns after the rise of `bist_done`, on the RTL, failed by a decoder reset or by a planted port-B memory fault; each trial must abort or end with its whole result (`make bist-reset-bad`, `bist-reset-fault-bad`) |
