@@ -61,3 +61,4 @@ r43,bharani (clean checkout of 833d94a with build/ empty to the antenna rounds o
 r44,bharani (clean checkout of 211de1f with build/ empty to detailed routing; ECO stage from the routed database in checkouts of 3a05c74 and 9d1f851 (both stopped) and then in fcc8315 to sign-off; new layout of the RTL of 211de1f),make signoff with --record: SIGNOFF PASS (30 checks); IR 0.66%/0.65% at 104.70 mW (full-load window); clk_dec port skew 0.267 ns (func slow); no release run,0.174,,0.093,0,0,1676800,r44_handshake_build.rst
 r45,bharani (new machine; build/ empty; synthesis to placement in a checkout of 1623a16 and the rest at the flow inputs of 81084c1; new layout of the RTL of 211de1f with SRAM diodes after every repair),make signoff with --record: SIGNOFF PASS (30 checks); IR 0.66%/0.65% at 104.76 mW (full-load window); make antenna-gds fails at one net (230.7 against 200 on Metal4); no release run,0.252,,0.079,0,0,1677700,r45_antenna_build.rst
 r46,bharani (ECO stage and finishing of 920f6fb on r45's routed database; flow inputs to routing those of 81084c1; sign-off in a checkout of 0c0f94c),make signoff with --record: SIGNOFF PASS (30 checks); IR 0.66%/0.65% at 104.76 mW (full-load window); make antenna-gds and sram-pin-join pass; no release run,0.252,,0.079,0,0,1677729,r46_join_eco.rst
+r47,bharani (clean checkout of 64a4d13; r45's results to routing made current at 81084c1; ECO stage to sign-off in one command),make signoff with --record: exit 0; SIGNOFF PASS (30 checks); every own check passes; final DEF and netlist byte for byte those of r46; no release run,0.252,,0.079,0,0,1677729,r47_clean_repeat.rst

@@ -10,7 +10,7 @@ The picture is the routed design of run r46 (die 2,533 x 1,697 um, fill cells an
 
 ## Since release 1.1
 
-Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_build.rst) laid out the current RTL from an empty build/, and run r46 (runs/r46_join_eco.rst) ran the current ECO stage, finishing and sign-off on r45's routed database, whose flow inputs up to routing are the current ones. r46 gave **SIGNOFF PASS** (30 checks) with setup +0.252 ns and hold +0.079 ns, and every own check passes on it, `make antenna-gds` and `make sram-pin-join` included; the targets table below gives its figures. The pending list is empty. No release run has been made of it. The ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). With both, the `clk_dec` port registers lie 0.337 ns from the mean of their clock at sign-off, within the 0.5 ns bound.
+Five changes follow release 1.1. None is released. Run r45 (runs/r45_antenna_build.rst) laid out the current RTL from an empty build/, and run r46 (runs/r46_join_eco.rst) ran the current ECO stage, finishing and sign-off on r45's routed database, whose flow inputs up to routing are the current ones. r46 gave **SIGNOFF PASS** (30 checks) with setup +0.252 ns and hold +0.079 ns, and every own check passes on it, `make antenna-gds` and `make sram-pin-join` included; the targets table below gives its figures. The pending list is empty. Run r47 (runs/r47_clean_repeat.rst) repeated it in one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 64a4d13, from r45's routed database: the command exited 0, and the final DEF and netlist are byte for byte r46's. No release run has been made of either. The ECO stage gives an ungated port register that lies late and far below its branch's buffer a buffer of its own, and hangs stream 1's data gate in fallback from the net that arrives where its clock did (doc/plan.rst, section Clock tree). With both, the `clk_dec` port registers lie 0.337 ns from the mean of their clock at sign-off, within the 0.5 ns bound.
 
 - **Crossings through a reset.** A symbol reset in the last `clk_fab` cycles of a failing BIST run ended it as a pass, because the reset cleared the fail bits while the fabric side still saw the acknowledge. The same kind of fault was found in three more handshakes: a commit could end without activation after a short symbol reset, the interrupt report handshake could run one phase out of step and lose or double an early event, and a decoder reset near a port-B request left a stale port-B pass after `bist_done`. The design now keeps every such crossing in step in two ways:
   - Held words (the BIST result, the interrupt report, both bridge directions) have no reset and change only when a new word is sent, so a reset of the sending side cannot change them while the receiver still takes them.
@@ -27,6 +27,7 @@ Known misses and weaknesses of the current RTL and layout:
 - `make bridge-reset-bad` fails only through its symbol reset trials. On the bridge RTL before the change, a fabric reset clears the request's address and data together, so the symbol side answers an access to nothing, and the write keeps the old value, which the specification allows. A write that the symbol side had already started is then lost, but the ports show no bound on when the symbol side starts an access, so the bench cannot tell.
 - The export rule is timed, not closed by a handshake. It holds under the frequency relation of the integration notes (section Clocks: two `clk_fab` periods shorter than eight `clk_sym` periods, clk_fab above about 26 MHz), which the bridge already needs. `make irq-reset` runs one sweep with `clk_fab` at 31.25 MHz, and the other benches run at the rated clocks only.
 - In the port-B bench the window in which a decoder reset ends the run is read from the same signals that the RTL uses, so the bench tests that the fail bits reach the ports, not where the window lies. Five of its checks have not been seen to fail on its bad input: a clean result, `bist_fail` low and two port-B passes in a run that the reset missed, the drop flag of the first words, and a second rise of `bist_done`.
+- `make sram-pin-join` has no bad input in the repository. It was seen to fail at three pins on r45's final database, and the ECO stage's own run of it failed at the same pins on the first round's database of r46; `make ci` rebuilds neither. The GDS check, `make antenna-gds`, has its generated bad case in `make ci`.
 - The main bench holds 12 runs, which is the most that sign-off's bench check takes, so a further test must go into an existing run.
 
 Release tags are not moved. v1.1 was moved once, from bbc28c7 to eeeabc7, before this rule, and a correction after a release gets a new release number.
